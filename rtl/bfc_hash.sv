@@ -24,7 +24,7 @@ module bfc_hash
 
   always_comb begin
     for (int n = 0; n < KEY_W / 4; n++) begin
-      first_layer[4*n +: 4] = SBOX[mixed_in[4*n +: 4]];
+      first_layer[4*n +: 4] = SBOX[4*mixed_in[4*n +: 4] +: 4];
     end
   end
 
@@ -36,7 +36,7 @@ module bfc_hash
 
   always_comb begin
     for (int n = 0; n < KEY_W / 4; n++) begin
-      second_layer[4*n +: 4] = SBOX[spread[4*n +: 4]];
+      second_layer[4*n +: 4] = SBOX[4*spread[4*n +: 4] +: 4];
     end
   end
 
@@ -47,7 +47,7 @@ module bfc_hash
   // STAGE 2: XOR TREES
   always_comb begin
     for (int j = 0; j < HASH_W; j++) begin
-      folded[j] = ^(stage1_q & HASH_MASK[j]);
+      folded[j] = ^(stage1_q & HASH_MASK[j*KEY_W +: KEY_W]);
     end
   end
 
