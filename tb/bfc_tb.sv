@@ -1,0 +1,1621 @@
+`timescale 1ns/1ps
+
+module bfc_tb;
+
+  import bfc_pkg::*;
+
+  // CONSTANTS
+  localparam real RING_PERIOD = 4.0;
+  localparam int RESET_CYCLES = 8;             // minimum reset length in ring cycles
+  localparam int WALK_CYCLES = 256;
+  localparam int WALK_SLACK = 16;
+  localparam int CORE_SETTLE = 8;              // core edges before a reset must have reached the outputs
+  localparam int RING_SETTLE = 4;
+  localparam int PASS_MIN = 2;
+  localparam int PASS_MAX = 8;
+  localparam int RULES = 1 << RULE_W;
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+  localparam logic [7:0] QUIET_SEQ = 8'he0;    // frames from this sequence number up must never be answered
+  localparam logic [7:0] STATUS_SELECT = 8'd8;
+  localparam longint COMMAND_LIMIT = 8000;     // core cycles
+  localparam longint REBUILD_LIMIT = 80000;
+
+  typedef enum logic [1:0] {FREE, STAGED, IN_TABLE, IN_SPILL} rule_state_t;
+  typedef enum int {PIPE_IDLE, PIPE_RANDOM, PIPE_ONE_KEY} pipe_mode_t;
+
+  typedef struct {
+    logic [KEY_W-1:0] key;
+    logic [TAG_W-1:0] tag;
+    longint cycle;
+    bit optional;
+    bit directed;
+    logic [11:0] expected;                     // {hit, spill, rule}
+  } lookup_t;
+
+  class Frame;
+    logic [31:0] words [$];
+    int send_words;                            // fewer than words.size() aborts the frame
+    int gap = 1;                               // idle ring cycles ahead of the header
+    longint start_at = 0;                      // ring cycle for the header, 0 for the next free one
+    bit foreign;
+    bit sent;
+    longint first_cycle;                       // ring cycle in which the node samples the header
+    longint last_cycle;
+  endclass
+
+  class Command;
+    logic [7:0] op;
+    logic [7:0] seq;
+    logic [31:0] arg;
+    logic [KEY_W-1:0] key;
+    Frame frame;
+    bit expect_error;
+    bit busy_ok;
+    bit reset_ok;
+    bit may_lose;
+    bit answered;
+    bit lost;
+    logic [7:0] status;
+    logic [31:0] data [2];
+    longint sent_cycle;
+    longint answer_cycle;
+    int reset_mark;
+    int rules;
+    longint count_low;
+    logic [KEY_W-1:0] touched [$];
+  endclass
+
+  class Window;
+    longint opened;
+    longint closed;
+    logic [11:0] outcomes [$];
+  endclass
+
+  // RUN CONTROL
+  string test_name = "workload";
+  string case_dir = "tests/cases";
+  real clk_period = 0.9259;
+  int errors = 0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  // DUT PORTS
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+  logic [3:0] key_valid = '0;
+  logic [KEY_W-1:0] key_data [4] = '{default: '0};
+  logic [TAG_W-1:0] key_tag [4] = '{default: '0};
+  wire [3:0] key_ready;
+  wire [3:0] res_valid;
+  wire [3:0] res_hit;
+  wire [3:0] res_spill;
+  wire [RULE_W-1:0] res_rule [4];
+  wire [TAG_W-1:0] res_tag [4];
+  logic ring_in_valid = 1'b0;
+  logic [31:0] ring_in_data = '0;
+  wire ring_out_valid;
+  wire [31:0] ring_out_data;
+  wire [11:0] scan_out;
+
+  bfc_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .rst_ring_n     (rst_ring_n),
+    .scan_en        (1'b0),
+    .scan_in        (12'h000),
+    .scan_out       (scan_out),
+    .key0_valid     (key_valid[0]),
+    .key0_data      (key_data[0]),
+    .key0_tag       (key_tag[0]),
+    .key0_ready     (key_ready[0]),
+    .key1_valid     (key_valid[1]),
+    .key1_data      (key_data[1]),
+    .key1_tag       (key_tag[1]),
+    .key1_ready     (key_ready[1]),
+    .key2_valid     (key_valid[2]),
+    .key2_data      (key_data[2]),
+    .key2_tag       (key_tag[2]),
+    .key2_ready     (key_ready[2]),
+    .key3_valid     (key_valid[3]),
+    .key3_data      (key_data[3]),
+    .key3_tag       (key_tag[3]),
+    .key3_ready     (key_ready[3]),
+    .res0_valid     (res_valid[0]),
+    .res0_hit       (res_hit[0]),
+    .res0_spill     (res_spill[0]),
+    .res0_rule      (res_rule[0]),
+    .res0_tag       (res_tag[0]),
+    .res1_valid     (res_valid[1]),
+    .res1_hit       (res_hit[1]),
+    .res1_spill     (res_spill[1]),
+    .res1_rule      (res_rule[1]),
+    .res1_tag       (res_tag[1]),
+    .res2_valid     (res_valid[2]),
+    .res2_hit       (res_hit[2]),
+    .res2_spill     (res_spill[2]),
+    .res2_rule      (res_rule[2]),
+    .res2_tag       (res_tag[2]),
+    .res3_valid     (res_valid[3]),
+    .res3_hit       (res_hit[3]),
+    .res3_spill     (res_spill[3]),
+    .res3_rule      (res_rule[3]),
+    .res3_tag       (res_tag[3]),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The ring clock starts off the core grid so that the two edges drift through every phase.
+  initial begin
+    #(1.3);
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // REPORTING
+  function automatic void error(string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR at %0t ps (core cycle %0d, ring cycle %0d) %s: %s", $time, cycle, ring_cycle, test_name, text);
+    end
+  endfunction
+
+  function automatic string outcome_text(logic [11:0] outcome);
+    if (!outcome[11]) return "miss";
+    return $sformatf("%s hit of rule %0d", outcome[10] ? "spill" : "table", outcome[9:0]);
+  endfunction
+
+  // HASH
+  function automatic logic [HASH_W-1:0] hash_of(logic [KEY_W-1:0] key, logic [SEED_W-1:0] seed);
+    logic [KEY_W-1:0] mixed;
+    logic [KEY_W-1:0] first;
+    logic [KEY_W-1:0] spread;
+    logic [KEY_W-1:0] second;
+    logic [HASH_W-1:0] value;
+    mixed = key ^ seed;
+    for (int n = 0; n < KEY_W / 4; n++) first[4*n +: 4] = SBOX[4*mixed[4*n +: 4] +: 4];
+    for (int i = 0; i < KEY_W; i++) spread[i] = first[i] ^ first[(i + MIX_A) % KEY_W] ^ first[(i + MIX_B) % KEY_W];
+    for (int n = 0; n < KEY_W / 4; n++) second[4*n +: 4] = SBOX[4*spread[4*n +: 4] +: 4];
+    for (int j = 0; j < HASH_W; j++) value[j] = ^(second & HASH_MASK[j*KEY_W +: KEY_W]);
+    return value;
+  endfunction
+
+  task automatic check_hash_vectors();
+    int file;
+    int fields;
+    int count;
+    logic [31:0] kind;
+    logic [31:0] op;
+    logic [31:0] rule;
+    logic [KEY_W-1:0] key;
+    logic [SEED_W-1:0] seed;
+    logic [63:0] value;
+    logic [63:0] mask;
+    logic [HASH_W-1:0] got;
+    count = 0;
+    file = $fopen({case_dir, "/hash_vectors.txt"}, "r");
+    if (file == 0) begin
+      error({"cannot open ", case_dir, "/hash_vectors.txt"});
+      return;
+    end
+    while (!$feof(file)) begin
+      fields = $fscanf(file, "%h %h %h %h %h %h %h", kind, op, rule, key, seed, value, mask);
+      if (fields <= 0) break;
+      if (fields != 7 || kind != 1 || op != 0) begin
+        error($sformatf("hash vector %0d is not a hash vector line", count + 1));
+        break;
+      end
+      got = hash_of(key, seed);
+      if (got != value[HASH_W-1:0]) begin
+        error($sformatf("hash of key %h under seed %h is %h, vector says %h", key, seed, got, value[HASH_W-1:0]));
+      end
+      count++;
+    end
+    $fclose(file);
+    if (count == 0) error("no hash vectors read");
+    $display("hash: %0d vectors checked", count);
+  endtask
+
+  // RULE MODEL
+  rule_state_t rule_state [RULES];
+  logic [KEY_W-1:0] rule_key [RULES];
+  int installed [logic [KEY_W-1:0]];
+  Window windows [logic [KEY_W-1:0]];
+  int spill_used = 0;
+  bit epoch = 1'b0;
+  int table_acks = 0;                          // in-place inserts since the last core reset
+  int unsure_inserts = 0;                      // inserts whose outcome was lost
+  int core_reset_events = 0;
+  logic [KEY_W-1:0] known_keys [$];
+  logic [KEY_W-1:0] recent_keys [$];
+  int rebuild_rules = -1;
+  longint rebuild_cycles = 0;
+
+  initial begin
+    foreach (rule_state[r]) rule_state[r] = FREE;
+    foreach (rule_key[r]) rule_key[r] = '0;
+  end
+
+  function automatic void model_clear();
+    foreach (rule_state[r]) rule_state[r] = FREE;
+    installed.delete();
+    windows.delete();
+    spill_used = 0;
+    epoch = 1'b0;
+    table_acks = 0;
+    unsure_inserts = 0;
+  endfunction
+
+  function automatic int valid_rules();
+    int count = 0;
+    foreach (rule_state[r]) if (rule_state[r] != FREE) count++;
+    return count;
+  endfunction
+
+  function automatic logic [11:0] outcome_of(logic [KEY_W-1:0] key);
+    int rule;
+    if (!installed.exists(key)) return 12'h000;
+    rule = installed[key];
+    return {1'b1, rule_state[rule] == IN_SPILL, rule[9:0]};
+  endfunction
+
+  function automatic bit same_outcome(logic [11:0] got, logic [11:0] want);
+    return got[11] == want[11] && (!got[11] || got[10:0] == want[10:0]);
+  endfunction
+
+  function automatic void note_key(logic [KEY_W-1:0] key);
+    known_keys.push_back(key);
+    recent_keys.push_back(key);
+    if (recent_keys.size() > 4) void'(recent_keys.pop_front());
+  endfunction
+
+  // A lookup that overlaps an update of its own key may return the old or the new outcome.
+  function automatic void open_window(logic [KEY_W-1:0] key, logic [11:0] next_a, logic [11:0] next_b);
+    Window window;
+    if (windows.exists(key) && (windows[key].closed == NEVER || windows[key].closed + 2 * PIPE_LATENCY >= cycle)) begin
+      window = windows[key];
+    end else begin
+      window = new;
+      window.opened = cycle;
+      window.outcomes.push_back(outcome_of(key));
+      windows[key] = window;
+    end
+    window.closed = NEVER;
+    window.outcomes.push_back(next_a);
+    window.outcomes.push_back(next_b);
+  endfunction
+
+  function automatic void close_window(logic [KEY_W-1:0] key);
+    if (!windows.exists(key)) return;
+    windows[key].closed = cycle;
+    windows[key].outcomes.push_back(outcome_of(key));
+  endfunction
+
+  function automatic bit window_allows(logic [KEY_W-1:0] key, longint accepted, logic [11:0] got);
+    Window window;
+    if (!windows.exists(key)) return 1'b0;
+    window = windows[key];
+    if (accepted > window.closed || cycle < window.opened) return 1'b0;
+    foreach (window.outcomes[i]) if (same_outcome(got, window.outcomes[i])) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int duplicate_of(logic [KEY_W-1:0] key);
+    if (installed.exists(key)) return installed[key];
+    return -1;
+  endfunction
+
+  function automatic bit duplicate_pair(int first, int second);
+    return first != second && rule_state[first] != FREE && rule_state[second] != FREE
+           && rule_key[first] == rule_key[second];
+  endfunction
+
+  function automatic bit any_duplicate_pair();
+    int seen [logic [KEY_W-1:0]];
+    foreach (rule_state[r]) begin
+      if (rule_state[r] != FREE) begin
+        if (seen.exists(rule_key[r])) return 1'b1;
+        seen[rule_key[r]] = r;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // COUNTERS AND STALLS
+  longint hits [4] = '{default: 0};
+  longint misses [4] = '{default: 0};
+  longint stalls [4] = '{default: 0};
+  longint last_stall [4] = '{default: 0};
+  longint forced_allowed [4] = '{default: 0};
+  longint lookups_done = 0;
+  int latency_worst = 0;
+
+  function automatic longint counter_value(int select);
+    return select < 4 ? hits[select] : misses[select - 4];
+  endfunction
+
+  // CORE SIDE STATE
+  int core_low = 0;
+  bit core_judged = 1'b0;
+  bit core_in_reset = 1'b0;
+  bit walk_busy = 1'b1;
+  bit [3:0] walk_wait = '0;
+  longint release_cycle = 0;
+  pipe_mode_t pipe_mode [4] = '{default: PIPE_IDLE};
+  int idle_percent = 0;
+  logic [KEY_W-1:0] one_key [4] = '{default: '0};
+  lookup_t pending [4][$];
+  lookup_t directed [4][$];
+  int directed_open = 0;
+  bit presented_directed [4] = '{default: 1'b0};
+  logic [11:0] presented_expected [4] = '{default: '0};
+  logic [13:0] tag_count [4] = '{default: '0};
+
+  function automatic logic [KEY_W-1:0] random_key();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic logic [KEY_W-1:0] pick_key();
+    int draw;
+    logic [KEY_W-1:0] key;
+    draw = $urandom_range(99);
+    if (draw < 20 && recent_keys.size() != 0) return recent_keys[$urandom_range(recent_keys.size() - 1)];
+    if (draw < 85 && known_keys.size() != 0) begin
+      key = known_keys[$urandom_range(known_keys.size() - 1)];
+      if (draw >= 80) key[$urandom_range(KEY_W - 1)] ^= 1'b1;
+      return key;
+    end
+    return random_key();
+  endfunction
+
+  function automatic void core_reset_began();
+    walk_busy = 1'b1;
+    core_reset_events++;
+    for (int p = 0; p < 4; p++) begin
+      foreach (pending[p][i]) pending[p][i].optional = 1'b1;
+      directed_open -= directed[p].size();
+      directed[p].delete();
+    end
+  endfunction
+
+  function automatic void core_reset_ended();
+    release_cycle = cycle;
+    walk_wait = 4'hf;
+    model_clear();
+    for (int p = 0; p < 4; p++) begin
+      hits[p] = 0;
+      misses[p] = 0;
+      stalls[p] = 0;
+    end
+  endfunction
+
+  function automatic void check_result(int p);
+    lookup_t lookup;
+    logic [11:0] got;
+    logic [11:0] want;
+    while (pending[p].size() != 0 && pending[p][0].optional && pending[p][0].cycle + PIPE_LATENCY < cycle) begin
+      void'(pending[p].pop_front());
+    end
+
+    if (!res_valid[p]) begin
+      if (res_hit[p] || res_spill[p] || res_rule[p] != 0 || res_tag[p] != 0) begin
+        error($sformatf("pipe %0d: result fields hit %b spill %b rule %0d tag %h while res_valid is low",
+                        p, res_hit[p], res_spill[p], res_rule[p], res_tag[p]));
+      end
+      if (pending[p].size() != 0 && pending[p][0].cycle + PIPE_LATENCY <= cycle) begin
+        lookup = pending[p].pop_front();
+        if (!lookup.optional) begin
+          error($sformatf("pipe %0d: no result for the lookup accepted in cycle %0d (tag %h)", p, lookup.cycle, lookup.tag));
+        end
+        if (lookup.directed) directed_open--;
+      end
+      return;
+    end
+
+    if (core_in_reset) error($sformatf("pipe %0d: res_valid during core reset", p));
+    if (res_hit[p]) hits[p]++;
+    else misses[p]++;
+    if (pending[p].size() == 0) begin
+      error($sformatf("pipe %0d: result with tag %h and no lookup", p, res_tag[p]));
+      return;
+    end
+
+    lookup = pending[p].pop_front();
+    if (lookup.directed) directed_open--;
+    lookups_done++;
+    if (cycle - lookup.cycle > latency_worst) latency_worst = int'(cycle - lookup.cycle);
+    if (cycle - lookup.cycle != PIPE_LATENCY) begin
+      error($sformatf("pipe %0d: result %0d cycles after the accepting edge, not %0d", p, cycle - lookup.cycle, PIPE_LATENCY));
+    end
+    if (res_tag[p] != lookup.tag) begin
+      error($sformatf("pipe %0d: result tag %h, lookup tag %h", p, res_tag[p], lookup.tag));
+    end
+    if (!res_hit[p] && res_spill[p]) error($sformatf("pipe %0d: res_spill without res_hit", p));
+    if (lookup.optional) return;
+
+    got = {res_hit[p], res_spill[p], res_rule[p]};
+    want = outcome_of(lookup.key);
+    if (!same_outcome(got, want) && !window_allows(lookup.key, lookup.cycle, got)) begin
+      error($sformatf("pipe %0d: key %h gave %s, the rule set gives %s", p, lookup.key, outcome_text(got), outcome_text(want)));
+    end
+    if (lookup.directed && !same_outcome(got, lookup.expected)) begin
+      error($sformatf("pipe %0d: key %h gave %s, the case file expects %s", p, lookup.key, outcome_text(got),
+                      outcome_text(lookup.expected)));
+    end
+  endfunction
+
+  function automatic void track_ready(int p);
+    if (core_in_reset && key_ready[p]) error($sformatf("pipe %0d: key_ready high during core reset", p));
+    if (!rst_n || !core_judged) return;
+    if (walk_wait[p]) begin
+      if (key_ready[p]) begin
+        walk_wait[p] = 1'b0;
+        if (cycle - release_cycle < WALK_CYCLES) begin
+          error($sformatf("pipe %0d: key_ready rose %0d cycles after reset, before the %0d-cycle walk", p,
+                          cycle - release_cycle, WALK_CYCLES));
+        end
+      end else if (cycle - release_cycle > WALK_CYCLES + WALK_SLACK) begin
+        walk_wait[p] = 1'b0;
+        error($sformatf("pipe %0d: key_ready still low %0d cycles after reset", p, cycle - release_cycle));
+      end
+      if (walk_wait == 0) walk_busy = 1'b0;
+    end else if (!key_ready[p]) begin
+      stalls[p]++;
+      last_stall[p] = cycle;
+    end
+  endfunction
+
+  function automatic void accept(int p);
+    lookup_t lookup;
+    lookup.key = key_data[p];
+    lookup.tag = key_tag[p];
+    lookup.cycle = cycle;
+    lookup.optional = !rst_n;
+    lookup.directed = presented_directed[p];
+    lookup.expected = presented_expected[p];
+    pending[p].push_back(lookup);
+  endfunction
+
+  // CORE SIDE: RESET, WALK, DRIVERS AND SCOREBOARD
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    if (!rst_n) begin
+      core_low++;
+      if (core_low == 1) core_reset_began();
+      if (core_low >= CORE_SETTLE) core_judged = 1'b1;
+    end else begin
+      if (core_low != 0) core_reset_ended();
+      core_low = 0;
+    end
+    core_in_reset = core_low >= CORE_SETTLE;
+
+    for (int p = 0; p < 4; p++) begin
+      if (core_judged) begin
+        check_result(p);
+        track_ready(p);
+        if (key_valid[p] && key_ready[p]) accept(p);
+      end
+
+      if (!key_valid[p] || key_ready[p] || !core_judged) begin
+        presented_directed[p] = 1'b0;
+        if (core_judged && rst_n && directed[p].size() != 0) begin
+          presented_directed[p] = 1'b1;
+          presented_expected[p] = directed[p][0].expected;
+          key_valid[p] <= 1'b1;
+          key_data[p] <= directed[p][0].key;
+          void'(directed[p].pop_front());
+        end else if (core_judged && pipe_mode[p] == PIPE_RANDOM && $urandom_range(99) >= idle_percent) begin
+          key_valid[p] <= 1'b1;
+          key_data[p] <= pick_key();
+        end else if (core_judged && pipe_mode[p] == PIPE_ONE_KEY) begin
+          key_valid[p] <= 1'b1;
+          key_data[p] <= one_key[p];
+        end else begin
+          key_valid[p] <= 1'b0;
+          key_data[p] <= random_key();
+        end
+        tag_count[p]++;
+        key_tag[p] <= {p[1:0], tag_count[p]};
+      end
+    end
+  end
+
+  // RING SIDE STATE
+  int ring_low = 0;
+  bit ring_judged = 1'b0;
+  bit ring_in_reset = 1'b0;
+  longint ring_reset_from [$];
+  longint ring_reset_to [$];
+  Frame tx_queue [$];
+  Frame tx_frame = null;
+  int tx_index = 0;
+  int tx_idle = 0;
+  Frame forward_expected [$];
+  int forwarded = 0;
+  int forward_delay_worst = 0;
+  logic [31:0] rx_words [$];
+  longint rx_first = 0;
+  logic [31:0] rx_header = '0;
+  longint rx_header_cycle = 0;
+  Command outstanding [logic [7:0]];
+  logic [7:0] next_seq = '0;
+
+  function automatic bit ring_reset_near(longint first, longint last);
+    foreach (ring_reset_from[i]) begin
+      if (ring_reset_from[i] <= last + 2 && ring_reset_to[i] + 2 >= first) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit forward_droppable(Frame frame);
+    return frame.send_words < frame.words.size() || ring_reset_near(frame.first_cycle, frame.last_cycle + PASS_MAX);
+  endfunction
+
+  function automatic bit forward_matches(Frame frame, bit excused);
+    if (rx_words.size() > frame.send_words) return 1'b0;
+    foreach (rx_words[i]) if (rx_words[i] !== frame.words[i]) return 1'b0;
+    return rx_words.size() == frame.send_words || excused;
+  endfunction
+
+  function automatic string words_text();
+    string text = "";
+    foreach (rx_words[i]) text = {text, $sformatf(" %h", rx_words[i])};
+    return text;
+  endfunction
+
+  function automatic void take_forwarded(bit excused);
+    Frame frame;
+    int delay;
+    while (forward_expected.size() != 0) begin
+      frame = forward_expected[0];
+      if (forward_matches(frame, excused)) begin
+        void'(forward_expected.pop_front());
+        delay = int'(rx_first - frame.first_cycle);
+        forwarded++;
+        if (!excused && delay > forward_delay_worst) forward_delay_worst = delay;
+        if (!excused && (delay < PASS_MIN || delay > PASS_MAX)) begin
+          error($sformatf("forwarded frame %h came out %0d ring cycles after it went in", rx_words[0], delay));
+        end
+        return;
+      end
+      if (!forward_droppable(frame)) break;
+      void'(forward_expected.pop_front());
+    end
+    error({"ring_out frame matches no frame sent to another node:", words_text()});
+  endfunction
+
+  function automatic int response_length(logic [7:0] status);
+    if (status == ST_DONE || status == ST_DUPLICATE) return 2;
+    if (status == ST_DATA) return 3;
+    return 1;
+  endfunction
+
+  function automatic bit known_status(logic [7:0] status);
+    return status inside {ST_ACK, ST_ACK_TABLE, ST_ACK_SPILL, ST_DONE, ST_DATA, ST_BUSY, ST_FULL, ST_IN_USE,
+                          ST_DUPLICATE, ST_PEEL_FAIL, ST_RESET, ST_ERROR};
+  endfunction
+
+  function automatic void take_response(bit excused);
+    Command command;
+    logic [7:0] status;
+    logic [7:0] seq;
+    status = rx_words[0][23:16];
+    seq = rx_words[0][15:8];
+    if (rx_words.size() != rx_words[0][7:0] || rx_words.size() != response_length(status) || !known_status(status)) begin
+      if (!excused) error({"malformed response:", words_text()});
+      return;
+    end
+    if (!outstanding.exists(seq)) begin
+      error({"response to no command in flight:", words_text()});
+      return;
+    end
+    command = outstanding[seq];
+    if (!command.frame.sent || rx_first <= command.frame.last_cycle) begin
+      error({"response before its command was sent:", words_text()});
+    end
+    outstanding.delete(seq);
+    command.status = status;
+    command.data[0] = rx_words.size() > 1 ? rx_words[1] : '0;
+    command.data[1] = rx_words.size() > 2 ? rx_words[2] : '0;
+    command.answer_cycle = cycle;
+    command.answered = 1'b1;
+  endfunction
+
+  function automatic void take_frame();
+    bit excused;
+    excused = ring_reset_near(rx_first, rx_first + rx_words.size());
+    if (rx_words[0][31:24] == HOST_ID && rx_words[0][7:0] != 8'd6) take_response(excused);
+    else take_forwarded(excused);
+    rx_words.delete();
+  endfunction
+
+  // RING SIDE: RESET, MONITOR AND DRIVER
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+
+    if (!rst_ring_n) begin
+      ring_low++;
+      if (ring_low == 1) begin
+        ring_reset_from.push_back(ring_cycle);
+        ring_reset_to.push_back(NEVER);
+      end
+      if (ring_low >= RING_SETTLE) ring_judged = 1'b1;
+    end else begin
+      if (ring_low != 0) ring_reset_to[ring_reset_to.size() - 1] = ring_cycle + RING_SETTLE;
+      ring_low = 0;
+    end
+    ring_in_reset = ring_low >= RING_SETTLE;
+
+    if (ring_judged) begin
+      if (ring_in_reset && ring_out_valid) error("ring_out_valid high during ring reset");
+      if (ring_out_valid && !ring_in_reset) begin
+        if (rx_words.size() == 0) begin
+          rx_first = ring_cycle;
+          rx_header = ring_out_data;
+          rx_header_cycle = ring_cycle;
+        end
+        rx_words.push_back(ring_out_data);
+      end else if (rx_words.size() != 0) begin
+        take_frame();
+      end
+    end
+
+    if (tx_frame == null && tx_queue.size() != 0 && tx_idle >= tx_queue[0].gap
+        && (tx_queue[0].start_at == 0 || tx_queue[0].start_at <= ring_cycle + 1)) begin
+      tx_frame = tx_queue.pop_front();
+      tx_index = 0;
+    end
+    if (tx_frame != null) begin
+      if (tx_index == 0) begin
+        tx_frame.first_cycle = ring_cycle + 1;
+        if (tx_frame.foreign) forward_expected.push_back(tx_frame);
+      end
+      ring_in_valid <= 1'b1;
+      ring_in_data <= tx_frame.words[tx_index];
+      tx_index++;
+      tx_idle = 0;
+      if (tx_index >= tx_frame.send_words) begin
+        tx_frame.last_cycle = ring_cycle + 1;
+        tx_frame.sent = 1'b1;
+        tx_frame = null;
+      end
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= $urandom;
+      tx_idle++;
+    end
+  end
+
+  // FRAMES
+  function automatic Frame foreign_frame(int length);
+    Frame frame;
+    logic [7:0] destination;
+    frame = new;
+    do destination = 8'($urandom); while (destination == NODE_ID || destination == HOST_ID);
+    if (length == 6 && $urandom_range(3) == 0) destination = HOST_ID;
+    frame.words.push_back({destination, 8'($urandom), 8'($urandom), 8'(length)});
+    for (int i = 1; i < length; i++) frame.words.push_back($urandom);
+    frame.send_words = length;
+    frame.foreign = 1'b1;
+    return frame;
+  endfunction
+
+  // Each payload word reads as a complete command header for this node, so a node that takes one as a header answers.
+  function automatic Frame decoy_frame(logic [7:0] destination);
+    Frame frame;
+    frame = new;
+    frame.words.push_back({destination, 8'h01, 8'($urandom), 8'd6});
+    frame.words.push_back({NODE_ID, OP_SEED, QUIET_SEQ | 8'h11, 8'd5});
+    frame.words.push_back({NODE_ID, OP_READ, QUIET_SEQ | 8'h12, 8'd4});
+    frame.words.push_back({NODE_ID, OP_DELETE, QUIET_SEQ | 8'h13, 8'd3});
+    frame.words.push_back({NODE_ID, OP_DELETE, QUIET_SEQ | 8'h14, 8'd2});
+    frame.words.push_back({NODE_ID, OP_REBUILD, QUIET_SEQ | 8'h15, 8'd1});
+    frame.send_words = 6;
+    frame.foreign = 1'b1;
+    return frame;
+  endfunction
+
+  function automatic logic [7:0] take_seq();
+    logic [7:0] seq;
+    seq = next_seq;
+    next_seq = next_seq == QUIET_SEQ - 1 ? 8'd0 : next_seq + 8'd1;
+    return seq;
+  endfunction
+
+  function automatic Command new_command(logic [7:0] op, logic [31:0] arg, logic [KEY_W-1:0] key);
+    Command command;
+    logic [31:0] payload [$];
+    command = new;
+    command.op = op;
+    command.arg = arg;
+    command.key = key;
+    command.seq = take_seq();
+    case (op)
+      OP_SEED: payload = '{key[31:0], key[63:32], key[95:64], {8'h00, key[119:96]}};
+      OP_ADD, OP_INSERT: payload = '{{22'b0, arg[9:0]}, key[31:0], key[63:32], key[95:64], {8'h00, key[119:96]}};
+      OP_DELETE: payload = '{{22'b0, arg[9:0]}};
+      OP_READ: payload = '{arg};
+      default: payload = '{};
+    endcase
+    command.frame = new;
+    command.frame.words.push_back({NODE_ID, op, command.seq, 8'(payload.size() + 1)});
+    foreach (payload[i]) command.frame.words.push_back(payload[i]);
+    command.frame.send_words = command.frame.words.size();
+    if (op == OP_ADD || op == OP_INSERT) note_key(key);
+    return command;
+  endfunction
+
+  // Frames that the node must drop or answer with ERROR; the words are given whole.
+  function automatic Command raw_command(logic [31:0] words [$], bit answered);
+    Command command;
+    command = new;
+    command.op = words[0][23:16];
+    command.seq = answered ? take_seq() : QUIET_SEQ | 8'($urandom_range(15));
+    words[0][15:8] = command.seq;
+    command.expect_error = 1'b1;
+    command.frame = new;
+    command.frame.words = words;
+    command.frame.send_words = words.size();
+    return command;
+  endfunction
+
+  // COMMANDS
+  function automatic void model_begin(Command command);
+    int rule;
+    rule = command.arg[9:0];
+    if (command.expect_error) return;
+    case (command.op)
+      OP_INSERT: begin
+        if (rule_state[rule] == FREE && duplicate_of(command.key) < 0) begin
+          command.touched.push_back(command.key);
+          open_window(command.key, {2'b10, rule[9:0]}, {2'b11, rule[9:0]});
+        end
+      end
+      OP_DELETE: begin
+        if (rule_state[rule] == IN_TABLE || rule_state[rule] == IN_SPILL) begin
+          command.touched.push_back(rule_key[rule]);
+          open_window(rule_key[rule], 12'h000, 12'h000);
+        end
+      end
+      OP_REBUILD: begin
+        foreach (rule_state[r]) begin
+          if (rule_state[r] == STAGED || rule_state[r] == IN_SPILL) begin
+            command.touched.push_back(rule_key[r]);
+            open_window(rule_key[r], {2'b10, 10'(r)}, {2'b10, 10'(r)});
+          end
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  task automatic command_start(Command command);
+    command.sent_cycle = cycle;
+    command.reset_mark = core_reset_events;
+    command.rules = valid_rules();
+    if (command.op == OP_READ) command.count_low = counter_value(command.arg < 8 ? int'(command.arg) : 0);
+    model_begin(command);
+    if (command.seq < QUIET_SEQ) outstanding[command.seq] = command;
+    tx_queue.push_back(command.frame);
+  endtask
+
+  task automatic command_wait(Command command);
+    longint deadline;
+    deadline = cycle + (command.op == OP_REBUILD ? REBUILD_LIMIT : COMMAND_LIMIT);
+    while (!command.answered && cycle < deadline) @(posedge clk);
+    while (!command.frame.sent) @(posedge clk);
+    if (command.answered) return;
+    command.lost = 1'b1;
+    if (outstanding.exists(command.seq) && outstanding[command.seq] == command) outstanding.delete(command.seq);
+  endtask
+
+  function automatic void expect_status(Command command, logic [7:0] want);
+    if (command.status != want) begin
+      error($sformatf("command %h (seq %h, rule %0d) answered %h, expected %h", command.op, command.seq,
+                      command.arg[9:0], command.status, want));
+    end
+  endfunction
+
+  function automatic void check_read(Command command);
+    longint value;
+    logic [31:0] word;
+    if (command.status != ST_DATA) begin
+      expect_status(command, ST_DATA);
+      return;
+    end
+    if (command.arg < 8) begin
+      value = {command.data[1][15:0], command.data[0]};
+      if (command.data[1][31:16] != 0 || value < command.count_low || value > counter_value(int'(command.arg))) begin
+        error($sformatf("READ %0d gave %0d, the bench counted %0d to %0d", command.arg, value, command.count_low,
+                        counter_value(int'(command.arg))));
+      end
+    end else begin
+      word = {23'b0, 1'b0, epoch, 2'b0, 5'(spill_used)};
+      if (command.data[0] != word || command.data[1] != 0) begin
+        error($sformatf("READ status gave %h %h, expected %h (epoch %0d, %0d spill entries)", command.data[1],
+                        command.data[0], word, epoch, spill_used));
+      end
+    end
+  endfunction
+
+  function automatic void apply_response(Command command);
+    int rule;
+    int other;
+    logic [KEY_W-1:0] key;
+    rule = command.arg[9:0];
+    key = command.key;
+    case (command.op)
+      OP_SEED: expect_status(command, ST_ACK);
+
+      OP_ADD, OP_INSERT: begin
+        other = duplicate_of(key);
+        if (rule_state[rule] != FREE) begin
+          expect_status(command, ST_IN_USE);
+        end else if (other >= 0) begin
+          expect_status(command, ST_DUPLICATE);
+          if (command.data[0] != {22'b0, 10'(other)}) begin
+            error($sformatf("DUPLICATE data %h, installed rule is %0d", command.data[0], other));
+          end
+        end else if (command.op == OP_ADD) begin
+          expect_status(command, ST_ACK);
+          if (command.status == ST_ACK) begin
+            rule_state[rule] = STAGED;
+            rule_key[rule] = key;
+          end
+        end else if (command.status == ST_ACK_TABLE) begin
+          rule_state[rule] = IN_TABLE;
+          rule_key[rule] = key;
+          installed[key] = rule;
+          table_acks++;
+        end else if (command.status == ST_ACK_SPILL && spill_used < SPILL_N) begin
+          rule_state[rule] = IN_SPILL;
+          rule_key[rule] = key;
+          installed[key] = rule;
+          spill_used++;
+        end else if (!(command.status == ST_FULL && spill_used == SPILL_N)) begin
+          error($sformatf("INSERT of rule %0d answered %h with %0d of %0d spill entries in use", rule, command.status,
+                          spill_used, SPILL_N));
+        end
+      end
+
+      OP_DELETE: begin
+        expect_status(command, ST_ACK);
+        if (command.status == ST_ACK && rule_state[rule] != FREE) begin
+          if (rule_state[rule] == IN_SPILL) spill_used--;
+          if (rule_state[rule] != STAGED && installed.exists(rule_key[rule]) && installed[rule_key[rule]] == rule) begin
+            installed.delete(rule_key[rule]);
+          end
+          rule_state[rule] = FREE;
+        end
+      end
+
+      OP_REBUILD: begin
+        if (command.status == ST_DUPLICATE) begin
+          if (!duplicate_pair(int'(command.data[0][9:0]), int'(command.data[0][25:16])) || command.data[0][15:10] != 0
+              || command.data[0][31:26] != 0) begin
+            error($sformatf("REBUILD answered DUPLICATE %h, which names no two rules with one key", command.data[0]));
+          end
+        end else if (any_duplicate_pair()) begin
+          expect_status(command, ST_DUPLICATE);
+        end else if (command.status == ST_DONE) begin
+          if (command.data[0] == 0) error("REBUILD answered DONE with a cycle count of 0");
+          if (command.rules > rebuild_rules) begin
+            rebuild_rules = command.rules;
+            rebuild_cycles = command.data[0];
+          end
+          foreach (rule_state[r]) begin
+            if (rule_state[r] == STAGED || rule_state[r] == IN_SPILL) begin
+              rule_state[r] = IN_TABLE;
+              installed[rule_key[r]] = r;
+            end
+          end
+          spill_used = 0;
+          epoch = ~epoch;
+        end else if (command.status != ST_PEEL_FAIL) begin
+          expect_status(command, ST_DONE);
+        end
+      end
+
+      OP_READ: check_read(command);
+
+      default: expect_status(command, ST_ERROR);
+    endcase
+  endfunction
+
+  task automatic command_finish(Command command);
+    command_wait(command);
+    if (command.lost) begin
+      if (!command.may_lose) error($sformatf("no response to command %h (seq %h)", command.op, command.seq));
+    end else if (command.status == ST_BUSY && command.busy_ok) begin
+    end else if (command.status == ST_RESET && command.reset_ok) begin
+    end else if (command.reset_mark != core_reset_events) begin
+      if (!command.reset_ok) error($sformatf("command %h crossed a core reset it was not meant to", command.op));
+    end else if (command.expect_error) begin
+      expect_status(command, ST_ERROR);
+    end else begin
+      apply_response(command);
+    end
+    foreach (command.touched[i]) begin
+      if (command.lost) begin
+        if (windows.exists(command.touched[i])) windows[command.touched[i]].closed = NEVER;
+      end else begin
+        close_window(command.touched[i]);
+      end
+    end
+  endtask
+
+  task automatic exchange(input logic [7:0] op, input logic [31:0] arg, input logic [KEY_W-1:0] key,
+                          output Command command_out);
+    command_out = new_command(op, arg, key);
+    command_start(command_out);
+    command_finish(command_out);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_tx_idle();
+    while (tx_queue.size() != 0 || tx_frame != null) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_forwarded();
+    longint deadline;
+    wait_tx_idle();
+    deadline = ring_cycle + 64;
+    while (forward_expected.size() != 0 && ring_cycle < deadline) @(posedge ring_clk);
+    while (forward_expected.size() != 0 && forward_droppable(forward_expected[0])) void'(forward_expected.pop_front());
+    if (forward_expected.size() != 0) begin
+      error($sformatf("%0d frames for other nodes never came out, the first %h", forward_expected.size(),
+                      forward_expected[0].words[0]));
+      forward_expected.delete();
+    end
+  endtask
+
+  // LOOKUP CONTROL
+  task automatic wait_directed();
+    longint deadline;
+    deadline = cycle + 20000;
+    while (directed_open != 0 && cycle < deadline) @(posedge clk);
+    if (directed_open != 0) error($sformatf("%0d case file lookups never completed", directed_open));
+  endtask
+
+  task automatic look_up(int p, logic [KEY_W-1:0] key, logic [11:0] expected);
+    lookup_t lookup;
+    lookup.key = key;
+    lookup.expected = expected;
+    lookup.directed = 1'b1;
+    directed[p].push_back(lookup);
+    directed_open++;
+  endtask
+
+  task automatic set_traffic(pipe_mode_t mode);
+    for (int p = 0; p < 4; p++) pipe_mode[p] = mode;
+  endtask
+
+  task automatic drain_lookups();
+    longint deadline;
+    set_traffic(PIPE_IDLE);
+    deadline = cycle + 2000;
+    while (cycle < deadline && (pending[0].size() + pending[1].size() + pending[2].size() + pending[3].size() != 0
+                                || directed_open != 0)) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic wait_walk();
+    longint deadline;
+    deadline = cycle + 4 * WALK_CYCLES;
+    while ((walk_busy || !rst_n) && cycle < deadline) @(posedge clk);
+    if (walk_busy) error("reset walk never ended");
+  endtask
+
+  // RESETS
+  // Resets change on the falling ring edge, so that the node samples a change at the next rising edge.
+  task automatic hold_reset(bit core, bit ring, bit level);
+    if (core) rst_n = level;
+    if (ring) rst_ring_n = level;
+  endtask
+
+  task automatic at_ring_cycle(longint target);
+    @(negedge ring_clk);
+    while (ring_cycle + 1 < target) @(negedge ring_clk);
+  endtask
+
+  task automatic pulse_reset(bit core, bit ring, int length);
+    @(negedge ring_clk);
+    hold_reset(core, ring, 1'b0);
+    repeat (length) @(negedge ring_clk);
+    hold_reset(core, ring, 1'b1);
+  endtask
+
+  task automatic start_run();
+    repeat (RESET_CYCLES) @(negedge ring_clk);
+    hold_reset(1'b1, 1'b1, 1'b1);
+    @(posedge ring_clk);
+    wait_walk();
+  endtask
+
+  // SCENARIOS
+  task automatic play_case(string name, int read_every);
+    int file;
+    int fields;
+    int line;
+    int commands;
+    logic [31:0] kind;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [KEY_W-1:0] key;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] mask;
+    Command command_done;
+    file = $fopen({case_dir, "/", name, ".txt"}, "r");
+    if (file == 0) begin
+      error({"cannot open ", case_dir, "/", name, ".txt"});
+      return;
+    end
+    line = 0;
+    commands = 0;
+    while (!$feof(file)) begin
+      fields = $fscanf(file, "%h %h %h %h %h %h %h", kind, first, second, key, status, data, mask);
+      if (fields <= 0) break;
+      line++;
+      if (fields != 7) begin
+        error($sformatf("%s.txt line %0d does not hold seven fields", name, line));
+        break;
+      end
+      if (kind == 1) begin
+        wait_directed();
+        exchange(first[7:0], second, key, command_done);
+        if (command_done.lost || command_done.status != status[7:0] || (command_done.data[0] & mask) != (data & mask)) begin
+          error($sformatf("%s.txt line %0d: command %h answered %h %h, the case file expects %h %h under %h", name, line,
+                          first[7:0], command_done.status, command_done.data[0], status[7:0], data, mask));
+        end
+        commands++;
+        if (read_every != 0 && commands % read_every == 0) exchange(OP_READ, $urandom_range(8), '0, command_done);
+      end else if (kind == 2) begin
+        look_up(int'(first[1:0]), key, {status[1:0], data[9:0]});
+      end else begin
+        error($sformatf("%s.txt line %0d has kind %0d", name, line, kind));
+        break;
+      end
+    end
+    $fclose(file);
+    wait_directed();
+    $display("%s: %0d case lines played", name, line);
+  endtask
+
+  // DIRECTED HELPERS
+  task automatic insert_rules(int first, int count, int stride);
+    Command command_done;
+    for (int i = 0; i < count; i++) exchange(OP_INSERT, first + i * stride, random_key(), command_done);
+  endtask
+
+  task automatic add_rules(int first, int count, int stride);
+    Command command_done;
+    for (int i = 0; i < count; i++) exchange(OP_ADD, first + i * stride, random_key(), command_done);
+  endtask
+
+  task automatic look_up_all(int pipes);
+    int p;
+    p = 0;
+    foreach (rule_state[r]) begin
+      if (rule_state[r] == IN_TABLE || rule_state[r] == IN_SPILL) begin
+        look_up(p, rule_key[r], outcome_of(rule_key[r]));
+        p = (p + 1) % pipes;
+      end
+    end
+    wait_directed();
+  endtask
+
+  function automatic int free_rule();
+    int rule;
+    do rule = $urandom_range(RULES - 1); while (rule_state[rule] != FREE);
+    return rule;
+  endfunction
+
+  // Learns where an insert whose answer was lost went, from the spill count.
+  task automatic settle_insert(Command lost);
+    Command again;
+    Command reading;
+    int previous;
+    if (lost.reset_mark != core_reset_events) return;
+    previous = spill_used;
+    again = new_command(OP_INSERT, lost.arg, lost.key);
+    command_start(again);
+    command_wait(again);
+    if (again.lost) begin
+      error("repeated INSERT got no response");
+    end else if (again.status == ST_IN_USE) begin
+      exchange(OP_READ, STATUS_SELECT, '0, reading);
+      if (reading.status == ST_DATA && int'(reading.data[0][4:0]) == previous + 1) begin
+        rule_state[lost.arg[9:0]] = IN_SPILL;
+        spill_used++;
+      end else begin
+        rule_state[lost.arg[9:0]] = IN_TABLE;
+        table_acks++;
+      end
+      rule_key[lost.arg[9:0]] = lost.key;
+      installed[lost.key] = lost.arg[9:0];
+      exchange(OP_READ, STATUS_SELECT, '0, reading);
+    end else begin
+      apply_response(again);
+    end
+    foreach (again.touched[i]) close_window(again.touched[i]);
+    foreach (lost.touched[i]) close_window(lost.touched[i]);
+  endtask
+
+  // RUN: WORKLOAD AND CASE FILES
+  task automatic run_case(string name, int read_every);
+    start_run();
+    set_traffic(PIPE_RANDOM);
+    play_case(name, read_every);
+  endtask
+
+  // RUN: RING
+  task automatic dr7_around(Command command_sent);
+    for (int i = 0; i < 2; i++) tx_queue.push_back(foreign_frame($urandom_range(1, 6)));
+    command_start(command_sent);
+    for (int i = 0; i < 6; i++) tx_queue.push_back(foreign_frame(i == 2 ? 6 : $urandom_range(1, 6)));
+    command_finish(command_sent);
+    for (int i = 0; i < 2; i++) tx_queue.push_back(foreign_frame(6));
+    wait_forwarded();
+  endtask
+
+  task automatic run_ring();
+    Command first;
+    Command second;
+    Command probe;
+    Frame frame;
+    int rule;
+    int target;
+    logic [KEY_W-1:0] key;
+    logic [31:0] words [$];
+    start_run();
+    set_traffic(PIPE_RANDOM);
+    idle_percent = 10;
+    insert_rules(1, 8, 37);
+
+    // foreign frames around each kind of response
+    dr7_around(new_command(OP_READ, 0, '0));
+    dr7_around(new_command(OP_READ, STATUS_SELECT, '0));
+    dr7_around(new_command(OP_INSERT, free_rule(), random_key()));
+    dr7_around(new_command(OP_ADD, free_rule(), random_key()));
+    dr7_around(new_command(OP_DELETE, 38, '0));
+    dr7_around(raw_command('{{NODE_ID, 8'h07, 8'h00, 8'd1}}, 1'b1));
+    dr7_around(new_command(OP_REBUILD, 0, '0));
+    $display("ring: %0d frames forwarded, worst delay %0d ring cycles", forwarded, forward_delay_worst);
+
+    // back-to-back commands
+    first = new_command(OP_REBUILD, 0, '0);
+    second = new_command(OP_DELETE, 1, '0);
+    second.busy_ok = 1'b1;
+    command_start(first);
+    command_start(second);
+    command_finish(second);
+    expect_status(second, ST_BUSY);
+    command_finish(first);
+
+    rule = free_rule();
+    do target = free_rule(); while (target == rule);
+    first = new_command(OP_INSERT, target, random_key());
+    second = new_command(OP_ADD, rule, random_key());
+    second.busy_ok = 1'b1;
+    command_start(first);
+    command_start(second);
+    command_finish(second);
+    expect_status(second, ST_BUSY);
+    command_finish(first);
+    exchange(OP_ADD, rule, random_key(), probe);
+
+    first = new_command(OP_READ, STATUS_SELECT, '0);
+    second = new_command(OP_DELETE, 75, '0);
+    second.busy_ok = 1'b1;
+    command_start(first);
+    command_start(second);
+    command_finish(second);
+    command_finish(first);
+    $display("ring: READ then DELETE back to back, DELETE answered %h", second.status);
+
+    // aborted frames
+    for (int length = 1; length < 6; length++) begin
+      first = new_command(OP_ADD, rule + 1, random_key());
+      outstanding.delete(first.seq);
+      first.frame.send_words = length;
+      first.frame.words[0][15:8] = QUIET_SEQ | 8'(length);
+      tx_queue.push_back(first.frame);
+      frame = foreign_frame(6);
+      frame.send_words = length;
+      tx_queue.push_back(frame);
+    end
+    wait_forwarded();
+    exchange(OP_ADD, rule + 1, random_key(), probe);
+
+    // wrong lengths and unknown opcodes
+    command_finish_raw('{{NODE_ID, OP_READ, 8'h00, 8'd3}, 32'd8, 32'd0}, 1'b1);
+    command_finish_raw('{{NODE_ID, OP_DELETE, 8'h00, 8'd6}, 32'd1, 32'd0, 32'd0, 32'd0, 32'd0}, 1'b1);
+    command_finish_raw('{{NODE_ID, OP_REBUILD, 8'h00, 8'd2}, 32'd0}, 1'b1);
+    command_finish_raw('{{NODE_ID, OP_ADD, 8'h00, 8'd5}, 32'd300, 32'd1, 32'd2, 32'd3}, 1'b1);
+    command_finish_raw('{{NODE_ID, OP_SEED, 8'h00, 8'd2}, 32'd1}, 1'b1);
+    command_finish_raw('{{NODE_ID, 8'h00, 8'h00, 8'd1}}, 1'b1);
+    command_finish_raw('{{NODE_ID, 8'h3f, 8'h00, 8'd2}, 32'd0}, 1'b1);
+    command_finish_raw('{{NODE_ID, OP_READ, 8'h00, 8'd2}, 32'd8, 32'd8}, 1'b0);
+    command_finish_raw('{{NODE_ID, OP_DELETE, 8'h00, 8'd2}, 32'd1, 32'd1, 32'd1}, 1'b0);
+    wait_ring_cycles(40);
+    exchange(OP_READ, STATUS_SELECT, '0, probe);
+
+    // ring reset at each word of a six-word frame
+    for (int position = 0; position < 6; position++) begin
+      frame = decoy_frame(8'h21);
+      tx_queue.push_back(frame);
+      tx_queue.push_back(decoy_frame(8'h22));
+      frame.start_at = ring_cycle + 4;
+      at_ring_cycle(frame.start_at + position);
+      hold_reset(1'b0, 1'b1, 1'b0);
+      repeat (RESET_CYCLES) @(negedge ring_clk);
+      hold_reset(1'b0, 1'b1, 1'b1);
+      wait_forwarded();
+      exchange(OP_INSERT, free_rule(), random_key(), probe);
+    end
+
+    for (int position = 0; position < 6; position++) begin
+      target = free_rule();
+      key = random_key();
+      first = new_command(OP_ADD, target, key);
+      first.frame.words[0][15:8] = QUIET_SEQ | 8'h1f;
+      tx_queue.push_back(first.frame);
+      tx_queue.push_back(decoy_frame(8'h23));
+      first.frame.start_at = ring_cycle + 4;
+      at_ring_cycle(first.frame.start_at + position);
+      hold_reset(1'b0, 1'b1, 1'b0);
+      repeat (RESET_CYCLES) @(negedge ring_clk);
+      hold_reset(1'b0, 1'b1, 1'b1);
+      wait_forwarded();
+      wait_ring_cycles(20);
+      probe = new_command(OP_ADD, target, key);
+      probe.busy_ok = 1'b0;
+      command_start(probe);
+      command_wait(probe);
+      if (probe.lost) begin
+        error("ADD after a ring reset got no response");
+      end else if (probe.status == ST_IN_USE && position >= 3) begin
+        rule_state[target] = STAGED;
+        rule_key[target] = key;
+      end else begin
+        apply_response(probe);
+      end
+    end
+    exchange(OP_READ, STATUS_SELECT, '0, probe);
+    exchange(OP_REBUILD, 0, '0, probe);
+    look_up_all(4);
+  endtask
+
+  task automatic command_finish_raw(logic [31:0] words [$], bit answered);
+    Command command_sent;
+    command_sent = raw_command(words, answered);
+    command_start(command_sent);
+    if (answered) command_finish(command_sent);
+    else wait_tx_idle();
+  endtask
+
+  // RUN: CORE RESET
+  task automatic run_core_reset();
+    Command running;
+    Command probe;
+    Command during;
+    int target;
+    start_run();
+    set_traffic(PIPE_RANDOM);
+    idle_percent = 5;
+    add_rules(0, 48, 21);
+    exchange(OP_REBUILD, 0, '0, probe);
+    insert_rules(3, 8, 17);
+
+    // core reset in the middle of a rebuild
+    running = new_command(OP_REBUILD, 0, '0);
+    running.reset_ok = 1'b1;
+    command_start(running);
+    repeat (600) @(posedge clk);
+    pulse_reset(1'b1, 1'b0, RESET_CYCLES);
+    during = new_command(OP_READ, STATUS_SELECT, '0);
+    during.busy_ok = 1'b1;
+    command_start(during);
+    command_finish(running);
+    expect_status(running, ST_RESET);
+    command_finish(during);
+    expect_status(during, ST_BUSY);
+    target = free_rule();
+    during = new_command(OP_ADD, target, random_key());
+    during.busy_ok = 1'b1;
+    command_start(during);
+    command_finish(during);
+    if (walk_busy) expect_status(during, ST_BUSY);
+    wait_walk();
+    exchange(OP_READ, STATUS_SELECT, '0, probe);
+    exchange(OP_ADD, target, random_key(), probe);
+
+    // commands while the core is held in reset
+    insert_rules(5, 6, 29);
+    @(negedge ring_clk);
+    hold_reset(1'b1, 1'b0, 1'b0);
+    wait_ring_cycles(6);
+    during = new_command(OP_READ, 0, '0);
+    during.busy_ok = 1'b1;
+    command_start(during);
+    command_finish(during);
+    expect_status(during, ST_BUSY);
+    @(negedge ring_clk);
+    hold_reset(1'b1, 1'b0, 1'b1);
+    wait_walk();
+    look_up_all(4);
+
+    // core reset in mid-traffic with a command crossing
+    insert_rules(7, 6, 31);
+    running = new_command(OP_INSERT, free_rule(), random_key());
+    running.reset_ok = 1'b1;
+    running.busy_ok = 1'b1;
+    command_start(running);
+    while (!running.frame.sent) @(posedge ring_clk);
+    wait_ring_cycles(1);
+    pulse_reset(1'b1, 1'b0, RESET_CYCLES);
+    command_finish(running);
+    wait_walk();
+    insert_rules(9, 6, 33);
+
+    // ring reset alone in the middle of a response
+    running = new_command(OP_READ, STATUS_SELECT, '0);
+    running.may_lose = 1'b1;
+    command_start(running);
+    while (!(rx_words.size() != 0 && rx_header[15:8] == running.seq) && !running.answered) @(negedge ring_clk);
+    hold_reset(1'b0, 1'b1, 1'b0);
+    repeat (RESET_CYCLES) @(negedge ring_clk);
+    hold_reset(1'b0, 1'b1, 1'b1);
+    command_finish(running);
+    wait_ring_cycles(4);
+    exchange(OP_READ, STATUS_SELECT, '0, probe);
+    look_up_all(4);
+
+    // ring reset alone while an insert runs in the core
+    running = new_command(OP_INSERT, free_rule(), random_key());
+    running.may_lose = 1'b1;
+    command_start(running);
+    while (!running.frame.sent) @(posedge ring_clk);
+    pulse_reset(1'b0, 1'b1, RESET_CYCLES);
+    command_wait(running);
+    if (running.lost) settle_insert(running);
+    else command_finish(running);
+    wait_ring_cycles(4);
+    look_up_all(4);
+  endtask
+
+  // RUN: ONE BANK
+  task automatic run_one_bank();
+    Command probe;
+    Command deleting;
+    logic [KEY_W-1:0] key;
+    longint previous;
+    longint forced_rebuild;
+    int bank_words;
+    int victim;
+    start_run();
+    for (int p = 1; p < 4; p++) pipe_mode[p] = PIPE_RANDOM;
+
+    key = random_key();
+    exchange(OP_INSERT, 5, key, probe);
+    expect_status(probe, ST_ACK_TABLE);
+    one_key[0] = key;
+    pipe_mode[0] = PIPE_ONE_KEY;
+    forced_allowed[0] = NEVER;
+
+    bank_words = 40;
+    add_rules(16, bank_words, 5);
+    add_rules(256, 8, 3);
+    add_rules(512, 8, 7);
+    add_rules(768, 8, 11);
+
+    previous = stalls[0];
+    exchange(OP_REBUILD, 0, '0, probe);
+    forced_rebuild = stalls[0] - previous;
+    $display("one_bank: %0d forced bubbles on pipe 0 during the rebuild, %0d bank-0 key words", forced_rebuild, bank_words);
+    if (forced_rebuild < bank_words) error($sformatf("only %0d forced bubbles for %0d bank-0 key words", forced_rebuild, bank_words));
+    look_up_all(4);
+
+    // delete acknowledge behind a forced bubble
+    victim = 16 + 5 * 7;
+    recent_keys.push_back(rule_key[victim]);
+    previous = stalls[0];
+    deleting = new_command(OP_DELETE, victim, '0);
+    command_start(deleting);
+    command_finish(deleting);
+    $display("one_bank: %0d forced bubbles on pipe 0 during the delete", stalls[0] - previous);
+    if (stalls[0] == previous) error("delete acknowledged with no forced bubble on pipe 0");
+    else if (deleting.answer_cycle < last_stall[0] + PIPE_LATENCY + 8) error("delete acknowledged previous its key word could land");
+
+    previous = stalls[0];
+    exchange(OP_DELETE, 5, '0, probe);
+    $display("one_bank: %0d forced bubbles on pipe 0 while its own rule was deleted", stalls[0] - previous);
+    look_up_all(4);
+    repeat (200) @(posedge clk);
+  endtask
+
+  // RUN: RESETS
+  task automatic first_cycle_command(bit core, bit ring);
+    Command probe;
+    probe = new_command(OP_READ, STATUS_SELECT, '0);
+    probe.may_lose = ring;
+    probe.busy_ok = 1'b1;
+    @(negedge ring_clk);
+    hold_reset(core, ring, 1'b0);
+    repeat (RESET_CYCLES - 1) @(negedge ring_clk);
+    probe.frame.start_at = ring_cycle + 2;
+    command_start(probe);
+    @(negedge ring_clk);
+    hold_reset(core, ring, 1'b1);
+    command_finish(probe);
+    if (core && !probe.lost) expect_status(probe, ST_BUSY);
+    wait_walk();
+  endtask
+
+  task automatic run_resets();
+    Command running;
+    Command probe;
+    longint target;
+    bit core;
+    bit ring;
+
+    // both resets from the random start, with a frame in the first ring cycle after them
+    running = new_command(OP_READ, STATUS_SELECT, '0);
+    running.may_lose = 1'b1;
+    running.busy_ok = 1'b1;
+    running.frame.start_at = RESET_CYCLES + 1;
+    command_start(running);
+    start_run();
+    command_finish(running);
+    set_traffic(PIPE_RANDOM);
+    insert_rules(2, 6, 41);
+    exchange(OP_READ, STATUS_SELECT, '0, probe);
+
+    // each reset alone and together, at the minimum length in mid-traffic
+    first_cycle_command(1'b1, 1'b0);
+    insert_rules(3, 6, 43);
+    first_cycle_command(1'b0, 1'b1);
+    exchange(OP_READ, STATUS_SELECT, '0, probe);
+    look_up_all(4);
+    for (int i = 0; i < 4; i++) tx_queue.push_back(foreign_frame(6));
+    first_cycle_command(1'b1, 1'b1);
+    wait_forwarded();
+    insert_rules(4, 4, 47);
+
+    // a frame sent whole inside a ring reset is dropped
+    @(negedge ring_clk);
+    hold_reset(1'b0, 1'b1, 1'b0);
+    wait_ring_cycles(3);
+    running = new_command(OP_READ, STATUS_SELECT, '0);
+    running.frame.words[0][15:8] = QUIET_SEQ | 8'h0e;
+    tx_queue.push_back(running.frame);
+    wait_tx_idle();
+    wait_ring_cycles(3);
+    @(negedge ring_clk);
+    hold_reset(1'b0, 1'b1, 1'b1);
+    wait_ring_cycles(2);
+
+    // a reset in each ring cycle of a command crossing
+    for (int offset = -6; offset <= 14; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        core = kind != 1;
+        ring = kind != 0;
+        running = new_command(OP_INSERT, free_rule(), random_key());
+        running.may_lose = ring;
+        running.reset_ok = core;
+        running.busy_ok = core;
+        running.frame.start_at = ring_cycle + 10;
+        command_start(running);
+        target = running.frame.start_at + running.frame.send_words - 1 + offset;
+        at_ring_cycle(target);
+        hold_reset(core, ring, 1'b0);
+        repeat (RESET_CYCLES) @(negedge ring_clk);
+        hold_reset(core, ring, 1'b1);
+        if (core) begin
+          command_finish(running);
+          wait_walk();
+        end else begin
+          command_wait(running);
+          if (running.lost) settle_insert(running);
+          else command_finish(running);
+        end
+        exchange(OP_INSERT, free_rule(), random_key(), probe);
+      end
+    end
+    exchange(OP_READ, STATUS_SELECT, '0, probe);
+    look_up_all(4);
+  endtask
+
+  // END OF RUN
+  task automatic finish_run();
+    Command probe;
+    drain_lookups();
+    wait_forwarded();
+    for (int select = 0; select <= 8; select++) exchange(OP_READ, select, '0, probe);
+    for (int p = 0; p < 4; p++) begin
+      if (stalls[p] < table_acks || stalls[p] > table_acks + unsure_inserts + forced_allowed[p]) begin
+        error($sformatf("pipe %0d: key_ready low in %0d cycles after the walk, for %0d in-place inserts", p, stalls[p],
+                        table_acks));
+      end
+    end
+    foreach (outstanding[seq]) error($sformatf("command with seq %h never answered", seq));
+    $display("%s: %0d lookups checked, %0d frames forwarded, worst latency %0d", test_name, lookups_done, forwarded,
+             latency_worst);
+  endtask
+
+  function automatic longint stall_excess();
+    longint worst = 0;
+    for (int p = 0; p < 4; p++) if (stalls[p] - table_acks > worst) worst = stalls[p] - table_acks;
+    return worst;
+  endfunction
+
+  // MAIN
+  initial begin
+    longint excess;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    check_hash_vectors();
+
+    case (test_name)
+      "workload": run_case("workload", 32);
+      "product", "dr1", "duplicate", "delete_repeat", "peel_fail", "spill": begin
+        idle_percent = 10;
+        run_case(test_name, 0);
+      end
+      "ring": run_ring();
+      "core_reset": run_core_reset();
+      "one_bank": run_one_bank();
+      "resets": run_resets();
+      default: begin
+        error({"unknown test ", test_name});
+        start_run();
+      end
+    endcase
+
+    excess = stall_excess();
+    finish_run();
+    if (test_name == "workload") begin
+      $display("FIGURE lookup_latency %0d", latency_worst);
+      $display("FIGURE stall_excess %0d", excess);
+      $display("FIGURE rebuild_cycles %0d", rebuild_cycles);
+      $display("workload: rebuild of %0d rules took %0d cycles", rebuild_rules, rebuild_cycles);
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    longint limit_ns;
+    limit_ns = 3_000_000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns * 1.0);
+    $display("ERROR watchdog: %s still running after %0d ns", test_name, limit_ns);
+    $display("BENCH FAIL: watchdog in %s", test_name);
+    $finish;
+  end
+
+endmodule
