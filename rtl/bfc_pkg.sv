@@ -13,7 +13,7 @@ package bfc_pkg;
   localparam int KEYWORD_W = 128;
 
   // SIZES
-  localparam int SPILL_N = 16;
+  localparam int SPILL_N = 20;
   localparam int SPILL_IDX_W = 5;
   localparam int KQ_DEPTH = 8;
   localparam int KQ_WAIT = 16;
