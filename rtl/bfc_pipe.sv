@@ -584,8 +584,17 @@ module bfc_pipe
   assign scan_out = 2'b00;
 
   // CHECKS
+  // The checks wait for a reset, because the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (reset_n_q) begin
+    if (checks_armed && reset_n_q) begin
       for (int t = 0; t < 3; t++) begin
         for (int e = 0; e < 2; e++) begin
           assert (!(table_lookup[t][e] && table_we[t][e]));

@@ -260,8 +260,17 @@ module bfc_pipe_key_queue
   end
 
   // CHECKS
+  // The checks wait for a reset, because the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       queue_overflow: assert (!(push && valid_after[KQ_DEPTH-1]));
     end
   end

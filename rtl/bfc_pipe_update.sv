@@ -209,8 +209,17 @@ module bfc_pipe_update
     end
   end
 
+  // The checks wait for a reset, because the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       token_in_walk: assert (!(token_valid_q && walk));
       insert_table_spacing: assert (!(is_insert_table && (insert_delay_q[2:0] != 3'b000)));
       fill_after_flip: assert (!(is_fill && (flip_recent_q != '0)));
