@@ -1,0 +1,115 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BUILD := build
+LEVELS := bfc_pipe bfc_rebuild bfc_top
+PARTITIONS := bfc_pipe bfc_rebuild
+
+export FLOW_HOME NUM_CORES
+
+# The platform resets DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 is barred
+# because it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
+	RESULTS_DIR=$(CURDIR)/$(BUILD)/$*/synth \
+	LOG_DIR=$(CURDIR)/$(BUILD)/$*/synth/logs \
+	REPORTS_DIR=$(CURDIR)/$(BUILD)/$*/synth/reports \
+	OBJECTS_DIR=$(CURDIR)/$(BUILD)/$*/synth/objects \
+	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+
+OPENROAD = BUILD_DIR=$(CURDIR)/$(BUILD)/$* PROJECT_ROOT=$(CURDIR) \
+	nice openroad -threads $(NUM_CORES) -no_init -exit
+
+stage = mkdir -p $(BUILD)/$*/logs && $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(BUILD)/$*/logs/$(1).log
+
+.PHONY: all ci flow-ci sim model
+all: $(addprefix place-,$(PARTITIONS))
+
+# SYNTHESIS
+.PHONY: $(addprefix synth-,$(LEVELS))
+$(addprefix synth-,$(PARTITIONS)): synth-%: $(BUILD)/%/synth/1_synth.odb
+
+# A partition depends on its own sources and the shared ones, and the top on every source.
+SHARED_SOURCES := rtl/bfc_pkg.sv rtl/bfc_hash.sv rtl/bfc_clock_gate.sv $(wildcard rtl/bfc_sram_*.sv)
+
+$(BUILD)/%/synth/1_synth.odb: flow/%/config.mk constraints/%.sdc $(SHARED_SOURCES) rtl/%.sv $$(wildcard rtl/$$*_*.sv)
+	$(ORFS) synth
+	$(ORFS) vars
+	touch $@
+
+# The top links against the partitions' abstracts, which come later, so its synthesis stops at the netlist.
+synth-bfc_top: $(BUILD)/bfc_top/synth/1_2_yosys.v
+
+$(BUILD)/%/synth/1_2_yosys.v: flow/%/config.mk constraints/%.sdc $(wildcard rtl/*.sv)
+	$(ORFS) $(CURDIR)/$@
+	$(ORFS) vars
+	touch $@
+
+# FLOOR PLAN AND POWER GRID
+.PHONY: $(addprefix floorplan-,$(PARTITIONS))
+$(addprefix floorplan-,$(PARTITIONS)): floorplan-%: $(BUILD)/%/3_pdn.odb
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/synth/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/open.tcl \
+  flow/scripts/pins.tcl flow/%/floorplan.tcl
+	$(call stage,floorplan)
+
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/scripts/pdn.tcl
+	$(call stage,pdn)
+
+# SCAN AND PLACEMENT
+.PHONY: $(addprefix place-,$(PARTITIONS)) $(addprefix global-place-,$(PARTITIONS))
+$(addprefix place-,$(PARTITIONS)): place-%: $(BUILD)/%/5_place.odb
+$(addprefix global-place-,$(PARTITIONS)): global-place-%: $(BUILD)/%/5_1_global.odb
+
+$(BUILD)/%/4_scan.odb: $(BUILD)/%/3_pdn.odb flow/scripts/scan.tcl
+	$(call stage,scan)
+
+$(BUILD)/%/5_1_global.odb: $(BUILD)/%/4_scan.odb flow/scripts/global_place.tcl
+	$(call stage,global_place)
+
+$(BUILD)/%/5_place.odb: $(BUILD)/%/5_1_global.odb flow/scripts/place.tcl
+	$(call stage,place)
+
+# REPORTS AND CHECKS
+.PHONY: $(addprefix report-,$(PARTITIONS)) $(addprefix check-floorplan-,$(PARTITIONS))
+$(addprefix report-,$(PARTITIONS)): report-%: $(BUILD)/%/5_place.odb
+	$(call stage,report)
+
+$(addprefix check-floorplan-,$(PARTITIONS)): check-floorplan-%: $(BUILD)/%/5_place.odb
+	BUILD_DIR=$(CURDIR)/$(BUILD)/$* PROJECT_ROOT=$(CURDIR) CHECK_DATABASE=$(CURDIR)/$< \
+	  openroad -threads $(NUM_CORES) -no_init -exit scripts/check_floorplan.tcl
+
+# PICTURES
+.PHONY: $(addprefix image-,$(PARTITIONS))
+$(addprefix image-,$(PARTITIONS)): image-%: $(BUILD)/%/5_place.png
+
+$(BUILD)/%/5_place.png: $(BUILD)/%/5_place.odb flow/scripts/layout_image.py
+	source $(BUILD)/$*/synth/objects/vars.sh && \
+	  $${PYTHON_EXE:-python3} flow/scripts/layout_image.py $(BUILD)/$*/5_place.def $@ $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
+
+# CONTINUOUS INTEGRATION
+flow-ci: $(addprefix synth-,$(LEVELS)) global-place-bfc_pipe
+
+ci:
+	scripts/ci.sh
+
+# HOOKS
+sim:
+	scripts/sim.sh
+
+model:
+	murphi/run.sh
+
+.PHONY: $(addprefix signoff-early-,$(LEVELS))
+signoff-early-bfc_pipe signoff-early-bfc_rebuild: signoff-early-%: $(BUILD)/%/5_1_global.odb
+	signoff run signoff/$*.toml --early $< --out $(BUILD)/$*/signoff-early
+
+signoff-early-bfc_top: $(BUILD)/bfc_top/synth/1_2_yosys.v
+	signoff run signoff/bfc_top.toml --early $(BUILD)/bfc_top/synth/1_2_yosys.v --out $(BUILD)/bfc_top/signoff-early

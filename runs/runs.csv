@@ -1,0 +1,14 @@
+run,level,commit,stage,view,wns_ps,tns_ps,hold_ps,b0_wns_ps,overflow,drc,cells,utilization_pct,slvt_pct,record
+r01,bfc_pipe,uncommitted,placed,scan_en free,151.4,0.0,-6.7,114.4,0.0993,not routed,17902,50.57,9.5,r01_flow_bringup.rst
+r02a,bfc_pipe,uncommitted,placed,scan_en free,118.1,0.0,-10.5,81.1,0.0986,not routed,15172,47.78,16.1,r02_spill_n.rst
+r02b,bfc_pipe,uncommitted,placed,scan_en free,176.0,0.0,-5.8,139.0,0.0997,not routed,19292,51.95,12.6,r02_spill_n.rst
+r03,bfc_rebuild,uncommitted,placed,scan_en free,27.5,0.0,-2.4,-9.5,0.0990,not routed,16397,49.13,17.9,r03_rebuild_first.rst
+r04a,bfc_pipe,uncommitted,placed,scan_en free,190.7,0.0,-10.9,153.7,0.0994,not routed,19251,50.48,12.5,r04_outlines.rst
+r04b,bfc_rebuild,uncommitted,placed,scan_en free,52.4,0.0,-6.5,15.4,0.0990,not routed,17081,53.27,18.0,r04_outlines.rst
+r04c,bfc_rebuild,uncommitted,placed,scan_en free,58.2,0.0,-7.4,21.2,0.0994,not routed,17196,52.71,17.9,r04_outlines.rst
+r05,bfc_pipe,uncommitted,placed,scan_en low,195.4,0.0,-10.6,158.4,0.0991,not routed,19287,50.52,12.4,r05_scan_enable.rst
+r06,bfc_pipe,uncommitted,global placement,scan_en free,71.9,0.0,,,0.0991,not routed,18561,,17.7,r06_checks.rst
+r06,bfc_rebuild,uncommitted,synthesis,,,,,,,,16975,,19.9,r06_checks.rst
+r06,bfc_top,uncommitted,synthesis,,,,,,,,7305,,9.4,r06_checks.rst
+r07a,bfc_pipe,uncommitted,placed,scan_en low,195.4,0.0,-10.6,158.4,0.0991,not routed,19297,50.53,12.4,r07_placement.rst
+r07b,bfc_rebuild,uncommitted,placed,scan_en low,85.8,0.0,-8.0,48.8,0.0988,not routed,16882,52.58,17.5,r07_placement.rst
