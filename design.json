@@ -16,7 +16,6 @@
     "rtl/bfc_rebuild.sv",
     "rtl/bfc_rebuild_candidates.sv",
     "rtl/bfc_rebuild_ctrl.sv",
-    "rtl/bfc_rebuild_live_map.sv",
     "rtl/bfc_rebuild_peel_state.sv",
     "rtl/bfc_rebuild_rule_pipe.sv",
     "rtl/bfc_rebuild_spill.sv",

@@ -5,6 +5,37 @@ design = "designs/bfc_pipe.json"
 synth = "build/bfc_pipe/synth/1_2_yosys.v"
 odb = "build/bfc_pipe/5_place.odb"
 
+# PORT BUDGETS, DERIVED IN THE CONSTRAINTS NOTE
+[[timing.port]]
+name = "key_ready"
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "key_*"
+input_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "res_*"
+output_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = "upd_credit"
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "upd_*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bfc_pipe.sdc"]
