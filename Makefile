@@ -94,8 +94,13 @@ $(BUILD)/%/5_place.png: $(BUILD)/%/5_place.odb flow/scripts/layout_image.py
 	source $(BUILD)/$*/synth/objects/vars.sh && \
 	  $${PYTHON_EXE:-python3} flow/scripts/layout_image.py $(BUILD)/$*/5_place.def $@ $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
 
+# TOP LEVEL
+include flow/bfc_top/top.mk
+
 # CONTINUOUS INTEGRATION
-flow-ci: $(addprefix synth-,$(LEVELS)) global-place-bfc_pipe
+# CI builds the top's abstracts from the partitions' global placement, so it need not place them fully.
+flow-ci: synth-bfc_pipe synth-bfc_rebuild global-place-bfc_pipe global-place-bfc_rebuild
+	$(MAKE) --no-print-directory ABSTRACT_STAGE=5_1_global synth-bfc_top
 
 ci:
 	scripts/ci.sh

@@ -94,3 +94,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 925.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The response register and its toggle are sampled only after synchronization, so core to ring has no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# REBUILD ENGINE CONSTANT OUTPUTS
+# These outputs of the rebuild engine are tied low inside it (status codes never set bits 5:3, the
+# response data never reaches bit 26, and the engine never sends RETIRE). Its timing model has no arc
+# for them, so the registers that capture them would be unconstrained endpoints.
+set_case_analysis 0 [get_pins {u_rebuild/rsp_data[26] u_rebuild/rsp_data[27] u_rebuild/rsp_data[28] u_rebuild/rsp_data[29] u_rebuild/rsp_data[30] u_rebuild/rsp_data[31] u_rebuild/rsp_status[3] u_rebuild/rsp_status[4] u_rebuild/rsp_status[5] u_rebuild/upd_op[3]}]

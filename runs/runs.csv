@@ -12,3 +12,6 @@ r06,bfc_rebuild,uncommitted,synthesis,,,,,,,,16975,,19.9,r06_checks.rst
 r06,bfc_top,uncommitted,synthesis,,,,,,,,7305,,9.4,r06_checks.rst
 r07a,bfc_pipe,uncommitted,placed,scan_en low,195.4,0.0,-10.6,158.4,0.0991,not routed,19297,50.53,12.4,r07_placement.rst
 r07b,bfc_rebuild,uncommitted,placed,scan_en low,85.8,0.0,-8.0,48.8,0.0988,not routed,16882,52.58,17.5,r07_placement.rst
+top01,bfc_top,uncommitted,placed (stub partitions),scan_en free,15.8,0.0,,,,not routed,9026,,,top_01_stub_abstracts.rst
+top02a,bfc_top,uncommitted,global placement,scan_en free,-480.2,-40446.1,,,,not routed,,,,top_02_placement.rst
+top02b,bfc_top,uncommitted,placed,scan_en low,12.8,0.0,3.2,-24.2,0 (global route),not routed,8920,91.57,6.1,top_02_placement.rst

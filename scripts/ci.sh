@@ -4,6 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
+
+# The top links against abstracts of the partitions as globally placed, so CI places no partition fully.
+export ABSTRACT_STAGE=5_1_global
 passed=0
 failed=0
 failures=()

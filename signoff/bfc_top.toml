@@ -31,9 +31,13 @@ reason = "scan flops are swapped in and stitched after synthesis; scan_out is ti
 # PARTITIONS
 [[macro]]
 name = "bfc_pipe"
+lef = "build/abstracts/bfc_pipe/bfc_pipe.lef"
+lib = { slow = "build/abstracts/bfc_pipe/bfc_pipe_slow.lib", fast = "build/abstracts/bfc_pipe/bfc_pipe_fast.lib" }
 
 [[macro]]
 name = "bfc_rebuild"
+lef = "build/abstracts/bfc_rebuild/bfc_rebuild.lef"
+lib = { slow = "build/abstracts/bfc_rebuild/bfc_rebuild_slow.lib", fast = "build/abstracts/bfc_rebuild/bfc_rebuild_fast.lib" }
 
 # PORT BUDGETS IN SHIFT, AS IN FUNC
 [[timing.port]]

@@ -12,10 +12,20 @@ proc open_stage {database} {
   suppress_message STA 1111
   suppress_message STA 1140
   define_corners slow fast
-  foreach file [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  set slow_extra {}
+  if {[info exists ::env(ADDITIONAL_LIBS)]} {
+    set slow_extra $::env(ADDITIONAL_LIBS)
+  }
+
+  # A hardened partition has a view per corner, which the fast corner must read.
+  set fast_extra $slow_extra
+  if {[info exists ::env(FAST_ADDITIONAL_LIBS)]} {
+    set fast_extra $::env(FAST_ADDITIONAL_LIBS)
+  }
+  foreach file [concat $::env(WC_NLDM_LIB_FILES) $slow_extra] {
     read_liberty -corner slow $file
   }
-  foreach file [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  foreach file [concat $::env(BC_NLDM_LIB_FILES) $fast_extra] {
     read_liberty -corner fast $file
   }
 

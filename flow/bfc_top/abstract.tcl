@@ -1,0 +1,45 @@
+source $::env(BUILD_DIR)/synth/objects/vars.tcl
+set level $::env(DESIGN_NAME)
+set corner $::env(ABSTRACT_CORNER)
+set view_dir $::env(ABSTRACT_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+file mkdir $view_dir
+
+# ONE CORNER
+# Every view is written in a session of its own. With two corners loaded, the fast view gets the slow
+# clock-to-output and hides hold misses at the top.
+suppress_message STA 1212
+suppress_message STA 1140
+define_corners $corner
+set cell_libraries [dict get [list slow $::env(WC_NLDM_LIB_FILES) fast $::env(BC_NLDM_LIB_FILES)] $corner]
+set macro_libraries [expr {[info exists ::env(ADDITIONAL_LIBS)] ? $::env(ADDITIONAL_LIBS) : ""}]
+foreach file [concat $cell_libraries $macro_libraries] {
+  read_liberty $file
+}
+read_db $::env(ABSTRACT_DATABASE)
+
+# CONSTRAINTS
+# write_timing_model counts the input driving cell into every arc (about 25 ps on ASAP7), so the
+# partition's SDC is read here without its set_driving_cell lines.
+set source [open $::env(SDC_FILE)]
+set lines [split [read $source] "\n"]
+close $source
+set views_sdc $view_dir/${level}_views.sdc
+set target [open $views_sdc w]
+puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
+close $target
+read_sdc $views_sdc
+
+# PARASITICS
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# VIEWS
+# The clock is still ideal in a placed partition. The model must not carry a source latency.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}
+puts "wrote $corner views of $level from $::env(ABSTRACT_DATABASE)"

@@ -1,0 +1,59 @@
+export DESIGN_NAME = bfc_top
+export DESIGN_NICKNAME = bfc_top
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/abstracts
+
+# SOURCES
+# The partitions are read as hardened macros only. Their RTL stays out of this list.
+PACKAGE_FILE ?= $(PROJECT_ROOT)/rtl/bfc_pkg.sv
+export VERILOG_FILES = $(PACKAGE_FILE) \
+                       $(PROJECT_ROOT)/rtl/bfc_clock_gate.sv \
+                       $(PROJECT_ROOT)/rtl/bfc_sync.sv \
+                       $(PROJECT_ROOT)/rtl/bfc_reset_sync.sv \
+                       $(PROJECT_ROOT)/rtl/bfc_spine_tap.sv \
+                       $(PROJECT_ROOT)/rtl/bfc_epoch_ctrl.sv \
+                       $(PROJECT_ROOT)/rtl/bfc_counters.sv \
+                       $(PROJECT_ROOT)/rtl/bfc_cmd_crossing.sv \
+                       $(PROJECT_ROOT)/rtl/bfc_rsp_crossing.sv \
+                       $(PROJECT_ROOT)/rtl/bfc_core_dispatch.sv \
+                       $(PROJECT_ROOT)/rtl/bfc_ring_node.sv \
+                       $(PROJECT_ROOT)/rtl/bfc_top.sv
+TOP_SDC ?= $(PROJECT_ROOT)/constraints/bfc_top.sdc
+export SDC_FILE = $(TOP_SDC)
+export SYNTH_HDL_FRONTEND = slang
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 925.9
+
+# PARTITIONS
+# The slow views serve synthesis and setup repair. The fast views are for hold, and the stages read
+# them from FAST_ADDITIONAL_LIBS where they support it.
+export ADDITIONAL_LEFS = $(ABSTRACT_DIR)/bfc_pipe/bfc_pipe.lef \
+                         $(ABSTRACT_DIR)/bfc_rebuild/bfc_rebuild.lef
+export ADDITIONAL_LIBS = $(ABSTRACT_DIR)/bfc_pipe/bfc_pipe_slow.lib \
+                         $(ABSTRACT_DIR)/bfc_rebuild/bfc_rebuild_slow.lib
+export FAST_ADDITIONAL_LIBS = $(ABSTRACT_DIR)/bfc_pipe/bfc_pipe_fast.lib \
+                              $(ABSTRACT_DIR)/bfc_rebuild/bfc_rebuild_fast.lib
+
+# FLOOR PLAN
+# The outline is not set here. outline.tcl derives it from the partitions' LEF sizes and these
+# margins, and hands DIE_AREA and CORE_AREA to the floorplan stage.
+export EDGE_MARGIN = 1.08
+export RING_COLUMN_WIDTH = 8.64
+export SOUTH_STRIP = 9.72
+export NORTH_BAND = 2.16
+export MACRO_KEEPOUT = 1.08
+export PIN_SIDES = key*:north res*:south clk:south rst_n:south ring_*:west rst_ring_n:west scan_*:west
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export SETUP_MARGIN = 10

@@ -1,0 +1,112 @@
+source $::env(PROJECT_ROOT)/flow/scripts/open.tcl
+open_stage $::env(BUILD_DIR)/4_scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, including those that go straight to a
+# partition pin. The key buffers land in the north band, the result buffers in the strip.
+buffer_ports
+
+# GLOBAL PLACEMENT
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+
+# SCAN CHAINS
+# Chain 10 holds the top's clk registers and chain 11 its ring_clk registers, so no chain mixes the
+# two clocks. Both ports are on the west edge, so each chain runs east along the south half of its
+# registers and comes back west along the north half.
+set domains [dict create clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clocks [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]]
+  if {[llength $clocks] != 1 || ![dict exists $domains $clocks]} {
+    utl::error FLW 60 "scan flop [$inst getName] is clocked by '$clocks'"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $clocks [list $inst $x $y]
+}
+
+foreach {clock flops} $domains index {10 11} {
+  set median [lindex [lsort -integer -index 2 $flops] [expr {[llength $flops] / 2}] 2]
+  set outward {}
+  set homeward {}
+  foreach flop $flops {
+    if {[lindex $flop 2] < $median} {
+      lappend outward $flop
+    } else {
+      lappend homeward $flop
+    }
+  }
+  set order [concat [lsort -integer -index 1 $outward] [lsort -integer -decreasing -index 1 $homeward]]
+
+  # A chain must not end on a synchronizer's first stage, so such a flop trades places with the one
+  # before it.
+  if {[string match *meta_q* [[lindex $order end 0] getName]]} {
+    set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+  }
+
+  # The RTL leaves the top's own scan inputs unread, so they get their port buffers here.
+  set core [$block getCoreArea]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$index"]
+  [$buffer findITerm A] connect [$port getNet]
+  [$buffer findITerm Y] connect $previous
+  $buffer setLocation [$core xMin] [[[lindex [$port getBPins] 0] getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # The RTL ties the top's own scan outputs low, and synthesis may have put a buffer after the tie
+  # cell. Both go, and a buffer from the last flop drives the port.
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set port_net [$port getNet]
+  set net $port_net
+  while {1} {
+    set drivers [lmap iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    set loads [expr {[llength [$net getITerms]] - [llength $drivers]}]
+    if {[llength $drivers] != 1 || $loads != 0} {
+      utl::error FLW 61 "scan_out\[$index\] is not driven by a tie cell alone"
+    }
+    set driver [[lindex $drivers 0] getInst]
+    set master [[$driver getMaster] getName]
+    set input_net ""
+    if {[string match BUF* $master]} {
+      set input_net [[$driver findITerm A] getNet]
+    } elseif {![string match TIE* $master]} {
+      utl::error FLW 61 "scan_out\[$index\] is driven by $master [$driver getName], not by a tie cell"
+    }
+    odb::dbInst_destroy $driver
+    if {$net ne $port_net} {
+      odb::dbNet_destroy $net
+    }
+    if {$input_net eq ""} break
+    set net $input_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation [$core xMin] [[[lindex [$port getBPins] 0] getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  puts "scan chain $index ($clock): [llength $order] flops"
+}
+global_connect
+
+# CONSTRAINT CHECK
+estimate_parasitics -placement
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set problems [utl::teeStringEnd]
+if {[string trim $problems] ne ""} {
+  utl::error FLW 62 "check_setup found problems"
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+save_stage 5_1_global
