@@ -7,21 +7,20 @@ mkdir -p build/ci
 
 # The top links against abstracts of the partitions as globally placed, so CI places no partition fully.
 export ABSTRACT_STAGE=5_1_global
-passed=0
-failed=0
-failures=()
+results=build/ci/results.txt
+: > "$results"
 
+# Steps may run in the background, so each one appends its verdict to the results file.
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "PASS $name" >> "$results"
     echo "PASS $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $name" >> "$results"
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/    /'
   fi
@@ -34,24 +33,26 @@ signoff_step() {
   signoff run "signoff/$level.toml" --only "$only" --out "build/ci/signoff-$level" "$@"
 }
 
-# FUNCTION
+# FUNCTION AND FLOW
+# The bench builds take most of the time on one core each, so the sign-off steps and the flow run side by side.
 step model-tests python3 -m unittest discover -s model -p 'test_*.py'
-step signoff-top signoff_step bfc_top lock,design,bench,mutants
-step signoff-pipe signoff_step bfc_pipe lock,design,bench
-step signoff-rebuild signoff_step bfc_rebuild lock,design,bench
+step signoff-top signoff_step bfc_top lock,design,bench,mutants -j 3 &
+step signoff-pipe signoff_step bfc_pipe lock,design,bench -j 2 &
+step signoff-rebuild signoff_step bfc_rebuild lock,design,bench -j 2 &
+step flow make -j 2 flow-ci
+wait
 
-# FLOW
-step flow make flow-ci
+# CHECKS ON THE PLACED PIPE AND EARLY SIGN-OFF
 step floorplan-check make check-floorplan-bfc_pipe
-
-# EARLY SIGN-OFF
 step early-pipe make signoff-early-bfc_pipe
 step early-rebuild make signoff-early-bfc_rebuild
 step early-top make signoff-early-bfc_top
 
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
 echo
 if [ "$failed" -ne 0 ]; then
-  echo "failed steps: ${failures[*]}"
+  echo "failed steps: $(sed -n 's/^FAIL //p' "$results" | tr '\n' ' ')"
 fi
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

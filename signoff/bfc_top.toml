@@ -32,12 +32,12 @@ reason = "scan flops are swapped in and stitched after synthesis; scan_out is ti
 [[macro]]
 name = "bfc_pipe"
 lef = "build/abstracts/bfc_pipe/bfc_pipe.lef"
-lib = { slow = "build/abstracts/bfc_pipe/bfc_pipe_slow.lib", fast = "build/abstracts/bfc_pipe/bfc_pipe_fast.lib" }
+lib = { slow = "build/abstracts/bfc_pipe/bfc_pipe_slow.lib", typical = "build/abstracts/bfc_pipe/bfc_pipe_typical.lib", fast = "build/abstracts/bfc_pipe/bfc_pipe_fast.lib" }
 
 [[macro]]
 name = "bfc_rebuild"
 lef = "build/abstracts/bfc_rebuild/bfc_rebuild.lef"
-lib = { slow = "build/abstracts/bfc_rebuild/bfc_rebuild_slow.lib", fast = "build/abstracts/bfc_rebuild/bfc_rebuild_fast.lib" }
+lib = { slow = "build/abstracts/bfc_rebuild/bfc_rebuild_slow.lib", typical = "build/abstracts/bfc_rebuild/bfc_rebuild_typical.lib", fast = "build/abstracts/bfc_rebuild/bfc_rebuild_fast.lib" }
 
 # PORT BUDGETS IN SHIFT, AS IN FUNC
 [[timing.port]]

@@ -11,7 +11,7 @@ file mkdir $view_dir
 suppress_message STA 1212
 suppress_message STA 1140
 define_corners $corner
-set cell_libraries [dict get [list slow $::env(WC_NLDM_LIB_FILES) fast $::env(BC_NLDM_LIB_FILES)] $corner]
+set cell_libraries [dict get [list slow $::env(WC_NLDM_LIB_FILES) typical $::env(TC_NLDM_LIB_FILES) fast $::env(BC_NLDM_LIB_FILES)] $corner]
 set macro_libraries [expr {[info exists ::env(ADDITIONAL_LIBS)] ? $::env(ADDITIONAL_LIBS) : ""}]
 foreach file [concat $cell_libraries $macro_libraries] {
   read_liberty $file

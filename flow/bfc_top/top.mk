@@ -1,7 +1,7 @@
 TOP := $(BUILD)/bfc_top
 PARTITION_BUILD ?= $(BUILD)
 ABSTRACT_STAGE ?= 5_place
-ABSTRACT_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(BUILD)/abstracts/$(level)/$(level),.lef _slow.lib _fast.lib))
+ABSTRACT_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(BUILD)/abstracts/$(level)/$(level),.lef _slow.lib _typical.lib _fast.lib))
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/bfc_top/config.mk \
@@ -22,10 +22,10 @@ top_stage = mkdir -p $(TOP)/logs && $(TOP_OPENROAD) $(1) 2>&1 | tee $(TOP)/logs/
 # One openroad session for each corner. The LEF comes with the slow session.
 abstracts: $(ABSTRACT_VIEWS)
 
-$(BUILD)/abstracts/%.lef $(BUILD)/abstracts/%_slow.lib $(BUILD)/abstracts/%_fast.lib: \
+$(BUILD)/abstracts/%.lef $(BUILD)/abstracts/%_slow.lib $(BUILD)/abstracts/%_typical.lib $(BUILD)/abstracts/%_fast.lib: \
 		$(PARTITION_BUILD)/$$(notdir $$*)/$(ABSTRACT_STAGE).odb constraints/$$(notdir $$*).sdc flow/bfc_top/abstract.tcl
 	mkdir -p $(dir $@)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  BUILD_DIR=$(CURDIR)/$(PARTITION_BUILD)/$(notdir $*) PROJECT_ROOT=$(CURDIR) \
 	  ABSTRACT_DATABASE=$(CURDIR)/$< ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CURDIR)/$(dir $@) \
 	  nice openroad -threads $(NUM_CORES) -no_init -exit flow/bfc_top/abstract.tcl \
