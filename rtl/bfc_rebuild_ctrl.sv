@@ -235,10 +235,12 @@ module bfc_rebuild_ctrl
     end
   end
 
-  // Entries that read the peel state are issued at most every other cycle, so each read is followed by a free write slot.
+  // Entries that read the peel state are issued at most every other cycle, so each read is followed by a
+  // free write slot.
   assign peel_issue = issue_valid & (issue_kind != ENTRY_COMPARE) & (issue_kind != ENTRY_FETCH);
   assign can_issue = ~peel_issued_q & ~write_block;
   assign settled = ~pipe_busy & ~busy_q;
+
   // A read that modifies is always followed by a write slot, which the walker leaves free.
   assign walker_free = ~r_valid & ~(write_next_q & pending_valid);
 
