@@ -35,23 +35,28 @@ Levels and instances
 
    * - Level
      - Instances
-     - Cells (estimate)
+     - Cells (planned, as placed)
      - SRAMs
    * - bfc_pipe
      - u_pipe0 to u_pipe3, one master, all placed R0
-     - 21,000
+     - 19,300
      - 6 x fakeram7_256x32, 4 x fakeram_256x128
    * - bfc_rebuild
      - u_rebuild
-     - 19,000
+     - 16,900
      - 4 x fakeram_256x128, 4 x fakeram_256x64
    * - bfc_top
      - top logic only
-     - 13,000
+     - 8,900
      - none
 
-With four pipes the estimates add up to 116,000 cells, and the SRAMs to 4 x 10 + 8 = 48, which is the size
-the Requirements give for the placed block. Placed counts are recorded in runs/.
+The Requirements estimate 21,000 cells for the pipe, 19,000 for the rebuild engine and 13,000 for the top,
+116,000 in all. We first set SPILL_N to 20, the top of its range, which brings the placed pipe nearest its
+estimate (each entry costs about 343 cells). The levels still came out below their estimates with all
+of their function in, so the planned sizes above are the placed counts of the first placement runs (r07a,
+r07b and top02b in runs/), rounded. They add up to 4 x 19,300 + 16,900 + 8,900 = 103,000 cells before the
+clock tree and hold repair. The SRAMs add up to 4 x 10 + 8 = 48. The sign-off size ceilings stay at twice
+the Requirements' estimates.
 
 Each SRAM sits behind a wrapper, one wrapper per macro type, and the macro inside it is named u_macro.
 
@@ -103,7 +108,8 @@ are estimates. The wrapper forces ce low while scan_en is high.
 
 The spill table has SPILL_N entries per pipe, planned at 16 and allowed from 8 to 20 (Requirements,
 Function). It is the one sizing parameter of the design. We set it from the first placed pipe, to the value
-that brings the placed pipe nearest 21,000 cells. Capacity after insertion failures follows it.
+that brings the placed pipe nearest 21,000 cells, which is 20 (15,172 cells at 8, 17,902 at 16 and 19,292
+at 20, runs r02 and r01). Capacity after insertion failures follows it.
 
 Lookup pipe
 -----------
@@ -631,7 +637,8 @@ Budgets
      - as given in :doc:`interface`, unchanged from A0 to B0
      - signoff timing (port budgets and skew at the port registers)
    * - Cells as placed
-     - pipe 21,000, rebuild 19,000, top 13,000 (estimates)
+     - pipe 19,300, rebuild 16,900, top 8,900 (planned from the first placement; Requirements estimate
+       21,000, 19,000 and 13,000)
      - signoff size (ceiling twice the estimate) and the cell counts recorded in runs/
    * - SLVT
      - at most 28% of the cells of each partition and of the top. A0 closes at 20% or less to leave room for
