@@ -112,6 +112,9 @@ sim:
 model:
 	murphi/run.sh
 
+fourstate:
+	scripts/fourstate.sh
+
 .PHONY: $(addprefix signoff-early-,$(LEVELS))
 signoff-early-bfc_pipe signoff-early-bfc_rebuild: signoff-early-%: $(BUILD)/%/5_1_global.odb
 	signoff run signoff/$*.toml --early $< --out $(BUILD)/$*/signoff-early

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+set -u
+
+cd "$(dirname "$0")/.."
+out=build/fourstate
+
+# A file given on the command line stands in for the rtl/ file of the same name, which is how a
+# scratch copy with a fault is run through the same bench.
+replacements=("$@")
+if [ ${#replacements[@]} -gt 0 ]; then
+  out=build/fourstate/patched
+fi
+mkdir -p "$out"
+
+# SOURCES
+packages=(rtl/bfc_pkg.sv rtl/bfc_rebuild_pkg.sv)
+modules=()
+for file in rtl/*.sv; do
+  case "$file" in
+    rtl/bfc_pkg.sv | rtl/bfc_rebuild_pkg.sv) continue ;;
+  esac
+  for replacement in "${replacements[@]}"; do
+    if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then
+      file=$replacement
+    fi
+  done
+  modules+=("$file")
+done
+models=(tb/models/*.v)
+
+# BUILD
+iverilog -g2012 -s bfc_fourstate_tb -o "$out/fourstate.vvp" \
+  "${packages[@]}" "${modules[@]}" "${models[@]}" tests/fourstate_tb.sv \
+  > "$out/build.log" 2>&1
+if [ $? -ne 0 ] || [ ! -s "$out/fourstate.vvp" ]; then
+  grep -v 'sorry: constant selects' "$out/build.log" | tail -20
+  echo "FOURSTATE FAIL: iverilog did not compile the design, see $out/build.log"
+  exit 1
+fi
+
+# RUN
+timeout 600 nice vvp -n "$out/fourstate.vvp" > "$out/run.log" 2>&1
+code=$?
+
+# The design's own assertions print "ERROR: file:line:" and a time line, and are only counted here.
+grep -v '^ERROR: \|^ *Time: ' "$out/run.log"
+assertions=$(grep -c '^ERROR: ' "$out/run.log")
+verdict=$(grep -v '^ *$' "$out/run.log" | tail -1)
+if [ $code -ne 0 ]; then
+  echo "FOURSTATE FAIL: vvp ended with code $code, see $out/run.log"
+  exit 1
+fi
+if [ "$assertions" -ne 0 ]; then
+  echo "FOURSTATE FAIL: $assertions assertion messages from the design, see $out/run.log"
+  exit 1
+fi
+[ "$verdict" = "FOURSTATE PASS" ]
