@@ -2,34 +2,14 @@
   "top": "bfc_pipe",
   "files": [
     "rtl/bfc_pkg.sv",
-    "rtl/bfc_rebuild_pkg.sv",
-    "rtl/bfc_clock_gate.sv",
-    "rtl/bfc_cmd_crossing.sv",
-    "rtl/bfc_core_dispatch.sv",
-    "rtl/bfc_counters.sv",
-    "rtl/bfc_epoch_ctrl.sv",
     "rtl/bfc_hash.sv",
+    "rtl/bfc_clock_gate.sv",
+    "rtl/bfc_sram_256x32.sv",
+    "rtl/bfc_sram_256x128.sv",
     "rtl/bfc_pipe.sv",
     "rtl/bfc_pipe_key_queue.sv",
     "rtl/bfc_pipe_spill.sv",
-    "rtl/bfc_pipe_update.sv",
-    "rtl/bfc_rebuild.sv",
-    "rtl/bfc_rebuild_candidates.sv",
-    "rtl/bfc_rebuild_ctrl.sv",
-    "rtl/bfc_rebuild_peel_state.sv",
-    "rtl/bfc_rebuild_rule_pipe.sv",
-    "rtl/bfc_rebuild_spill.sv",
-    "rtl/bfc_rebuild_stack.sv",
-    "rtl/bfc_rebuild_tokens.sv",
-    "rtl/bfc_reset_sync.sv",
-    "rtl/bfc_ring_node.sv",
-    "rtl/bfc_rsp_crossing.sv",
-    "rtl/bfc_spine_tap.sv",
-    "rtl/bfc_sram_256x128.sv",
-    "rtl/bfc_sram_256x32.sv",
-    "rtl/bfc_sram_256x64.sv",
-    "rtl/bfc_sync.sv",
-    "rtl/bfc_top.sv"
+    "rtl/bfc_pipe_update.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,6 +27,26 @@
   "bench": {
     "top": "bfc_tb",
     "files": [
+      "rtl/bfc_rebuild_pkg.sv",
+      "rtl/bfc_cmd_crossing.sv",
+      "rtl/bfc_core_dispatch.sv",
+      "rtl/bfc_counters.sv",
+      "rtl/bfc_epoch_ctrl.sv",
+      "rtl/bfc_rebuild.sv",
+      "rtl/bfc_rebuild_candidates.sv",
+      "rtl/bfc_rebuild_ctrl.sv",
+      "rtl/bfc_rebuild_peel_state.sv",
+      "rtl/bfc_rebuild_rule_pipe.sv",
+      "rtl/bfc_rebuild_spill.sv",
+      "rtl/bfc_rebuild_stack.sv",
+      "rtl/bfc_rebuild_tokens.sv",
+      "rtl/bfc_reset_sync.sv",
+      "rtl/bfc_ring_node.sv",
+      "rtl/bfc_rsp_crossing.sv",
+      "rtl/bfc_spine_tap.sv",
+      "rtl/bfc_sram_256x64.sv",
+      "rtl/bfc_sync.sv",
+      "rtl/bfc_top.sv",
       "tb/bfc_tb.sv"
     ],
     "inc": [],

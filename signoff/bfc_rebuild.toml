@@ -55,3 +55,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; scan_out is tied low in the RTL"
+
+# The testbench runs the whole top, so it also needs the pipes' table SRAM model.
+[[macro]]
+name = "fakeram7_256x32"
