@@ -36,7 +36,7 @@ Later changes to the architecture get the same review, and their findings are ad
      - Each core reset empties the rule set and is followed by a 256-cycle walk that writes zero to all
        SRAM words, with key ready low and commands answered BUSY. The wrappers hold ce low in shift. Result
        fields are zero while res_valid is low.
-     - signoff gate simulation from random starts, the four-state run after reset, +test=core_reset,
+     - signoff gate simulation from random starts, the four-state run after reset (scripts/fourstate.sh), +test=core_reset,
        +test=resets
    * - DR-3
      - serious
@@ -128,3 +128,27 @@ Later changes to the architecture get the same review, and their findings are ad
        the synchronizers and the crossing clear. The ring side answers RESET for a command in flight.
      - +test=core_reset, +test=resets (each reset at that length, alone and together, from random states and
        in each cycle of a crossing transfer)
+   * - P-1
+     - serious
+     - Found by the update-protocol model. If a forced bubble is requested only when the oldest word's age
+       equals KQ_WAIT, a second word of the same bank is already older than KQ_WAIT when it becomes the
+       oldest, never gets a bubble, and its credit never returns, so REBUILD never finishes.
+     - The age counts from the moment a word becomes the oldest and restarts after each forced bubble, so
+       every word gets its bubble.
+     - murphi/update_protocol.m (one-bank configuration, and a broken copy with a one-shot bubble that
+       fails), +test=one_bank
+   * - P-2
+     - moderate
+     - Synthesis of the top merges the five partition reset registers into one flop, which then drives pipe 3
+       across about 600 um. The top's placed func slack at B0 is -24.2 ps on that net (top02b).
+     - None yet. The B0 timing ECO may buffer the net; keeping one register per partition needs the
+       hierarchy kept around it in synthesis.
+     - runs/top_02_placement.rst
+   * - P-3
+     - minor
+     - After a failed peel, the engine compares the keys of every pair of unpeeled rules to find a
+       duplicate. With a large unpeeled set this can take up to about 500,000 cycles, during which commands
+       are answered BUSY. The Requirements bound only a successful rebuild.
+     - None. A failing rebuild of 1,024 random rules leaves few rules unpeeled; the two-rule failure case
+       answers in 10,868 to 11,948 cycles.
+     - +test=peel_fail, +test=duplicate
