@@ -9,8 +9,8 @@ module bfc_tb;
   localparam int RESET_CYCLES = 8;             // minimum reset length in ring cycles
   localparam int WALK_CYCLES = 256;
   localparam int WALK_SLACK = 16;
-  localparam int CORE_SETTLE = 8;              // core edges before a reset must have reached the outputs
-  localparam int RING_SETTLE = 4;
+  localparam int CORE_SETTLE = 5;              // edges sampling a reset low before the outputs must show it
+  localparam int RING_SETTLE = 5;
   localparam int PASS_MIN = 2;
   localparam int PASS_MAX = 8;
   localparam int RULES = 1 << RULE_W;
@@ -19,6 +19,7 @@ module bfc_tb;
   localparam logic [7:0] STATUS_SELECT = 8'd8;
   localparam longint COMMAND_LIMIT = 8000;     // core cycles
   localparam longint REBUILD_LIMIT = 80000;
+  localparam longint LOST_LIMIT = 1500;        // wait for an answer that a reset may have lost
 
   typedef enum logic [1:0] {FREE, STAGED, IN_TABLE, IN_SPILL} rule_state_t;
   typedef enum int {PIPE_IDLE, PIPE_RANDOM, PIPE_ONE_KEY} pipe_mode_t;
@@ -34,40 +35,41 @@ module bfc_tb;
 
   class Frame;
     logic [31:0] words [$];
-    int send_words;                            // fewer than words.size() aborts the frame
+    int send_words = 0;                        // fewer than words.size() aborts the frame
     int gap = 1;                               // idle ring cycles ahead of the header
     longint start_at = 0;                      // ring cycle for the header, 0 for the next free one
-    bit foreign;
-    bit sent;
-    longint first_cycle;                       // ring cycle in which the node samples the header
-    longint last_cycle;
+    bit foreign = 1'b0;
+    bit sent = 1'b0;
+    longint first_cycle = 0;                   // ring cycle in which the node samples the header
+    longint last_cycle = 0;
   endclass
 
   class Command;
-    logic [7:0] op;
-    logic [7:0] seq;
-    logic [31:0] arg;
-    logic [KEY_W-1:0] key;
-    Frame frame;
-    bit expect_error;
-    bit busy_ok;
-    bit reset_ok;
-    bit may_lose;
-    bit answered;
-    bit lost;
-    logic [7:0] status;
-    logic [31:0] data [2];
-    longint sent_cycle;
-    longint answer_cycle;
-    int reset_mark;
-    int rules;
-    longint count_low;
+    logic [7:0] op = '0;
+    logic [7:0] seq = '0;
+    logic [31:0] arg = '0;
+    logic [KEY_W-1:0] key = '0;
+    Frame frame = null;
+    bit expect_error = 1'b0;
+    bit busy_ok = 1'b0;
+    bit reset_ok = 1'b0;
+    bit may_lose = 1'b0;
+    bit answered = 1'b0;
+    bit lost = 1'b0;
+    logic [7:0] status = '0;
+    logic [31:0] data [2] = '{default: '0};
+    longint sent_cycle = 0;
+    longint answer_cycle = 0;
+    int reset_mark = 0;
+    int rules = 0;
+    longint count_low = 0;
     logic [KEY_W-1:0] touched [$];
+    logic [7:0] predicted = '0;
   endclass
 
   class Window;
-    longint opened;
-    longint closed;
+    longint opened = 0;
+    longint closed = 0;
     logic [11:0] outcomes [$];
   endclass
 
@@ -76,6 +78,7 @@ module bfc_tb;
   string case_dir = "tests/cases";
   real clk_period = 0.9259;
   int errors = 0;
+  bit trace = 1'b0;
   longint cycle = 0;
   longint ring_cycle = 0;
 
@@ -239,26 +242,38 @@ module bfc_tb;
   int spill_used = 0;
   bit epoch = 1'b0;
   int table_acks = 0;                          // in-place inserts since the last core reset
-  int unsure_inserts = 0;                      // inserts whose outcome was lost
+  int key_tokens = 0;                          // key-table tokens, each of which may cost a forced bubble
   int core_reset_events = 0;
+  bit engine_may_run = 1'b0;                   // a command lost to a ring reset may still run in the engine
   logic [KEY_W-1:0] known_keys [$];
   logic [KEY_W-1:0] recent_keys [$];
   int rebuild_rules = -1;
   longint rebuild_cycles = 0;
+  logic [SEED_W-1:0] seeds [2] = '{SEED_RESET0, SEED_RESET1};
+  logic [3*SLOT_W-1:0] rule_slots [RULES];     // slots under the active seed, table state only
+  int degree [3][1 << SLOT_W];
 
+  // Large arrays are cleared by loops, because Verilator emits aggregate initializers that some builds reject.
   initial begin
-    foreach (rule_state[r]) rule_state[r] = FREE;
-    foreach (rule_key[r]) rule_key[r] = '0;
+    foreach (rule_state[r]) begin
+      rule_state[r] = FREE;
+      rule_key[r] = '0;
+      rule_slots[r] = '0;
+    end
+    foreach (degree[t, slot]) degree[t][slot] = 0;
   end
 
   function automatic void model_clear();
     foreach (rule_state[r]) rule_state[r] = FREE;
+    foreach (degree[t, slot]) degree[t][slot] = 0;
+    seeds[0] = SEED_RESET0;
+    seeds[1] = SEED_RESET1;
     installed.delete();
     windows.delete();
     spill_used = 0;
     epoch = 1'b0;
     table_acks = 0;
-    unsure_inserts = 0;
+    key_tokens = 0;
   endfunction
 
   function automatic int valid_rules();
@@ -300,9 +315,9 @@ module bfc_tb;
     window.outcomes.push_back(next_b);
   endfunction
 
-  function automatic void close_window(logic [KEY_W-1:0] key);
+  function automatic void close_window(logic [KEY_W-1:0] key, longint closed);
     if (!windows.exists(key)) return;
-    windows[key].closed = cycle;
+    windows[key].closed = closed;
     windows[key].outcomes.push_back(outcome_of(key));
   endfunction
 
@@ -313,6 +328,92 @@ module bfc_tb;
     if (accepted > window.closed || cycle < window.opened) return 1'b0;
     foreach (window.outcomes[i]) if (same_outcome(got, window.outcomes[i])) return 1'b1;
     return 1'b0;
+  endfunction
+
+  // DEGREES AND PEELING
+  function automatic logic [3*SLOT_W-1:0] slots_of(logic [KEY_W-1:0] key, logic [SEED_W-1:0] seed);
+    logic [HASH_W-1:0] value;
+    value = hash_of(key, seed);
+    return value[3*SLOT_W-1:0];
+  endfunction
+
+  function automatic void count_edges(int rule, int step);
+    for (int t = 0; t < 3; t++) degree[t][rule_slots[rule][SLOT_W*t +: SLOT_W]] += step;
+  endfunction
+
+  function automatic void place_in_table(int rule);
+    rule_slots[rule] = slots_of(rule_key[rule], seeds[epoch]);
+    count_edges(rule, 1);
+  endfunction
+
+  // The engine writes in place when a slot is free and no slot is full, else it spills.
+  function automatic logic [7:0] insert_status(logic [KEY_W-1:0] key);
+    logic [3*SLOT_W-1:0] slots;
+    bit free_slot;
+    bit full_slot;
+    slots = slots_of(key, seeds[epoch]);
+    free_slot = 1'b0;
+    full_slot = 1'b0;
+    for (int t = 0; t < 3; t++) begin
+      if (degree[t][slots[SLOT_W*t +: SLOT_W]] == 0) free_slot = 1'b1;
+      if (degree[t][slots[SLOT_W*t +: SLOT_W]] >= 63) full_slot = 1'b1;
+    end
+    if (free_slot && !full_slot) return ST_ACK_TABLE;
+    if (spill_used < SPILL_N) return ST_ACK_SPILL;
+    return ST_FULL;
+  endfunction
+
+  // Peels the valid rules under the inactive seed as the engine must: DONE, DUPLICATE or PEEL_FAIL.
+  function automatic logic [7:0] rebuild_status();
+    int count [3][1 << SLOT_W];
+    int rules_xor [3][1 << SLOT_W];
+    logic [3*SLOT_W-1:0] slots [RULES];
+    int queue_table [$];
+    int queue_slot [$];
+    int left;
+    int rule;
+    int t;
+    int slot;
+    foreach (count[i, j]) begin
+      count[i][j] = 0;
+      rules_xor[i][j] = 0;
+    end
+    left = 0;
+    foreach (rule_state[r]) begin
+      if (rule_state[r] != FREE) begin
+        slots[r] = slots_of(rule_key[r], seeds[~epoch]);
+        for (int u = 0; u < 3; u++) begin
+          count[u][slots[r][SLOT_W*u +: SLOT_W]]++;
+          rules_xor[u][slots[r][SLOT_W*u +: SLOT_W]] ^= r;
+        end
+        left++;
+      end
+    end
+    foreach (count[i, j]) if (count[i][j] > 63) return ST_PEEL_FAIL;
+    foreach (count[i, j]) begin
+      if (count[i][j] == 1) begin
+        queue_table.push_back(i);
+        queue_slot.push_back(j);
+      end
+    end
+    while (queue_table.size() != 0) begin
+      t = queue_table.pop_front();
+      slot = queue_slot.pop_front();
+      if (count[t][slot] != 1) continue;
+      rule = rules_xor[t][slot];
+      left--;
+      for (int u = 0; u < 3; u++) begin
+        count[u][slots[rule][SLOT_W*u +: SLOT_W]]--;
+        rules_xor[u][slots[rule][SLOT_W*u +: SLOT_W]] ^= rule;
+        if (count[u][slots[rule][SLOT_W*u +: SLOT_W]] == 1) begin
+          queue_table.push_back(u);
+          queue_slot.push_back(slots[rule][SLOT_W*u +: SLOT_W]);
+        end
+      end
+    end
+    if (left == 0) return ST_DONE;
+    if (any_duplicate_pair()) return ST_DUPLICATE;
+    return ST_PEEL_FAIL;
   endfunction
 
   function automatic int duplicate_of(logic [KEY_W-1:0] key);
@@ -341,7 +442,7 @@ module bfc_tb;
   longint misses [4] = '{default: 0};
   longint stalls [4] = '{default: 0};
   longint last_stall [4] = '{default: 0};
-  longint forced_allowed [4] = '{default: 0};
+  longint stall_cycles [4][$];
   longint lookups_done = 0;
   int latency_worst = 0;
 
@@ -355,6 +456,7 @@ module bfc_tb;
   bit core_in_reset = 1'b0;
   bit walk_busy = 1'b1;
   bit [3:0] walk_wait = '0;
+  longint walk_end [4] = '{default: 0};
   longint release_cycle = 0;
   pipe_mode_t pipe_mode [4] = '{default: PIPE_IDLE};
   int idle_percent = 0;
@@ -372,12 +474,14 @@ module bfc_tb;
 
   function automatic logic [KEY_W-1:0] pick_key();
     int draw;
+    int flip;
     logic [KEY_W-1:0] key;
     draw = $urandom_range(99);
+    flip = $urandom_range(KEY_W - 1);
     if (draw < 20 && recent_keys.size() != 0) return recent_keys[$urandom_range(recent_keys.size() - 1)];
     if (draw < 85 && known_keys.size() != 0) begin
       key = known_keys[$urandom_range(known_keys.size() - 1)];
-      if (draw >= 80) key[$urandom_range(KEY_W - 1)] ^= 1'b1;
+      if (draw >= 80) key[flip] = ~key[flip];
       return key;
     end
     return random_key();
@@ -387,7 +491,7 @@ module bfc_tb;
     walk_busy = 1'b1;
     core_reset_events++;
     for (int p = 0; p < 4; p++) begin
-      foreach (pending[p][i]) pending[p][i].optional = 1'b1;
+      foreach (pending[p][i]) if (pending[p][i].cycle + PIPE_LATENCY > cycle) pending[p][i].optional = 1'b1;
       directed_open -= directed[p].size();
       directed[p].delete();
     end
@@ -445,8 +549,9 @@ module bfc_tb;
     if (res_tag[p] != lookup.tag) begin
       error($sformatf("pipe %0d: result tag %h, lookup tag %h", p, res_tag[p], lookup.tag));
     end
-    if (!res_hit[p] && res_spill[p]) error($sformatf("pipe %0d: res_spill without res_hit", p));
-    if (lookup.optional) return;
+    if (!res_hit[p] && (res_spill[p] || res_rule[p] != 0)) begin
+      error($sformatf("pipe %0d: miss with spill %b and rule %0d", p, res_spill[p], res_rule[p]));
+    end
 
     got = {res_hit[p], res_spill[p], res_rule[p]};
     want = outcome_of(lookup.key);
@@ -465,6 +570,7 @@ module bfc_tb;
     if (walk_wait[p]) begin
       if (key_ready[p]) begin
         walk_wait[p] = 1'b0;
+        walk_end[p] = cycle;
         if (cycle - release_cycle < WALK_CYCLES) begin
           error($sformatf("pipe %0d: key_ready rose %0d cycles after reset, before the %0d-cycle walk", p,
                           cycle - release_cycle, WALK_CYCLES));
@@ -473,10 +579,22 @@ module bfc_tb;
         walk_wait[p] = 1'b0;
         error($sformatf("pipe %0d: key_ready still low %0d cycles after reset", p, cycle - release_cycle));
       end
-      if (walk_wait == 0) walk_busy = 1'b0;
+      if (walk_wait == 0) begin
+        walk_busy = 1'b0;
+        if (walk_end[1] != walk_end[0] || walk_end[2] != walk_end[0] || walk_end[3] != walk_end[0]) begin
+          error($sformatf("the pipes ended the walk in cycles %0d %0d %0d %0d", walk_end[0], walk_end[1], walk_end[2],
+                          walk_end[3]));
+        end
+      end
     end else if (!key_ready[p]) begin
       stalls[p]++;
       last_stall[p] = cycle;
+      stall_cycles[p].push_back(cycle);
+      if (!update_in_flight() && !engine_may_run) begin
+        error($sformatf("pipe %0d: key_ready low with no INSERT, DELETE or REBUILD in progress", p));
+      end
+      if (trace) $display("trace: pipe %0d key_ready low in cycle %0d", p, cycle);
+      if (stall_cycles[p].size() > 8) void'(stall_cycles[p].pop_front());
     end
   endfunction
 
@@ -552,9 +670,16 @@ module bfc_tb;
   logic [31:0] rx_words [$];
   longint rx_first = 0;
   logic [31:0] rx_header = '0;
-  longint rx_header_cycle = 0;
+  longint rx_header_core = 0;                  // core cycle in which the header left
   Command outstanding [logic [7:0]];
   logic [7:0] next_seq = '0;
+
+  function automatic bit update_in_flight();
+    foreach (outstanding[seq]) begin
+      if (outstanding[seq].op inside {OP_INSERT, OP_DELETE, OP_REBUILD} && !outstanding[seq].expect_error) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   function automatic bit ring_reset_near(longint first, longint last);
     foreach (ring_reset_from[i]) begin
@@ -633,7 +758,7 @@ module bfc_tb;
     command.status = status;
     command.data[0] = rx_words.size() > 1 ? rx_words[1] : '0;
     command.data[1] = rx_words.size() > 2 ? rx_words[2] : '0;
-    command.answer_cycle = cycle;
+    command.answer_cycle = rx_header_core;
     command.answered = 1'b1;
   endfunction
 
@@ -664,11 +789,12 @@ module bfc_tb;
 
     if (ring_judged) begin
       if (ring_in_reset && ring_out_valid) error("ring_out_valid high during ring reset");
+      if (!ring_out_valid && ring_out_data != 0) error($sformatf("ring_out_data %h while ring_out_valid is low", ring_out_data));
       if (ring_out_valid && !ring_in_reset) begin
         if (rx_words.size() == 0) begin
           rx_first = ring_cycle;
           rx_header = ring_out_data;
-          rx_header_cycle = ring_cycle;
+          rx_header_core = cycle;
         end
         rx_words.push_back(ring_out_data);
       end else if (rx_words.size() != 0) begin
@@ -713,6 +839,22 @@ module bfc_tb;
     for (int i = 1; i < length; i++) frame.words.push_back($urandom);
     frame.send_words = length;
     frame.foreign = 1'b1;
+    return frame;
+  endfunction
+
+  function automatic Frame foreign_run(int length);
+    Frame frame;
+    frame = foreign_frame(6);
+    if (frame.words[0][31:24] == HOST_ID) frame.words[0][31:24] = 8'h5a;
+    frame.words[0][7:0] = 8'($urandom_range(1, 6));
+    while (frame.words.size() < length) frame.words.push_back($urandom);
+    while (frame.words.size() > length) void'(frame.words.pop_back());
+    frame.send_words = length;
+    return frame;
+  endfunction
+
+  function automatic Frame spaced(Frame frame, int gap);
+    frame.gap = gap;
     return frame;
   endfunction
 
@@ -805,10 +947,11 @@ module bfc_tb;
     endcase
   endfunction
 
-  task automatic command_start(Command command);
+  task automatic start_now(Command command);
     command.sent_cycle = cycle;
     command.reset_mark = core_reset_events;
     command.rules = valid_rules();
+    if (command.op == OP_REBUILD && !command.expect_error) command.predicted = rebuild_status();
     if (command.op == OP_READ) command.count_low = counter_value(command.arg < 8 ? int'(command.arg) : 0);
     model_begin(command);
     if (command.seq < QUIET_SEQ) outstanding[command.seq] = command;
@@ -817,7 +960,7 @@ module bfc_tb;
 
   task automatic command_wait(Command command);
     longint deadline;
-    deadline = cycle + (command.op == OP_REBUILD ? REBUILD_LIMIT : COMMAND_LIMIT);
+    deadline = cycle + (command.op == OP_REBUILD ? REBUILD_LIMIT : command.may_lose ? LOST_LIMIT : COMMAND_LIMIT);
     while (!command.answered && cycle < deadline) @(posedge clk);
     while (!command.frame.sent) @(posedge clk);
     if (command.answered) return;
@@ -847,6 +990,7 @@ module bfc_tb;
       end
     end else begin
       word = {23'b0, 1'b0, epoch, 2'b0, 5'(spill_used)};
+      if (engine_may_run) word[8] = command.data[0][8];
       if (command.data[0] != word || command.data[1] != 0) begin
         error($sformatf("READ status gave %h %h, expected %h (epoch %0d, %0d spill entries)", command.data[1],
                         command.data[0], word, epoch, spill_used));
@@ -861,7 +1005,10 @@ module bfc_tb;
     rule = command.arg[9:0];
     key = command.key;
     case (command.op)
-      OP_SEED: expect_status(command, ST_ACK);
+      OP_SEED: begin
+        expect_status(command, ST_ACK);
+        if (command.status == ST_ACK) seeds[~epoch] = key;
+      end
 
       OP_ADD, OP_INSERT: begin
         other = duplicate_of(key);
@@ -874,30 +1021,36 @@ module bfc_tb;
           end
         end else if (command.op == OP_ADD) begin
           expect_status(command, ST_ACK);
-          if (command.status == ST_ACK) begin
-            rule_state[rule] = STAGED;
-            rule_key[rule] = key;
-          end
-        end else if (command.status == ST_ACK_TABLE) begin
+        end else begin
+          expect_status(command, insert_status(key));
+        end
+
+        if (command.op == OP_ADD && command.status == ST_ACK && rule_state[rule] == FREE && other < 0) begin
+          rule_state[rule] = STAGED;
+          rule_key[rule] = key;
+        end else if (command.op == OP_INSERT && command.status == ST_ACK_TABLE && rule_state[rule] == FREE && other < 0) begin
           rule_state[rule] = IN_TABLE;
           rule_key[rule] = key;
           installed[key] = rule;
+          place_in_table(rule);
           table_acks++;
-        end else if (command.status == ST_ACK_SPILL && spill_used < SPILL_N) begin
+          key_tokens++;
+        end else if (command.op == OP_INSERT && command.status == ST_ACK_SPILL && rule_state[rule] == FREE && other < 0
+                     && spill_used < SPILL_N) begin
           rule_state[rule] = IN_SPILL;
           rule_key[rule] = key;
           installed[key] = rule;
           spill_used++;
-        end else if (!(command.status == ST_FULL && spill_used == SPILL_N)) begin
-          error($sformatf("INSERT of rule %0d answered %h with %0d of %0d spill entries in use", rule, command.status,
-                          spill_used, SPILL_N));
+          key_tokens++;
         end
       end
 
       OP_DELETE: begin
         expect_status(command, ST_ACK);
         if (command.status == ST_ACK && rule_state[rule] != FREE) begin
+          key_tokens++;
           if (rule_state[rule] == IN_SPILL) spill_used--;
+          if (rule_state[rule] == IN_TABLE) count_edges(rule, -1);
           if (rule_state[rule] != STAGED && installed.exists(rule_key[rule]) && installed[rule_key[rule]] == rule) begin
             installed.delete(rule_key[rule]);
           end
@@ -906,13 +1059,12 @@ module bfc_tb;
       end
 
       OP_REBUILD: begin
+        expect_status(command, command.predicted);
         if (command.status == ST_DUPLICATE) begin
           if (!duplicate_pair(int'(command.data[0][9:0]), int'(command.data[0][25:16])) || command.data[0][15:10] != 0
-              || command.data[0][31:26] != 0) begin
+              || command.data[0][31:26] != 0 || command.data[0][9:0] >= command.data[0][25:16]) begin
             error($sformatf("REBUILD answered DUPLICATE %h, which names no two rules with one key", command.data[0]));
           end
-        end else if (any_duplicate_pair()) begin
-          expect_status(command, ST_DUPLICATE);
         end else if (command.status == ST_DONE) begin
           if (command.data[0] == 0) error("REBUILD answered DONE with a cycle count of 0");
           if (command.rules > rebuild_rules) begin
@@ -920,6 +1072,7 @@ module bfc_tb;
             rebuild_cycles = command.data[0];
           end
           foreach (rule_state[r]) begin
+            if (rule_state[r] == STAGED) key_tokens++;
             if (rule_state[r] == STAGED || rule_state[r] == IN_SPILL) begin
               rule_state[r] = IN_TABLE;
               installed[rule_key[r]] = r;
@@ -927,8 +1080,8 @@ module bfc_tb;
           end
           spill_used = 0;
           epoch = ~epoch;
-        end else if (command.status != ST_PEEL_FAIL) begin
-          expect_status(command, ST_DONE);
+          foreach (degree[t, slot]) degree[t][slot] = 0;
+          foreach (rule_state[r]) if (rule_state[r] == IN_TABLE) place_in_table(r);
         end
       end
 
@@ -938,11 +1091,17 @@ module bfc_tb;
     endcase
   endfunction
 
-  task automatic command_finish(Command command);
+  task automatic finish_now(Command command);
     command_wait(command);
+    if (trace) begin
+      $display("trace: command %h rule %0d seq %h sent in cycle %0d, answered %h in cycle %0d%s", command.op,
+               command.arg, command.seq, command.sent_cycle, command.status, command.answer_cycle,
+               command.lost ? " (lost)" : "");
+    end
     if (command.lost) begin
       if (!command.may_lose) error($sformatf("no response to command %h (seq %h)", command.op, command.seq));
-    end else if (command.status == ST_BUSY && command.busy_ok) begin
+      if (command.op != OP_READ) engine_may_run = 1'b1;
+    end else if (command.status == ST_BUSY && (command.busy_ok || engine_may_run)) begin
     end else if (command.status == ST_RESET && command.reset_ok) begin
     end else if (command.reset_mark != core_reset_events) begin
       if (!command.reset_ok) error($sformatf("command %h crossed a core reset it was not meant to", command.op));
@@ -950,14 +1109,53 @@ module bfc_tb;
       expect_status(command, ST_ERROR);
     end else begin
       apply_response(command);
+      if (command.op != OP_READ && command.status != ST_BUSY) engine_may_run = 1'b0;
     end
     foreach (command.touched[i]) begin
       if (command.lost) begin
         if (windows.exists(command.touched[i])) windows[command.touched[i]].closed = NEVER;
       end else begin
-        close_window(command.touched[i]);
+        close_window(command.touched[i], command.answer_cycle);
       end
     end
+  endtask
+
+  // COMMAND SERVER
+  // Commands are started and finished by one process each, because Verilator copies a task's body into every
+  // place that calls it and the bench would otherwise compile for many minutes.
+  Command start_queue [$];
+  Command finish_queue [$];
+  int starts_asked = 0;
+  int starts_done = 0;
+  int finishes_asked = 0;
+  int finishes_done = 0;
+
+  initial begin
+    forever begin
+      wait (starts_asked != starts_done);
+      start_now(start_queue.pop_front());
+      starts_done++;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (finishes_asked != finishes_done);
+      finish_now(finish_queue.pop_front());
+      finishes_done++;
+    end
+  end
+
+  task automatic command_start(Command command);
+    start_queue.push_back(command);
+    starts_asked++;
+    wait (starts_done == starts_asked);
+  endtask
+
+  task automatic command_finish(Command command);
+    finish_queue.push_back(command);
+    finishes_asked++;
+    wait (finishes_done == finishes_asked);
   endtask
 
   task automatic exchange(input logic [7:0] op, input logic [31:0] arg, input logic [KEY_W-1:0] key,
@@ -999,6 +1197,9 @@ module bfc_tb;
   task automatic look_up(int p, logic [KEY_W-1:0] key, logic [11:0] expected);
     lookup_t lookup;
     lookup.key = key;
+    lookup.tag = '0;
+    lookup.cycle = cycle;
+    lookup.optional = 1'b0;
     lookup.expected = expected;
     lookup.directed = 1'b1;
     directed[p].push_back(lookup);
@@ -1114,13 +1315,13 @@ module bfc_tb;
     for (int i = 0; i < count; i++) exchange(OP_ADD, first + i * stride, random_key(), command_done);
   endtask
 
-  task automatic look_up_all(int pipes);
-    int p;
-    p = 0;
-    foreach (rule_state[r]) begin
-      if (rule_state[r] == IN_TABLE || rule_state[r] == IN_SPILL) begin
-        look_up(p, rule_key[r], outcome_of(rule_key[r]));
-        p = (p + 1) % pipes;
+  // Every key the run has used is looked up on every pipe and judged against the model.
+  task automatic sweep();
+    bit seen [logic [KEY_W-1:0]];
+    foreach (known_keys[i]) begin
+      if (!seen.exists(known_keys[i])) begin
+        seen[known_keys[i]] = 1'b1;
+        for (int p = 0; p < 4; p++) look_up(p, known_keys[i], outcome_of(known_keys[i]));
       end
     end
     wait_directed();
@@ -1132,35 +1333,63 @@ module bfc_tb;
     return rule;
   endfunction
 
+  function automatic int free_rule_in_bank(int bank);
+    int rule;
+    do rule = bank * 256 + $urandom_range(255); while (rule_state[rule] != FREE);
+    return rule;
+  endfunction
+
+  // Keys whose table-0 slot under the seed is the same, found by search.
+  function automatic void keys_on_one_slot(logic [SEED_W-1:0] seed, int count, ref logic [KEY_W-1:0] keys [$]);
+    logic [KEY_W-1:0] key;
+    logic [SLOT_W-1:0] slot;
+    keys.delete();
+    key = random_key();
+    slot = slots_of(key, seed)[SLOT_W-1:0];
+    keys.push_back(key);
+    while (keys.size() < count) begin
+      key = random_key();
+      if (slots_of(key, seed)[SLOT_W-1:0] == slot) keys.push_back(key);
+    end
+  endfunction
+
   // Learns where an insert whose answer was lost went, from the spill count.
   task automatic settle_insert(Command lost);
     Command again;
     Command reading;
-    int previous;
+    int rule;
+    logic [7:0] placement;
     if (lost.reset_mark != core_reset_events) return;
-    previous = spill_used;
-    again = new_command(OP_INSERT, lost.arg, lost.key);
-    command_start(again);
-    command_wait(again);
+    placement = insert_status(lost.key);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      again = new_command(OP_INSERT, lost.arg, lost.key);
+      command_start(again);
+      command_wait(again);
+      if (again.lost || again.status != ST_BUSY) break;
+      wait_ring_cycles(16);
+    end
+    engine_may_run = 1'b0;
     if (again.lost) begin
       error("repeated INSERT got no response");
     end else if (again.status == ST_IN_USE) begin
-      exchange(OP_READ, STATUS_SELECT, '0, reading);
-      if (reading.status == ST_DATA && int'(reading.data[0][4:0]) == previous + 1) begin
-        rule_state[lost.arg[9:0]] = IN_SPILL;
-        spill_used++;
-      end else begin
-        rule_state[lost.arg[9:0]] = IN_TABLE;
+      rule = lost.arg[9:0];
+      rule_key[rule] = lost.key;
+      installed[lost.key] = rule;
+      key_tokens++;
+      if (placement == ST_ACK_TABLE) begin
+        rule_state[rule] = IN_TABLE;
+        place_in_table(rule);
         table_acks++;
+      end else begin
+        rule_state[rule] = IN_SPILL;
+        spill_used++;
       end
-      rule_key[lost.arg[9:0]] = lost.key;
-      installed[lost.key] = lost.arg[9:0];
       exchange(OP_READ, STATUS_SELECT, '0, reading);
     end else begin
       apply_response(again);
     end
-    foreach (again.touched[i]) close_window(again.touched[i]);
-    foreach (lost.touched[i]) close_window(lost.touched[i]);
+    foreach (again.touched[i]) close_window(again.touched[i], cycle);
+    foreach (lost.touched[i]) close_window(lost.touched[i], cycle);
   endtask
 
   // RUN: WORKLOAD AND CASE FILES
@@ -1168,13 +1397,36 @@ module bfc_tb;
     start_run();
     set_traffic(PIPE_RANDOM);
     play_case(name, read_every);
+    if (name == "peel_fail") fill_one_slot();
+  endtask
+
+  // Sixty-three rules on one slot peel, an insert on that slot spills, and a sixty-fourth overflows its degree.
+  task automatic fill_one_slot();
+    logic [KEY_W-1:0] keys [$];
+    logic [SEED_W-1:0] seed;
+    Command done;
+    seed = seeds[~epoch];
+    keys_on_one_slot(seed, 64, keys);
+    for (int i = 0; i < 63; i++) exchange(OP_ADD, free_rule(), keys[i], done);
+    exchange(OP_REBUILD, 0, '0, done);
+    expect_status(done, ST_DONE);
+    exchange(OP_INSERT, free_rule(), keys[63], done);
+    expect_status(done, ST_ACK_SPILL);
+    exchange(OP_SEED, 0, seed, done);
+    exchange(OP_REBUILD, 0, '0, done);
+    expect_status(done, ST_PEEL_FAIL);
+    exchange(OP_READ, STATUS_SELECT, '0, done);
   endtask
 
   // RUN: RING
+  // Gaps of one to four idle words let the answer start between frames, so later frames wait in the buffer.
   task automatic dr7_around(Command command_sent);
-    for (int i = 0; i < 2; i++) tx_queue.push_back(foreign_frame($urandom_range(1, 6)));
+    for (int i = 0; i < 2; i++) tx_queue.push_back(spaced(foreign_frame($urandom_range(1, 6)), $urandom_range(1, 3)));
     command_start(command_sent);
-    for (int i = 0; i < 6; i++) tx_queue.push_back(foreign_frame(i == 2 ? 6 : $urandom_range(1, 6)));
+    for (int i = 0; i < 12; i++) begin
+      if (i == 5) tx_queue.push_back(spaced(foreign_run($urandom_range(7, 9)), 1));
+      else tx_queue.push_back(spaced(foreign_frame(i % 3 == 0 ? 6 : $urandom_range(1, 6)), $urandom_range(1, 4)));
+    end
     command_finish(command_sent);
     for (int i = 0; i < 2; i++) tx_queue.push_back(foreign_frame(6));
     wait_forwarded();
@@ -1184,11 +1436,11 @@ module bfc_tb;
     Command first;
     Command second;
     Command probe;
+    Command busy [6];
     Frame frame;
     int rule;
     int target;
     logic [KEY_W-1:0] key;
-    logic [31:0] words [$];
     start_run();
     set_traffic(PIPE_RANDOM);
     idle_percent = 10;
@@ -1204,15 +1456,26 @@ module bfc_tb;
     dr7_around(new_command(OP_REBUILD, 0, '0));
     $display("ring: %0d frames forwarded, worst delay %0d ring cycles", forwarded, forward_delay_worst);
 
-    // back-to-back commands
+    // back-to-back commands, four of them behind a rebuild
     first = new_command(OP_REBUILD, 0, '0);
-    second = new_command(OP_DELETE, 1, '0);
-    second.busy_ok = 1'b1;
     command_start(first);
-    command_start(second);
-    command_finish(second);
-    expect_status(second, ST_BUSY);
+    for (int i = 0; i < 4; i++) begin
+      busy[i] = new_command(i == 0 ? OP_DELETE : OP_READ, i == 0 ? 1 : i, '0);
+      busy[i].busy_ok = 1'b1;
+      command_start(busy[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      command_finish(busy[i]);
+      expect_status(busy[i], ST_BUSY);
+    end
     command_finish(first);
+
+    // six malformed frames back to back
+    for (int i = 0; i < 6; i++) begin
+      busy[i] = raw_command('{{NODE_ID, 8'h07 + 8'(i), 8'h00, 8'd1}}, 1'b1);
+      command_start(busy[i]);
+    end
+    for (int i = 0; i < 6; i++) command_finish(busy[i]);
 
     rule = free_rule();
     do target = free_rule(); while (target == rule);
@@ -1227,17 +1490,29 @@ module bfc_tb;
     exchange(OP_ADD, rule, random_key(), probe);
 
     first = new_command(OP_READ, STATUS_SELECT, '0);
-    second = new_command(OP_DELETE, 75, '0);
+    second = new_command(OP_DELETE, 1, '0);
     second.busy_ok = 1'b1;
     command_start(first);
     command_start(second);
     command_finish(second);
+    expect_status(second, ST_BUSY);
     command_finish(first);
-    $display("ring: READ then DELETE back to back, DELETE answered %h", second.status);
+
+    // payload bits outside the fields are ignored
+    probe = new_command(OP_INSERT, free_rule(), random_key());
+    probe.frame.words[1][31:10] = 22'($urandom);
+    probe.frame.words[5][31:24] = 8'($urandom);
+    command_start(probe);
+    command_finish(probe);
+    probe = new_command(OP_DELETE, 38 + 37, '0);
+    probe.frame.words[1][31:10] = 22'($urandom);
+    command_start(probe);
+    command_finish(probe);
 
     // aborted frames
+    rule = free_rule();
     for (int length = 1; length < 6; length++) begin
-      first = new_command(OP_ADD, rule + 1, random_key());
+      first = new_command(OP_ADD, rule, random_key());
       outstanding.delete(first.seq);
       first.frame.send_words = length;
       first.frame.words[0][15:8] = QUIET_SEQ | 8'(length);
@@ -1247,7 +1522,8 @@ module bfc_tb;
       tx_queue.push_back(frame);
     end
     wait_forwarded();
-    exchange(OP_ADD, rule + 1, random_key(), probe);
+    exchange(OP_ADD, rule, random_key(), probe);
+    expect_status(probe, ST_ACK);
 
     // wrong lengths and unknown opcodes
     command_finish_raw('{{NODE_ID, OP_READ, 8'h00, 8'd3}, 32'd8, 32'd0}, 1'b1);
@@ -1257,7 +1533,14 @@ module bfc_tb;
     command_finish_raw('{{NODE_ID, OP_SEED, 8'h00, 8'd2}, 32'd1}, 1'b1);
     command_finish_raw('{{NODE_ID, 8'h00, 8'h00, 8'd1}}, 1'b1);
     command_finish_raw('{{NODE_ID, 8'h3f, 8'h00, 8'd2}, 32'd0}, 1'b1);
+    command_finish_raw('{{NODE_ID, OP_READ, 8'h00, 8'd2}, 32'd9}, 1'b1);
+    command_finish_raw('{{NODE_ID, OP_READ, 8'h00, 8'd2}, 32'hffff_fff8}, 1'b1);
     command_finish_raw('{{NODE_ID, OP_READ, 8'h00, 8'd2}, 32'd8, 32'd8}, 1'b0);
+    command_finish_raw('{{NODE_ID, OP_REBUILD, 8'h00, 8'd0}}, 1'b0);
+    first = raw_command('{{NODE_ID, OP_READ, 8'h00, 8'd7}, 32'd8, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0}, 1'b1);
+    first.may_lose = 1'b1;
+    command_start(first);
+    command_finish(first);
     command_finish_raw('{{NODE_ID, OP_DELETE, 8'h00, 8'd2}, 32'd1, 32'd1, 32'd1}, 1'b0);
     wait_ring_cycles(40);
     exchange(OP_READ, STATUS_SELECT, '0, probe);
@@ -1290,10 +1573,13 @@ module bfc_tb;
       hold_reset(1'b0, 1'b1, 1'b1);
       wait_forwarded();
       wait_ring_cycles(20);
-      probe = new_command(OP_ADD, target, key);
-      probe.busy_ok = 1'b0;
-      command_start(probe);
-      command_wait(probe);
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        probe = new_command(OP_ADD, target, key);
+        command_start(probe);
+        command_wait(probe);
+        if (probe.lost || probe.status != ST_BUSY || position < 3) break;
+        wait_ring_cycles(16);
+      end
       if (probe.lost) begin
         error("ADD after a ring reset got no response");
       end else if (probe.status == ST_IN_USE && position >= 3) begin
@@ -1305,7 +1591,7 @@ module bfc_tb;
     end
     exchange(OP_READ, STATUS_SELECT, '0, probe);
     exchange(OP_REBUILD, 0, '0, probe);
-    look_up_all(4);
+    sweep();
   endtask
 
   task automatic command_finish_raw(logic [31:0] words [$], bit answered);
@@ -1324,7 +1610,7 @@ module bfc_tb;
     int target;
     start_run();
     set_traffic(PIPE_RANDOM);
-    idle_percent = 5;
+    idle_percent = 0;
     add_rules(0, 48, 21);
     exchange(OP_REBUILD, 0, '0, probe);
     insert_rules(3, 8, 17);
@@ -1365,7 +1651,7 @@ module bfc_tb;
     @(negedge ring_clk);
     hold_reset(1'b1, 1'b0, 1'b1);
     wait_walk();
-    look_up_all(4);
+    sweep();
 
     // core reset in mid-traffic with a command crossing
     insert_rules(7, 6, 31);
@@ -1391,7 +1677,7 @@ module bfc_tb;
     command_finish(running);
     wait_ring_cycles(4);
     exchange(OP_READ, STATUS_SELECT, '0, probe);
-    look_up_all(4);
+    sweep();
 
     // ring reset alone while an insert runs in the core
     running = new_command(OP_INSERT, free_rule(), random_key());
@@ -1403,7 +1689,31 @@ module bfc_tb;
     if (running.lost) settle_insert(running);
     else command_finish(running);
     wait_ring_cycles(4);
-    look_up_all(4);
+    sweep();
+
+    // ring reset while a delete runs, then the host repeats it
+    foreach (rule_state[r]) if (rule_state[r] == IN_TABLE) target = r;
+    running = new_command(OP_DELETE, target, '0);
+    running.may_lose = 1'b1;
+    command_start(running);
+    while (!running.frame.sent) @(posedge ring_clk);
+    pulse_reset(1'b0, 1'b1, RESET_CYCLES);
+    command_finish(running);
+    retry(OP_DELETE, target, '0, probe);
+    sweep();
+  endtask
+
+  // A host repeats a command that the core side answers BUSY while the engine finishes an earlier one.
+  task automatic retry(input logic [7:0] op, input logic [31:0] arg, input logic [KEY_W-1:0] key, output Command done);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      done = new_command(op, arg, key);
+      done.busy_ok = 1'b1;
+      command_start(done);
+      command_finish(done);
+      if (done.lost || done.status != ST_BUSY) break;
+      wait_ring_cycles(16);
+    end
+    expect_status(done, op == OP_DELETE ? ST_ACK : done.status);
   endtask
 
   // RUN: ONE BANK
@@ -1423,9 +1733,8 @@ module bfc_tb;
     expect_status(probe, ST_ACK_TABLE);
     one_key[0] = key;
     pipe_mode[0] = PIPE_ONE_KEY;
-    forced_allowed[0] = NEVER;
-
     bank_words = 40;
+
     add_rules(16, bank_words, 5);
     add_rules(256, 8, 3);
     add_rules(512, 8, 7);
@@ -1436,7 +1745,7 @@ module bfc_tb;
     forced_rebuild = stalls[0] - previous;
     $display("one_bank: %0d forced bubbles on pipe 0 during the rebuild, %0d bank-0 key words", forced_rebuild, bank_words);
     if (forced_rebuild < bank_words) error($sformatf("only %0d forced bubbles for %0d bank-0 key words", forced_rebuild, bank_words));
-    look_up_all(4);
+    sweep();
 
     // delete acknowledge behind a forced bubble
     victim = 16 + 5 * 7;
@@ -1447,12 +1756,27 @@ module bfc_tb;
     command_finish(deleting);
     $display("one_bank: %0d forced bubbles on pipe 0 during the delete", stalls[0] - previous);
     if (stalls[0] == previous) error("delete acknowledged with no forced bubble on pipe 0");
-    else if (deleting.answer_cycle < last_stall[0] + PIPE_LATENCY + 8) error("delete acknowledged previous its key word could land");
+    else if (deleting.answer_cycle < last_stall[0] + PIPE_LATENCY + 8) error("delete acknowledged before its key word could land");
 
     previous = stalls[0];
     exchange(OP_DELETE, 5, '0, probe);
     $display("one_bank: %0d forced bubbles on pipe 0 while its own rule was deleted", stalls[0] - previous);
-    look_up_all(4);
+    sweep();
+
+    // every pipe on its own bank-0 rule, so that each queue and credit counter runs full
+    for (int p = 0; p < 4; p++) begin
+      one_key[p] = rule_key[16 + 5 * p];
+      pipe_mode[p] = PIPE_ONE_KEY;
+    end
+    for (int i = 0; i < 24; i++) exchange(OP_ADD, free_rule_in_bank(0), random_key(), probe);
+    for (int i = 0; i < 8; i++) exchange(OP_ADD, free_rule_in_bank(1 + i % 3), random_key(), probe);
+    exchange(OP_REBUILD, 0, '0, probe);
+    insert_rules(free_rule_in_bank(0), 1, 1);
+    insert_rules(free_rule_in_bank(0), 1, 1);
+    exchange(OP_DELETE, 16 + 5 * 9, '0, probe);
+    exchange(OP_DELETE, 16 + 5 * 10, '0, probe);
+    sweep();
+    set_traffic(PIPE_RANDOM);
     repeat (200) @(posedge clk);
   endtask
 
@@ -1472,6 +1796,21 @@ module bfc_tb;
     command_finish(probe);
     if (core && !probe.lost) expect_status(probe, ST_BUSY);
     wait_walk();
+  endtask
+
+  // A frame whose header follows an idle word at the fourth edge after the ring reset must be handled.
+  task automatic frame_after_ring_reset(int edge_after);
+    Command probe;
+    wait_tx_idle();
+    @(negedge ring_clk);
+    hold_reset(1'b0, 1'b1, 1'b0);
+    repeat (RESET_CYCLES - 1) @(negedge ring_clk);
+    probe = new_command(OP_READ, STATUS_SELECT, '0);
+    probe.frame.start_at = ring_cycle + 2 + edge_after;
+    command_start(probe);
+    @(negedge ring_clk);
+    hold_reset(1'b0, 1'b1, 1'b1);
+    command_finish(probe);
   endtask
 
   task automatic run_resets();
@@ -1498,7 +1837,9 @@ module bfc_tb;
     insert_rules(3, 6, 43);
     first_cycle_command(1'b0, 1'b1);
     exchange(OP_READ, STATUS_SELECT, '0, probe);
-    look_up_all(4);
+    frame_after_ring_reset(4);
+    frame_after_ring_reset(5);
+    sweep();
     for (int i = 0; i < 4; i++) tx_queue.push_back(foreign_frame(6));
     first_cycle_command(1'b1, 1'b1);
     wait_forwarded();
@@ -1545,19 +1886,20 @@ module bfc_tb;
       end
     end
     exchange(OP_READ, STATUS_SELECT, '0, probe);
-    look_up_all(4);
+    sweep();
   endtask
 
   // END OF RUN
   task automatic finish_run();
     Command probe;
+    sweep();
     drain_lookups();
     wait_forwarded();
     for (int select = 0; select <= 8; select++) exchange(OP_READ, select, '0, probe);
     for (int p = 0; p < 4; p++) begin
-      if (stalls[p] < table_acks || stalls[p] > table_acks + unsure_inserts + forced_allowed[p]) begin
-        error($sformatf("pipe %0d: key_ready low in %0d cycles after the walk, for %0d in-place inserts", p, stalls[p],
-                        table_acks));
+      if (stalls[p] < table_acks || stalls[p] > table_acks + key_tokens) begin
+        error($sformatf("pipe %0d: key_ready low in %0d cycles after the walk, for %0d in-place inserts, last in %p", p,
+                        stalls[p], table_acks, stall_cycles[p]));
       end
     end
     foreach (outstanding[seq]) error($sformatf("command with seq %h never answered", seq));
@@ -1576,6 +1918,7 @@ module bfc_tb;
     longint excess;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
+    trace = $test$plusargs("trace");
     check_hash_vectors();
 
     case (test_name)
