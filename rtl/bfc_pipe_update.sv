@@ -209,11 +209,20 @@ module bfc_pipe_update
     end
   end
 
-  // The checks wait for a reset, because the state before it is arbitrary.
+  // The checks wait for a reset held for eight cycles, because the state before it is arbitrary and the
+  // reset chain itself starts with random values.
+  logic [3:0] reset_cycles = 4'd0;
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      if (reset_cycles != 4'd8) begin
+        reset_cycles <= reset_cycles + 4'd1;
+      end
+    end else begin
+      reset_cycles <= 4'd0;
+    end
+    if (reset_cycles == 4'd8) begin
       checks_armed <= 1'b1;
     end
   end

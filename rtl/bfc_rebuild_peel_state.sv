@@ -248,8 +248,26 @@ module bfc_rebuild_peel_state
   end
 
   // CHECKS
+  // The checks wait for a reset held for eight cycles, because the state before it is arbitrary and the
+  // reset chain itself starts with random values.
+  logic [3:0] reset_cycles = 4'd0;
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      if (reset_cycles != 4'd8) begin
+        reset_cycles <= reset_cycles + 4'd1;
+      end
+    end else begin
+      reset_cycles <= 4'd0;
+    end
+    if (reset_cycles == 4'd8) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       if (m_active) begin
         assert (forward_q == (pending_valid && pending_addr == m_addr));
       end
