@@ -190,8 +190,9 @@ A key is taken at a rising edge of clk at which key{p}_valid and key{p}_ready ar
 accepting edge. key{p}_ready comes from a flop and does not depend on key{p}_valid. The pipe places no rule
 on key{p}_valid or on the data between accepting edges.
 
-The result flops of a key taken at edge e are loaded at edge e + 8, and res{p}_valid is high for the one cycle
-that follows. The latency is therefore 8 clk cycles, for table hits, spill hits and misses alike. Results
+The L0 flops take the key at edge e, and the result flops, the eighth register rank (L7), are loaded at
+edge e + 7. res{p}_valid is high for the one cycle that follows, so the receiver samples the result at edge
+e + 8. The latency is therefore 8 clk cycles, for table hits, spill hits and misses alike. Results
 leave in the order in which the keys were taken. The result port has no ready, so the receiver must take
 each result in the cycle it is offered.
 
