@@ -15,3 +15,4 @@ r07b,bfc_rebuild,uncommitted,placed,scan_en low,85.8,0.0,-8.0,48.8,0.0988,not ro
 top01,bfc_top,uncommitted,placed (stub partitions),scan_en free,15.8,0.0,,,,not routed,9026,,,top_01_stub_abstracts.rst
 top02a,bfc_top,uncommitted,global placement,scan_en free,-480.2,-40446.1,,,,not routed,,,,top_02_placement.rst
 top02b,bfc_top,uncommitted,placed,scan_en low,12.8,0.0,3.2,-24.2,0 (global route),not routed,8920,91.57,6.1,top_02_placement.rst
+top03,bfc_top,1be265a,placed,scan_en low,11.1,0.0,3.3,-25.9,,not routed,8885,91.56,6.1,top_03_rerun.rst

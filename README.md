@@ -23,8 +23,8 @@ the kit's typical-only fakeram views, so those figures are estimates.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Setup WNS, A0, placed | met at sign-off (-46 ps at placement) | pipe +195.4 ps, rebuild +85.8 ps, top +12.8 ps | r07a, r07b, top02b |
-| Setup WNS, B0, placed | met at sign-off after the timing ECO | pipe +158.4 ps, rebuild +48.8 ps, top -24.2 ps | r07a, r07b, top02b |
+| Setup WNS, A0, placed | met at sign-off (-46 ps at placement) | pipe +195.4 ps, rebuild +85.8 ps, top +11.1 ps | r07a, r07b, top03 |
+| Setup WNS, B0, placed | met at sign-off after the timing ECO | pipe +158.4 ps, rebuild +48.8 ps, top -25.9 ps | r07a, r07b, top03 |
 | Hold | 8 ps uncertainty, met | not repaired yet (-10.6 ps before the tree) | r07a |
 | Lookup latency | at most 12 cycles | 8 | bench, workload |
 | Throughput | one lookup a cycle, less one bubble per in-place insert | stall_excess 0 | bench, workload |
@@ -33,7 +33,7 @@ the kit's typical-only fakeram views, so those figures are estimates.
 | Utilization (routed) | pipe 52%, rebuild 54% | placed 50.53%, 52.58% (not routed) | r07a, r07b |
 | Top channels | at most 10 um | channels 2.376 um, south strip 9.72 um | top02b |
 | Static IR drop | at most 2% per rail (A0 1.85% summed) | not run | |
-| Cells as placed | pipe 21,000, rebuild 19,000, top 13,000 (estimates) | 19,297, 16,882, 8,920 | r07a, r07b, top02b |
+| Cells as placed | pipe 21,000, rebuild 19,000, top 13,000 (estimates) | 19,297, 16,882, 8,885 | r07a, r07b, top03 |
 | SRAMs | 48 | 48 (10 per pipe, 8 in the engine) | |
 
 SPILL_N is 20, the top of its accepted range, which brings the placed pipe nearest its planned size (r02).
@@ -77,6 +77,7 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
   signed off. Hold, IR drop, DRC and LVS have not been judged.
 - Scan flops are in and chains are stitched by location at every level, but the shift simulation through
   every chain has not been written.
-- The B0 figure of the top misses by 24.2 ps on the partition reset net, which synthesis merged into one flop
-  for all five partitions (top02b).
-- CI runs the bench builds, which take about 15 minutes each in Verilator's C++ compile.
+- The B0 figure of the top misses by 25.9 ps on the partition reset net, which synthesis merged into one flop
+  for all five partitions (top03).
+- The mutant run catches 25 of 30 mutants over all modules against a bar of 26 (listed in signoff/pending);
+  control logic passes with 19 of 20. CI takes longer than its 20-minute aim, mostly in the mutant run.
