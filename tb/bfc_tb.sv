@@ -1304,7 +1304,7 @@ module bfc_tb;
     $display("%s: %0d case lines played", name, line);
   endtask
 
-  // DIRECTED HELPERS
+  // DIRECTED STEPS
   task automatic insert_rules(int first, int count, int stride);
     Command command_done;
     for (int i = 0; i < count; i++) exchange(OP_INSERT, first + i * stride, random_key(), command_done);
