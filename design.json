@@ -79,7 +79,9 @@
   "macros": [
     "fakeram7_256x32",
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "bfc_pipe",
+    "bfc_rebuild"
   ],
   "platform": "asap7",
   "flow": {
