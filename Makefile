@@ -77,6 +77,32 @@ $(BUILD)/%/5_1_global.odb: $(BUILD)/%/4_scan.odb flow/scripts/global_place.tcl
 $(BUILD)/%/5_place.odb: $(BUILD)/%/5_1_global.odb flow/scripts/place.tcl
 	$(call stage,place)
 
+# CLOCK TREE, ROUTING AND FINAL DATABASE
+.PHONY: $(addprefix cts-,$(PARTITIONS)) $(addprefix route-,$(PARTITIONS)) $(addprefix gds-,$(PARTITIONS)) \
+  $(addprefix final-,$(PARTITIONS))
+$(addprefix cts-,$(PARTITIONS)): cts-%: $(BUILD)/%/6_cts.odb
+$(addprefix route-,$(PARTITIONS)): route-%: $(BUILD)/%/8_route.odb
+$(addprefix final-,$(PARTITIONS)): final-%: $(BUILD)/%/9_final.spef
+$(addprefix gds-,$(PARTITIONS)): gds-%: $(BUILD)/%/8_route.gds
+
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/scripts/cts.tcl
+	$(call stage,cts)
+
+$(BUILD)/%/7_grt.odb: $(BUILD)/%/6_cts.odb flow/scripts/global_route.tcl
+	$(call stage,global_route)
+
+$(BUILD)/%/8_route.odb: $(BUILD)/%/7_grt.odb flow/scripts/route.tcl
+	$(call stage,route)
+
+$(BUILD)/%/9_final.spef: $(BUILD)/%/8_route.odb flow/scripts/final.tcl
+	$(call stage,final)
+
+# GDS
+# KLayout streams the routed DEF with the kit's cell layouts (and, at the top, the partitions'). The
+# technology file names its LEFs relative to the DEF's folder, so it is written there.
+$(BUILD)/%/8_route.gds: $(BUILD)/%/8_route.odb scripts/stream_gds.sh
+	scripts/stream_gds.sh $(BUILD)/$* $* $(PARTITION_GDS_$*)
+
 # REPORTS AND CHECKS
 .PHONY: $(addprefix report-,$(PARTITIONS)) $(addprefix check-floorplan-,$(PARTITIONS))
 $(addprefix report-,$(PARTITIONS)): report-%: $(BUILD)/%/5_place.odb

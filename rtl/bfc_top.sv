@@ -89,10 +89,13 @@ module bfc_top
     .q   (ring_rst_core_n)
   );
 
-  always_ff @(posedge clk) begin
-    pipe_rst_n_q <= {4{core_rst_n}};
-    rebuild_rst_n_q <= core_rst_n;
+  // Each partition has its own reset register, placed next to it. Without keep, synthesis merges
+  // the five into one flop that drives all of them across the die.
+  for (genvar p = 0; p < 4; p++) begin : g_pipe_reset
+    (* keep *) always_ff @(posedge clk) pipe_rst_n_q[p] <= core_rst_n;
   end
+
+  (* keep *) always_ff @(posedge clk) rebuild_rst_n_q <= core_rst_n;
 
   // SCAN
   assign scan_out[10] = 1'b0;

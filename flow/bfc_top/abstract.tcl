@@ -28,16 +28,23 @@ set views_sdc $view_dir/${level}_views.sdc
 set target [open $views_sdc w]
 puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
 close $target
-read_sdc $views_sdc
 
-# PARASITICS
+# PARASITICS AND CLOCKS
+# A routed partition is read with its extracted parasitics and its built tree, so the views carry the
+# tree's insertion delay. A placed one has ideal clocks and estimated wires, and no source latency.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $views_sdc
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  read_sdc $views_sdc
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 
 # VIEWS
-# The clock is still ideal in a placed partition. The model must not carry a source latency.
-set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef

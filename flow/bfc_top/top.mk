@@ -1,6 +1,8 @@
 TOP := $(BUILD)/bfc_top
 PARTITION_BUILD ?= $(BUILD)
-ABSTRACT_STAGE ?= 5_place
+ABSTRACT_STAGE ?= 8_route
+# Views of a routed partition are timed with its extracted parasitics.
+ABSTRACT_SPEF = $(if $(filter 8_route,$(ABSTRACT_STAGE)),$(PARTITION_BUILD)/$(1)/9_final.spef)
 ABSTRACT_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(BUILD)/abstracts/$(level)/$(level),.lef _slow.lib _typical.lib _fast.lib))
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -23,11 +25,13 @@ top_stage = mkdir -p $(TOP)/logs && $(TOP_OPENROAD) $(1) 2>&1 | tee $(TOP)/logs/
 abstracts: $(ABSTRACT_VIEWS)
 
 $(BUILD)/abstracts/%.lef $(BUILD)/abstracts/%_slow.lib $(BUILD)/abstracts/%_typical.lib $(BUILD)/abstracts/%_fast.lib: \
-		$(PARTITION_BUILD)/$$(notdir $$*)/$(ABSTRACT_STAGE).odb constraints/$$(notdir $$*).sdc flow/bfc_top/abstract.tcl
+		$(PARTITION_BUILD)/$$(notdir $$*)/$(ABSTRACT_STAGE).odb $$(call ABSTRACT_SPEF,$$(notdir $$*)) \
+		constraints/$$(notdir $$*).sdc flow/bfc_top/abstract.tcl
 	mkdir -p $(dir $@)
 	for corner in slow typical fast; do \
 	  BUILD_DIR=$(CURDIR)/$(PARTITION_BUILD)/$(notdir $*) PROJECT_ROOT=$(CURDIR) \
 	  ABSTRACT_DATABASE=$(CURDIR)/$< ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CURDIR)/$(dir $@) \
+	  ABSTRACT_SPEF=$(if $(call ABSTRACT_SPEF,$(notdir $*)),$(CURDIR)/$(call ABSTRACT_SPEF,$(notdir $*))) \
 	  nice openroad -threads $(NUM_CORES) -no_init -exit flow/bfc_top/abstract.tcl \
 	    2>&1 | tee $(dir $@)abstract_$$corner.log || exit 1; \
 	done
@@ -70,3 +74,26 @@ report-bfc_top: $(TOP)/5_place.odb
 	$(call top_stage,flow/scripts/report.tcl,report)
 
 image-bfc_top: $(TOP)/5_place.png
+
+# CLOCK TREE, ROUTING AND GDS
+# The partitions' shared stage scripts serve the top too. Its GDS merges the partitions' own.
+.PHONY: cts-bfc_top route-bfc_top final-bfc_top gds-bfc_top
+cts-bfc_top: $(TOP)/6_cts.odb
+route-bfc_top: $(TOP)/8_route.odb
+final-bfc_top: $(TOP)/9_final.spef
+gds-bfc_top: $(TOP)/8_route.gds
+
+$(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/scripts/cts.tcl
+	$(call top_stage,flow/scripts/cts.tcl,cts)
+
+$(TOP)/7_grt.odb: $(TOP)/6_cts.odb flow/scripts/global_route.tcl
+	$(call top_stage,flow/scripts/global_route.tcl,global_route)
+
+$(TOP)/8_route.odb: $(TOP)/7_grt.odb flow/scripts/route.tcl
+	$(call top_stage,flow/scripts/route.tcl,route)
+
+$(TOP)/9_final.spef: $(TOP)/8_route.odb flow/scripts/final.tcl
+	$(call top_stage,flow/scripts/final.tcl,final)
+
+PARTITION_GDS_bfc_top := $(PARTITION_BUILD)/bfc_pipe/8_route.gds $(PARTITION_BUILD)/bfc_rebuild/8_route.gds
+$(TOP)/8_route.gds: $(PARTITION_GDS_bfc_top)

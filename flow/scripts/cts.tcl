@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] open.tcl]
+open_stage $::env(BUILD_DIR)/5_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+unset_dont_use [get_lib_cells */SDFH*]
+
+# SRAM CLOCK PINS
+# The tree builder puts the SRAMs on a macro tree of their own, whose arrival is unrelated to the
+# registers'. Their clock pins are taken off the clock net here and hung on the register tree after
+# it is built (design review DR-10).
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fakeram* [$master getName]]} continue
+  set iterm [$inst findITerm clk]
+  lappend sram_clocks [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+puts "clock tree: [llength $sram_clocks] SRAM clock pins set aside"
+
+# TREE
+# Wire RC for the clock is M5's (open.tcl), the layer that the tree mostly routes on. The platform's
+# default estimate is more than twice as resistive.
+set_placement_padding -global -left 0 -right 0
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+detailed_placement
+
+# PROPAGATED CLOCKS
+# The SDC is read again with the tree built. Port budgets then count from the registers' mean
+# arrival at each corner.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each SRAM clock pin joins the nearest tree net whose driver sees the clock between 40 and 100 ps
+# before the registers' mean arrival at the slow corner. The SRAMs' inputs then have that much
+# extra hold margin, and their read data that much more setup time, against their input paths'
+# setup.
+set early_min 40e-12
+set early_max 100e-12
+set latencies [::clock_arrival::latencies]
+set sum 0.0
+set count 0
+dict for {pin corners} [dict get $latencies clk] {
+  set sum [expr {$sum + [dict get $corners slow]}]
+  incr count
+}
+set mean [expr {$sum / $count}]
+puts [format "clock tree: %d registers, mean arrival %.1f ps at the slow corner" $count [expr {$mean * 1e12}]]
+
+# Only nets reached from the clock port through tree buffers qualify: a net behind a clock gate
+# would gate the SRAM too.
+set taps {}
+set front [list [[$block findBTerm clk] getNet]]
+while {[llength $front]} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    if {![$sink isInputSignal] || ![string match clkbuf* [$inst getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} continue
+    lappend front [$output getNet]
+    set pin [sta::find_pin [$inst getName]/Y]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    if {$arrival < $mean - $early_max || $arrival > $mean - $early_min} continue
+    lassign [$inst getLocation] x y
+    lappend taps [list [$output getNet] $x $y $arrival]
+  }
+}
+if {[llength $sram_clocks] && ![llength $taps]} {
+  utl::error FLW 60 "no tree net arrives 40 to 100 ps before the registers"
+}
+foreach entry $sram_clocks {
+  set iterm [lindex $entry 0]
+  lassign [[$iterm getInst] getLocation] mx my
+  set best {}
+  set best_distance Inf
+  foreach tap $taps {
+    lassign $tap net x y arrival
+    set distance [expr {abs($x - $mx) + abs($y - $my)}]
+    if {$distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  $iterm connect [lindex $best 0]
+  puts [format "clock tree: %s on %s (driver %.1f ps, %.1f um away)" [[$iterm getInst] getName] \
+    [[lindex $best 0] getName] [expr {[lindex $best 3] * 1e12}] [expr {$best_distance / double($dbu)}]]
+}
+estimate_parasitics -placement
+foreach entry $sram_clocks {
+  set iterm [lindex $entry 0]
+  set name [[$iterm getInst] getName]/clk
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise] clk slow]
+  puts [format "clock tree: %s arrives %.1f ps, %.1f ps before the registers' mean" $name \
+    [expr {$arrival * 1e12}] [expr {($mean - $arrival) * 1e12}]]
+}
+
+# REPAIR
+# Setup first, then hold at both corners. The hold margin covers the few picoseconds by which flat
+# timing across the hierarchy reads worse than the partition alone.
+repair_design -max_utilization $::env(REPAIR_UTILIZATION) -slew_margin 10 -cap_margin 10
+if {$::env(SETUP_SCAN_EN_LOW)} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION) -repair_tns 100
+if {$::env(SETUP_SCAN_EN_LOW)} {
+  unset_case_analysis [get_ports scan_en]
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION) -max_buffer_percent 40
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+save_stage 6_cts
