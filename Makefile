@@ -131,6 +131,13 @@ flow-ci: synth-bfc_pipe synth-bfc_rebuild global-place-bfc_pipe global-place-bfc
 ci:
 	scripts/ci.sh
 
+# SCAN SHIFT
+# Shifts a pattern through every chain of the routed netlists, then shows that a cut chain fails.
+.PHONY: scan-shift
+scan-shift: $(BUILD)/bfc_pipe/8_route.odb $(BUILD)/bfc_rebuild/8_route.odb $(TOP)/8_route.odb
+	scripts/scan_shift.sh $(BUILD)/bfc_pipe/8_route.v $(BUILD)/bfc_rebuild/8_route.v $(TOP)/8_route.v
+	scripts/scan_shift.sh --self-test $(BUILD)/bfc_rebuild/8_route.v
+
 # HOOKS
 sim:
 	scripts/sim.sh
@@ -140,6 +147,20 @@ model:
 
 fourstate:
 	scripts/fourstate.sh
+
+# SIGN-OFF
+# A whole run of each level, partitions first: the top's run reads their verdicts. Each level's
+# report goes to build/signoff/LEVEL.
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+signoff-bfc_pipe signoff-bfc_rebuild: signoff-%: $(BUILD)/%/8_route.gds $(BUILD)/%/9_final.spef
+	signoff run signoff/$*.toml -j $(NUM_CORES) --out $(BUILD)/signoff/$* || true
+	grep -q '"verdict"' $(BUILD)/signoff/$*/report.json
+
+signoff-bfc_top: $(TOP)/8_route.gds $(TOP)/9_final.spef signoff-bfc_pipe signoff-bfc_rebuild
+	signoff run signoff/bfc_top.toml -j $(NUM_CORES) --out $(BUILD)/signoff/bfc_top || true
+	grep -q '"verdict"' $(BUILD)/signoff/bfc_top/report.json
+
+signoff: signoff-bfc_top
 
 .PHONY: $(addprefix signoff-early-,$(LEVELS))
 signoff-early-bfc_pipe signoff-early-bfc_rebuild: signoff-early-%: $(BUILD)/%/5_1_global.odb

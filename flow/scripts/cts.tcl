@@ -34,12 +34,16 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM clock pin joins the nearest tree net whose driver sees the clock between 40 and 100 ps
-# before the registers' mean arrival at the slow corner. The SRAMs' inputs then have that much
-# extra hold margin, and their read data that much more setup time, against their input paths'
-# setup.
-set early_min 40e-12
-set early_max 100e-12
+# Nearly every register sits behind a clock gate, so no ungated tree net arrives as late as the
+# registers do. Each SRAM clock pin joins the nearest ungated tree net instead, through a chain of
+# buffers that brings it to about 70 ps before the registers' mean arrival at the slow corner. The
+# SRAMs' inputs gain that much hold margin, and their read data that much setup time.
+proc slow_arrival {name} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $name]
+  return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+}
+
 set latencies [::clock_arrival::latencies]
 set sum 0.0
 set count 0
@@ -48,10 +52,11 @@ dict for {pin corners} [dict get $latencies clk] {
   incr count
 }
 set mean [expr {$sum / $count}]
+set target [expr {$mean - 70e-12}]
 puts [format "clock tree: %d registers, mean arrival %.1f ps at the slow corner" $count [expr {$mean * 1e12}]]
 
-# Only nets reached from the clock port through tree buffers qualify: a net behind a clock gate
-# would gate the SRAM too.
+# Only nets reached from the clock port through tree buffers qualify, since a net behind a clock
+# gate would gate the SRAM too.
 set taps {}
 set front [list [[$block findBTerm clk] getNet]]
 while {[llength $front]} {
@@ -59,21 +64,23 @@ while {[llength $front]} {
   set front [lrange $front 1 end]
   foreach sink [$net getITerms] {
     set inst [$sink getInst]
-    if {![$sink isInputSignal] || ![string match clkbuf* [$inst getName]]} continue
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL"} continue
-    lappend front [$output getNet]
-    set pin [sta::find_pin [$inst getName]/Y]
-    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
-    if {$arrival < $mean - $early_max || $arrival > $mean - $early_min} continue
+    if {![$sink isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lappend front $output
+    set arrival [slow_arrival [$inst getName]/Y]
+    if {$arrival > $target - 50e-12} continue
     lassign [$inst getLocation] x y
-    lappend taps [list [$output getNet] $x $y $arrival]
+    lappend taps [list $output $x $y $arrival]
   }
 }
 if {[llength $sram_clocks] && ![llength $taps]} {
-  utl::error FLW 60 "no tree net arrives 40 to 100 ps before the registers"
+  utl::error FLW 60 "no ungated tree net arrives before the SRAMs' target"
 }
+
+# Each SRAM gets a buffer of its own beside the tap's driver, so the SRAMs do not load the tree
+# net with their long wires. Buffers next to the SRAM then make up the rest of the delay.
+set index 0
 foreach entry $sram_clocks {
   set iterm [lindex $entry 0]
   lassign [[$iterm getInst] getLocation] mx my
@@ -87,18 +94,41 @@ foreach entry $sram_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect [lindex $best 0]
-  puts [format "clock tree: %s on %s (driver %.1f ps, %.1f um away)" [[$iterm getInst] getName] \
-    [[lindex $best 0] getName] [expr {[lindex $best 3] * 1e12}] [expr {$best_distance / double($dbu)}]]
+  lassign $best net x y arrival
+  $iterm connect $net
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins [get_pins [[$iterm getInst] getName]/clk] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name sram_clock_root_$index -net_name sram_clock_$index
+  estimate_parasitics -placement
+  incr index
 }
-estimate_parasitics -placement
+
+set index 0
 foreach entry $sram_clocks {
   set iterm [lindex $entry 0]
   set name [[$iterm getInst] getName]/clk
-  set arrival [dict get [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise] clk slow]
-  puts [format "clock tree: %s arrives %.1f ps, %.1f ps before the registers' mean" $name \
-    [expr {$arrival * 1e12}] [expr {($mean - $arrival) * 1e12}]]
+  set pin_box [$iterm getBBox]
+  set location [list [expr {[$pin_box xMin] / double($dbu) - 1.0}] [expr {[$pin_box yMin] / double($dbu)}]]
+  set stages 1
+  while {[slow_arrival $name] < $target - 10e-12 && $stages < 12} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [get_pins $name] \
+      -location $location -buffer_name sram_clock_delay_${index}_$stages -net_name sram_clock_${index}_$stages
+    estimate_parasitics -placement
+    incr stages
+  }
+  incr index
 }
+foreach entry $sram_clocks {
+  set name [[[lindex $entry 0] getInst] getName]/clk
+  puts [format "clock tree: %s arrives at %.1f ps, %.1f ps before the registers' mean" $name \
+    [expr {[slow_arrival $name] * 1e12}] [expr {($mean - [slow_arrival $name]) * 1e12}]]
+}
+detailed_placement
+estimate_parasitics -placement
+set path_report $::env(BUILD_DIR)/logs/cts_clock_paths.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $path_report
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 >> $path_report
 
 # REPAIR
 # Setup first, then hold at both corners. The hold margin covers the few picoseconds by which flat
