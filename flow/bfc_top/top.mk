@@ -83,8 +83,8 @@ route-bfc_top: $(TOP)/8_route.odb
 final-bfc_top: $(TOP)/9_final.spef
 gds-bfc_top: $(TOP)/8_route.gds
 
-$(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/scripts/cts.tcl
-	$(call top_stage,flow/scripts/cts.tcl,cts)
+$(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/bfc_top/cts.tcl
+	$(call top_stage,flow/bfc_top/cts.tcl,cts)
 
 $(TOP)/7_grt.odb: $(TOP)/6_cts.odb flow/scripts/global_route.tcl
 	$(call top_stage,flow/scripts/global_route.tcl,global_route)

@@ -19,8 +19,7 @@ check_placement -verbose
 
 # DETAILED ROUTE
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(BUILD_DIR)/logs/route_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(BUILD_DIR)/logs/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 save_stage 8_route
 write_def $::env(BUILD_DIR)/8_route.def

@@ -1,0 +1,181 @@
+source $::env(PROJECT_ROOT)/flow/scripts/open.tcl
+open_stage $::env(BUILD_DIR)/5_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+unset_dont_use [get_lib_cells */SDFH*]
+
+# PARTITION CLOCK PINS
+# The partitions' registers see the clock one view latency after their pins. Their pins are taken off
+# the clock net for the tree builder and joined later at a point of the top's tree that arrives that
+# much before the top's own registers.
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  lappend partition_clocks $iterm
+  $iterm disconnect
+}
+puts "clock tree: [llength $partition_clocks] partition clock pins set aside"
+
+# VIEW LATENCIES
+# Each view's slow Liberty gives the earliest and latest register arrival behind its clock pin. Their
+# middle stands for the partition's mean.
+set view_latency {}
+foreach library $::env(ADDITIONAL_LIBS) {
+  set source [open $library]
+  set text [read $source]
+  close $source
+  regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> master
+  foreach kind {min max} {
+    if {![regexp "timing_type\\s*:\\s*${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*\\{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
+        $text -> value]} {
+      utl::error FLW 70 "$library has no ${kind}_clock_tree_path arc on its clock pin"
+    }
+    dict set view_latency $master $kind [expr {$value * 1e-12}]
+  }
+  puts [format "clock tree: %s registers at %.1f to %.1f ps behind its clock pin" $master \
+    [expr {[dict get $view_latency $master min] * 1e12}] [expr {[dict get $view_latency $master max] * 1e12}]]
+}
+
+# TREE
+set_placement_padding -global -left 0 -right 0
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+proc slow_arrival {name} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $name]
+  return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+}
+
+proc mean_register_arrival {} {
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set sum [expr {$sum + [dict get $corners slow]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Tree nets reached from the clock port through buffers alone, so none is gated.
+proc ungated_taps {block} {
+  set taps {}
+  set front [list [[$block findBTerm clk] getNet]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {![$sink isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      lappend front $output
+      lassign [$inst getLocation] x y
+      lappend taps [list $output $x $y [slow_arrival [$inst getName]/Y] $inst]
+    }
+  }
+  return $taps
+}
+
+# TOP REGISTER DELAY
+# The top's tree is shallower than the partitions'. Where a partition would need its pin ahead of
+# the top's clock port, the top's registers are delayed instead, by buffers ahead of the tree's root.
+set mean [mean_register_arrival]
+set deepest 0.0
+dict for {master latency} $view_latency {
+  set deepest [expr {max($deepest, ([dict get $latency min] + [dict get $latency max]) / 2.0)}]
+}
+set margin 60e-12
+set root_net [[$block findBTerm clk] getNet]
+set stages 0
+while {$mean - $deepest < $margin && $stages < 20} {
+  set root [lindex [$root_net getITerms] 0]
+  lassign [[$root getInst] getLocation] x y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$root_net getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_delay_$stages -net_name clock_delay_$stages
+  estimate_parasitics -placement
+  set mean [mean_register_arrival]
+  incr stages
+}
+puts [format "clock tree: %d delay buffers ahead of the root, registers' mean arrival %.1f ps" $stages \
+  [expr {$mean * 1e12}]]
+
+# PARTITION PINS ON THE TREE
+# Each pin joins the nearest ungated net that arrives early enough, through a buffer of its own beside
+# that net's driver, and then through buffers beside the pin until it reaches its target.
+set taps [ungated_taps $block]
+set index 0
+foreach iterm $partition_clocks {
+  set inst [$iterm getInst]
+  set latency [dict get $view_latency [[$inst getMaster] getName]]
+  set target [expr {$mean - ([dict get $latency min] + [dict get $latency max]) / 2.0}]
+  set pin_box [$iterm getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best {}
+  set best_distance Inf
+  foreach tap $taps {
+    lassign $tap net x y arrival
+    if {$arrival > $target - 40e-12} continue
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 71 "no ungated tree net arrives 40 ps before [$inst getName]'s target"
+  }
+  lassign $best net x y arrival
+  $iterm connect $net
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins [get_pins [$inst getName]/clk] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name partition_clock_root_$index -net_name partition_clock_$index
+  estimate_parasitics -placement
+
+  set location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu) - 2.0}]]
+  set stages 1
+  while {[slow_arrival [$inst getName]/clk] < $target - 10e-12 && $stages < 16} {
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [get_pins [$inst getName]/clk] \
+      -location $location -buffer_name partition_clock_delay_${index}_$stages -net_name partition_clock_${index}_$stages
+    estimate_parasitics -placement
+    incr stages
+  }
+  incr index
+}
+foreach iterm $partition_clocks {
+  set inst [$iterm getInst]
+  set latency [dict get $view_latency [[$inst getMaster] getName]]
+  set pin_arrival [slow_arrival [$inst getName]/clk]
+  set inside [expr {$pin_arrival + ([dict get $latency min] + [dict get $latency max]) / 2.0}]
+  puts [format "clock tree: %s pin at %.1f ps, its registers at %.1f ps, top registers at %.1f ps" \
+    [$inst getName] [expr {$pin_arrival * 1e12}] [expr {$inside * 1e12}] [expr {$mean * 1e12}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# REPAIR
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+save_stage 6_cts
