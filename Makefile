@@ -138,6 +138,12 @@ scan-shift: $(BUILD)/bfc_pipe/8_route.odb $(BUILD)/bfc_rebuild/8_route.odb $(TOP
 	scripts/scan_shift.sh $(BUILD)/bfc_pipe/8_route.v $(BUILD)/bfc_rebuild/8_route.v $(TOP)/8_route.v
 	scripts/scan_shift.sh --self-test $(BUILD)/bfc_rebuild/8_route.v
 
+# FLAT TIMING
+# The whole hierarchy from the routed netlists and their SPEF, one sta session per mode and corner.
+.PHONY: flat-timing
+flat-timing:
+	scripts/flat_timing.sh
+
 # HOOKS
 sim:
 	scripts/sim.sh

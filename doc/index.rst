@@ -16,5 +16,6 @@ reaches 1.125 GHz by timing ECO.
    top
    constraints
    floorplan
+   flat_timing
    protocol_models
    design_review

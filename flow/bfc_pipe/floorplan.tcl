@@ -50,9 +50,11 @@ foreach bank $key_banks orientation {MY R0 MY R0} {
   lappend columns [list $bank $x $orientation]
   set x [expr {$x + $key_width + ($orientation eq "MY" ? $channel : $back_gap)}]
 }
+# Epoch 1 stands one row above epoch 0. Its lowest output pin is 48 nm from its edge, and an abutting
+# neighbour's M4 obstruction leaves no room for the spacing rule there.
 foreach table {0 1 2} orientation {MY R0 MY} {
   foreach epoch {0 1} {
-    lappend columns [list [lindex $tables [expr {2 * $table + $epoch}]] $x $orientation [expr {$epoch * $table_height}]]
+    lappend columns [list [lindex $tables [expr {2 * $table + $epoch}]] $x $orientation [expr {$epoch * ($table_height + $row)}]]
   }
   set x [expr {$x + $table_width + ($orientation eq "MY" ? $channel : $back_gap)}]
 }

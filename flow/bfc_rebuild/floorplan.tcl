@@ -50,9 +50,11 @@ foreach bank $key_banks orientation {MY R0 MY R0} {
   lappend columns [list $bank $x $orientation 0.0]
   set x [expr {$x + $key_width + ($orientation eq "MY" ? $channel : $back_gap)}]
 }
+# A stacked SRAM stands one row above the one below it. Its lowest output pin is 48 nm from its
+# edge, and an abutting neighbour's M4 obstruction leaves no room for the spacing rule there.
 foreach pair [list [lrange $peel 0 1] [list [lindex $peel 2] $stack]] orientation {MY R0} {
   lappend columns [list [lindex $pair 0] $x $orientation 0.0]
-  lappend columns [list [lindex $pair 1] $x $orientation $peel_height]
+  lappend columns [list [lindex $pair 1] $x $orientation [expr {$peel_height + $row}]]
   set x [expr {$x + $peel_width + $channel}]
 }
 

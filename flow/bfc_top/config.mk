@@ -28,7 +28,9 @@ export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# FSM extraction is off. It treats the unused state codes as free, which drops the recovery to
+# idle that the RTL's default branch gives and makes the netlist differ from the RTL there.
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 925.9
 

@@ -27,8 +27,8 @@ foreach library $::env(ADDITIONAL_LIBS) {
   close $source
   regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> master
   foreach kind {min max} {
-    if {![regexp "timing_type\\s*:\\s*${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*\\{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
-        $text -> value]} {
+    set pattern "timing_type\\s*:\\s*${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*\\u007b\\s*values\\(\"(\[0-9.\]+)\"\\)"
+    if {![regexp $pattern $text -> value]} {
       utl::error FLW 70 "$library has no ${kind}_clock_tree_path arc on its clock pin"
     }
     dict set view_latency $master $kind [expr {$value * 1e-12}]

@@ -36,7 +36,7 @@ estimate_parasitics -placement
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Nearly every register sits behind a clock gate, so no ungated tree net arrives as late as the
 # registers do. Each SRAM clock pin joins the nearest ungated tree net instead, through a chain of
-# buffers that brings it to about 70 ps before the registers' mean arrival at the slow corner. The
+# buffers that brings it to about 50 ps before the registers' mean arrival at the slow corner. The
 # SRAMs' inputs gain that much hold margin, and their read data that much setup time.
 proc slow_arrival {name} {
   sta::worst_slack_cmd max
@@ -52,7 +52,7 @@ dict for {pin corners} [dict get $latencies clk] {
   incr count
 }
 set mean [expr {$sum / $count}]
-set target [expr {$mean - 70e-12}]
+set target [expr {$mean - 50e-12}]
 puts [format "clock tree: %d registers, mean arrival %.1f ps at the slow corner" $count [expr {$mean * 1e12}]]
 
 # Only nets reached from the clock port through tree buffers qualify, since a net behind a clock
@@ -97,7 +97,7 @@ foreach entry $sram_clocks {
   lassign $best net x y arrival
   $iterm connect $net
   estimate_parasitics -placement
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -load_pins [get_pins [[$iterm getInst] getName]/clk] \
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins [get_pins [[$iterm getInst] getName]/clk] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name sram_clock_root_$index -net_name sram_clock_$index
   estimate_parasitics -placement
