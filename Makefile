@@ -144,6 +144,28 @@ scan-shift: $(BUILD)/bfc_pipe/8_route.odb $(BUILD)/bfc_rebuild/8_route.odb $(TOP
 flat-timing:
 	scripts/flat_timing.sh
 
+# PROJECT CHECKS
+# No prerequisites, so a missing database fails the check instead of starting the flow.
+.PHONY: check-slvt check-utilization check-channels check-ir-sum check-self-tests project-checks
+check-slvt:
+	scripts/checks/layout_check.sh slvt $(BUILD)/bfc_pipe/8_route.odb $(BUILD)/bfc_rebuild/8_route.odb $(TOP)/8_route.odb
+
+check-utilization:
+	scripts/checks/layout_check.sh utilization $(BUILD)/bfc_pipe/8_route.odb $(BUILD)/bfc_rebuild/8_route.odb
+
+check-channels:
+	scripts/checks/layout_check.sh channels $(TOP)/8_route.odb
+
+check-ir-sum:
+	tclsh scripts/checks/ir_sum.tcl --stepping A0 --top $(BUILD)/signoff/bfc_top/report.json \
+	  --pipe $(BUILD)/signoff/bfc_pipe/report.json --rebuild $(BUILD)/signoff/bfc_rebuild/report.json
+
+check-self-tests:
+	scripts/checks/run_self_tests.sh
+	scripts/fourstate.sh --self-test
+
+project-checks: check-slvt check-utilization check-channels check-ir-sum scan-shift flat-timing fourstate
+
 # HOOKS
 sim:
 	scripts/sim.sh

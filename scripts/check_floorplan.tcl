@@ -37,8 +37,10 @@ foreach inst [$block getInsts] {
 # buffers and routing repair, which is worth 0.3 to 2.5 points here, so it must lie 0 to 3 points
 # below the target.
 set used 0.0
+# Fill and decap are left out, as in the sign-off command's figure.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]

@@ -37,9 +37,10 @@ signoff_step() {
 # The bench builds take most of the time on one core each, so the sign-off steps and the flow run side by side.
 step model-tests python3 -m unittest discover -s model -p 'test_*.py'
 step fourstate scripts/fourstate.sh
-step signoff-top signoff_step bfc_top lock,design,bench,mutants -j 3 &
-step signoff-pipe signoff_step bfc_pipe lock,design,bench -j 2 &
-step signoff-rebuild signoff_step bfc_rebuild lock,design,bench -j 2 &
+step check-self-tests make check-self-tests
+step signoff-top signoff_step bfc_top lock,design,bench,coverage,mutants -j 3 &
+step signoff-pipe signoff_step bfc_pipe lock,design,bench,coverage,mutants -j 2 &
+step signoff-rebuild signoff_step bfc_rebuild lock,design,bench,coverage,mutants -j 2 &
 step flow make -j 2 flow-ci
 wait
 

@@ -2,13 +2,36 @@
 set -u
 
 cd "$(dirname "$0")/.."
-out=build/fourstate
+out=${FOURSTATE_OUT:-build/fourstate}
+
+# SELF-TEST
+# A scratch copy of the pipe loses the reset of its zero walk, and the check must then find unknown
+# outputs. A compile error or a time-out does not count as the fault being found.
+if [ "${1:-}" = "--self-test" ]; then
+  work=$out/self-test
+  mkdir -p "$work"
+  perl -0pe "s/if \(!reset_n_q\) begin\s*walk_q <= 1'b1;\s*walk_addr_q <= '0;\s*end else if \(walk_q\)/if (walk_q)/" \
+    rtl/bfc_pipe.sv > "$work/bfc_pipe.sv"
+  if cmp -s rtl/bfc_pipe.sv "$work/bfc_pipe.sv"; then
+    echo "FOURSTATE SELF-TEST FAIL: the zero walk's reset was not found in rtl/bfc_pipe.sv, so no fault was planted"
+    exit 1
+  fi
+  FOURSTATE_OUT=$work scripts/fourstate.sh "$work/bfc_pipe.sv" > "$work/run.txt" 2>&1
+  code=$?
+  grep '^FOURSTATE' "$work/run.txt"
+  if [ $code -ne 0 ] && grep -q '^FOURSTATE FAIL: [0-9]* errors, first .* is x' "$work/run.txt"; then
+    echo "FOURSTATE SELF-TEST PASS: the planted fault was found"
+    exit 0
+  fi
+  echo "FOURSTATE SELF-TEST FAIL: the planted fault was not found, see $work/run.txt"
+  exit 1
+fi
 
 # A file given on the command line stands in for the rtl/ file of the same name, which is how a
 # scratch copy with a fault is run through the same bench.
 replacements=("$@")
 if [ ${#replacements[@]} -gt 0 ]; then
-  out=build/fourstate/patched
+  out=$out/patched
 fi
 mkdir -p "$out"
 

@@ -108,12 +108,15 @@ puts [format "clock tree: %d delay buffers ahead of the root, registers' mean ar
   [expr {$mean * 1e12}]]
 
 # PARTITION PINS ON THE TREE
-# Each pin joins the nearest ungated net that arrives early enough, through a buffer of its own beside
-# that net's driver, and then through buffers beside the pin until it reaches its target.
+# Each pin joins an ungated net through repeaters about every 80 um along the way, then through
+# delay buffers beside the pin until it reaches its target. The tap is the nearest net whose arrival
+# plus an estimate of 30 ps a repeater still leaves the target ahead.
 set taps [ungated_taps $block]
+set spacing [expr {80.0 * $dbu}]
 set index 0
 foreach iterm $partition_clocks {
   set inst [$iterm getInst]
+  set name [$inst getName]/clk
   set latency [dict get $view_latency [[$inst getMaster] getName]]
   set target [expr {$mean - ([dict get $latency min] + [dict get $latency max]) / 2.0}]
   set pin_box [$iterm getBBox]
@@ -123,29 +126,36 @@ foreach iterm $partition_clocks {
   set best_distance Inf
   foreach tap $taps {
     lassign $tap net x y arrival
-    if {$arrival > $target - 40e-12} continue
     set distance [expr {abs($x - $px) + abs($y - $py)}]
+    set repeaters [expr {max(1, int(ceil($distance / $spacing)))}]
+    if {$arrival + $repeaters * 30e-12 > $target - 10e-12} continue
     if {$distance < $best_distance} {
       set best $tap
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    utl::error FLW 71 "no ungated tree net arrives 40 ps before [$inst getName]'s target"
+    utl::error FLW 71 "no ungated tree net arrives early enough for $name"
   }
   lassign $best net x y arrival
   $iterm connect $net
   estimate_parasitics -placement
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins [get_pins [$inst getName]/clk] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name partition_clock_root_$index -net_name partition_clock_$index
-  estimate_parasitics -placement
+
+  set repeaters [expr {max(1, int(ceil($best_distance / $spacing)))}]
+  for {set step 0} {$step < $repeaters} {incr step} {
+    set fraction [expr {double($step) / $repeaters}]
+    set location [list [expr {($x + $fraction * ($px - $x)) / double($dbu)}] \
+      [expr {($y + $fraction * ($py - $y)) / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [get_pins $name] \
+      -location $location -buffer_name partition_clock_repeater_${index}_$step -net_name partition_clock_${index}_$step
+    estimate_parasitics -placement
+  }
 
   set location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu) - 2.0}]]
-  set stages 1
-  while {[slow_arrival [$inst getName]/clk] < $target - 10e-12 && $stages < 16} {
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [get_pins [$inst getName]/clk] \
-      -location $location -buffer_name partition_clock_delay_${index}_$stages -net_name partition_clock_${index}_$stages
+  set stages 0
+  while {[slow_arrival $name] < $target - 10e-12 && $stages < 16} {
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [get_pins $name] \
+      -location $location -buffer_name partition_clock_delay_${index}_$stages -net_name partition_clock_delay_${index}_$stages
     estimate_parasitics -placement
     incr stages
   }

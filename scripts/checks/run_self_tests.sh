@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+set -u
+
+cd "$(dirname "$0")/../.."
+work=${CHECKS_WORK:-build/checks/self-test}
+fixtures=tests/checks
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+rm -rf "$work"
+mkdir -p "$work"
+
+# FIXTURE DATABASES
+for def in "$fixtures"/*.def; do
+  name=$(basename "$def" .def)
+  FIXTURE_DEF=$def FIXTURE_DB=$work/$name.odb \
+    openroad -no_splash -no_init -threads 1 -exit "$fixtures/fixture_db.tcl" > "$work/$name.log" 2>&1
+  if [ $? -ne 0 ] || [ ! -s "$work/$name.odb" ]; then
+    echo "SELF-TESTS FAIL: $def gave no database, see $work/$name.log"
+    exit 2
+  fi
+done
+
+# BROKEN INPUTS
+echo "not a database" > "$work/text.odb"
+size=$(stat -c %s "$work/slvt_within.odb")
+head -c $((size / 2)) "$work/slvt_within.odb" > "$work/truncated.odb"
+head -c 200 "$fixtures/ir_top.json" > "$work/truncated.json"
+
+# CASES
+# A case names the outcome it needs and a pattern that its output must contain, so that a failure for
+# another reason (a crash instead of a miss, say) does not count.
+layout=scripts/checks/layout_check.sh
+ir_sum="tclsh scripts/checks/ir_sum.tcl"
+ir_pass="--top $fixtures/ir_top.json --pipe $fixtures/ir_pipe.json --rebuild $fixtures/ir_rebuild.json"
+wrong=0
+total=0
+printf "%-28s %-6s %-6s %s\n" case needs got result
+
+run_case() {
+  local name=$1 needs=$2 pattern=$3
+  shift 3
+  "$@" > "$work/$name.txt" 2>&1
+  local code=$?
+  local got=pass
+  [ $code -eq 0 ] || got=fail
+  local result=ok
+  if [ "$got" != "$needs" ]; then
+    result="WRONG, see $work/$name.txt"
+  elif ! grep -Eq -- "$pattern" "$work/$name.txt"; then
+    result="WRONG, no line matches '$pattern' in $work/$name.txt"
+  fi
+  [ "$result" = ok ] || wrong=$((wrong + 1))
+  total=$((total + 1))
+  printf "%-28s %-6s %-6s %s\n" "$name" "$needs" "$got" "$result"
+}
+
+run_case slvt_within pass 'slvt_within.odb .* 20\.00 .* pass$' $layout slvt "$work/slvt_within.odb"
+run_case slvt_over fail 'slvt_over.odb .* 30\.00 .* MISS$' $layout slvt "$work/slvt_over.odb"
+run_case slvt_missing fail 'missing or cannot be read' $layout slvt "$work/missing.odb"
+run_case slvt_not_database fail 'is not an OpenDB database' $layout slvt "$work/text.odb"
+run_case slvt_truncated fail '^CHECK slvt FAIL' $layout slvt "$work/truncated.odb"
+
+run_case utilization_within pass 'utilization_within.odb .* 51\.99 .* pass$' $layout utilization "$work/utilization_within.odb"
+run_case utilization_low fail 'utilization_low.odb .* 50\.31 .* MISS$' $layout utilization "$work/utilization_low.odb"
+run_case utilization_no_target fail 'no utilization target' $layout utilization "$work/channels_within.odb"
+run_case utilization_missing fail 'missing or cannot be read' $layout utilization "$work/missing.odb"
+
+run_case channels_within pass '^CHECK channels PASS' $layout channels "$work/channels_within.odb"
+run_case channels_wide fail '^channel +u_pipe0 +u_pipe1 +10\.476 +MISS' $layout channels "$work/channels_wide.odb"
+run_case channels_strip fail '^south strip .* 10\.800 +MISS' $layout channels "$work/channels_strip.odb"
+run_case channels_no_partitions fail '0 bfc_rebuild and 0 bfc_pipe' $layout channels "$work/slvt_within.odb"
+run_case channels_missing fail 'missing or cannot be read' $layout channels "$work/missing.odb"
+
+run_case ir_within pass '^CHECK ir_sum PASS' $ir_sum $ir_pass
+run_case ir_a0_over fail '^VDD +bfc_rebuild .* 1\.930 .* MISS$' $ir_sum $ir_pass --rebuild "$fixtures/ir_rebuild_high.json"
+run_case ir_b0 pass '^VDD +bfc_rebuild .* 1\.930 .* pass$' $ir_sum $ir_pass --rebuild "$fixtures/ir_rebuild_high.json" --stepping B0
+run_case ir_worst_only pass 'bfc_pipe gives only its worst net' $ir_sum $ir_pass --pipe "$fixtures/ir_pipe_worst.json"
+run_case ir_not_run fail 'has no ir check' $ir_sum $ir_pass --pipe "$fixtures/ir_pipe_early.json"
+run_case ir_could_not_run fail 'could not run \(extraction found no routed net' $ir_sum $ir_pass --pipe "$fixtures/ir_pipe_error.json"
+run_case ir_wrong_level fail 'is not a report of bfc_top' $ir_sum $ir_pass --top "$fixtures/ir_pipe.json"
+run_case ir_truncated fail 'is not JSON' $ir_sum $ir_pass --top "$work/truncated.json"
+run_case ir_missing fail 'missing or cannot be read' $ir_sum $ir_pass --rebuild "$work/missing.json"
+
+# The four-state run plants its own fault and passes only when the bench finds it.
+run_case fourstate_self_test pass '^FOURSTATE SELF-TEST PASS' env FOURSTATE_OUT="$work/fourstate" scripts/fourstate.sh --self-test
+
+if [ $wrong -ne 0 ]; then
+  echo "SELF-TESTS FAIL: $wrong of $total cases wrong"
+  exit 1
+fi
+echo "SELF-TESTS PASS: $total cases"
