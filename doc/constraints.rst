@@ -44,18 +44,18 @@ Top budgets
 
 The top's port budgets are the specification's (Requirements, Targets). Each has a minimum delay of 0.
 
-=====================================  =========  ===========  =========
+=====================================  =========  ===========  ===============================
 Ports                                  Direction  Clock        Budget
-=====================================  =========  ===========  =========
+=====================================  =========  ===========  ===============================
 key{p}_valid, key{p}_data, key{p}_tag  in         clk          360 ps
 key{p}_ready                           out        clk          400 ps
 res{p}_*                               out        clk          440 ps
 ring_in_valid, ring_in_data            in         ring_clk     2,000 ps
 ring_out_valid, ring_out_data          out        ring_clk     2,000 ps
 scan_en, scan_in[10:0]                 in         clk          250 ps
-scan_out[10:0]                         out        clk          250 ps
+scan_out[10:0]                         out        clk          250 ps in shift, none in func
 scan_in[11], scan_out[11]              in, out    ring_clk     250 ps
-=====================================  =========  ===========  =========
+=====================================  =========  ===========  ===============================
 
 Chain 11 runs in the ring domain, so its scan ports are timed against ring_clk.
 

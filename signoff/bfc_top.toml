@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/bfc_top/synth/1_2_yosys.v"
-odb = "build/bfc_top/5_place.odb"
+odb = "build/bfc_top/8_route.odb"
+gds = "build/bfc_top/8_route.gds"
 
 [[mode]]
 name = "func"
@@ -32,11 +33,13 @@ reason = "scan flops are swapped in and stitched after synthesis; scan_out is ti
 [[macro]]
 name = "bfc_pipe"
 lef = "build/abstracts/bfc_pipe/bfc_pipe.lef"
+gds = "build/bfc_pipe/8_route.gds"
 lib = { slow = "build/abstracts/bfc_pipe/bfc_pipe_slow.lib", typical = "build/abstracts/bfc_pipe/bfc_pipe_typical.lib", fast = "build/abstracts/bfc_pipe/bfc_pipe_fast.lib" }
 
 [[macro]]
 name = "bfc_rebuild"
 lef = "build/abstracts/bfc_rebuild/bfc_rebuild.lef"
+gds = "build/bfc_rebuild/8_route.gds"
 lib = { slow = "build/abstracts/bfc_rebuild/bfc_rebuild_slow.lib", typical = "build/abstracts/bfc_rebuild/bfc_rebuild_typical.lib", fast = "build/abstracts/bfc_rebuild/bfc_rebuild_fast.lib" }
 
 # PORT BUDGETS IN SHIFT, AS IN FUNC
@@ -63,6 +66,7 @@ output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "scan_*"
+modes = ["shift"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 
@@ -82,3 +86,39 @@ reason = "request and acknowledge toggles of the command and response crossings"
 scheme = "qualified"
 from = ["u_cmd_crossing.held_*", "u_cmd_crossing.g_key_word*", "u_rsp_crossing.held_*"]
 reason = "holding registers, stable from the toggle until the acknowledge, captured on the synchronized toggle"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "bfc_rebuild_ctrl"
+text = ["end else if (cmd_valid && idle) begin"]
+reason = "the command register is clocked through a gate enabled by fetch_load or cmd_valid && idle, so the last else arm never sees a clock edge"
+
+[[coverage.exclude]]
+module = "bfc_rebuild_peel_state"
+text = ["if (m_modify) begin"]
+reason = "the pending register is clocked through a gate enabled by m_modify, so the if never sees m_modify low"
+
+[[coverage.exclude]]
+module = "bfc_rebuild_rule_pipe"
+text = ["end else if (seed_write && epoch) begin", "end else if (seed_write && !epoch) begin", "if (key_load) begin"]
+reason = "each seed register and the key register is clocked through a gate whose enable is its reset or load condition, so the else arms never see a clock edge"
+
+[[coverage.exclude]]
+module = "bfc_rebuild_ctrl"
+text = ["default: begin"]
+reason = "the ring node launches only opcodes 1 to 6 and the core dispatch keeps READ, so the engine's opcode case never takes default, and state_q only ever holds the named states"
+
+[[coverage.exclude]]
+module = "bfc_rebuild_ctrl"
+text = ["if (!reject_q) begin", "rsp_status <= reject_q ? ST_BUSY"]
+reason = "the core dispatch starts an engine command only when none is pending and clears pending two cycles after rsp_valid, when the engine is back in ST_IDLE, so reject_q never rises"
+
+[[coverage.exclude]]
+module = "bfc_rebuild_ctrl"
+text = ["if (credit_one && can_issue) begin", "if (credit_one) begin"]
+reason = "one command runs at a time and every command that spends a credit answers only after all four counters are full again, so INSERT and DELETE start with credit_one high and no peel entry in flight"
+
+[[coverage.exclude]]
+module = "bfc_rebuild_ctrl"
+text = ["if (queues_empty) begin"]
+reason = "ST_RB_DRAIN follows the 256 FILL cycles, which start after the last KEY_WRITE, and a pipe writes each of its at most eight queued words within KQ_WAIT cycles plus its pipeline depth, so the queues are always empty on entry"

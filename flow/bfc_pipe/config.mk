@@ -50,4 +50,5 @@ export PLACE_DENSITY = 0.60
 export SETUP_MARGIN = 50
 export HOLD_MARGIN = 10
 export REPAIR_UTILIZATION = 80
+export SLEW_MARGIN = 10
 export SETUP_SCAN_EN_LOW = 0

@@ -49,4 +49,9 @@ export PLACE_DENSITY = 0.60
 export SETUP_MARGIN = 50
 export HOLD_MARGIN = 10
 export REPAIR_UTILIZATION = 80
+# The first routed engine had a data pin 1% over the slew limit and ten token-register clock pins at
+# 68 ps (typical), so it repairs with 20% slew margin and clusters its leaves tighter.
+export SLEW_MARGIN = 20
+export CTS_LEAF_DIAMETER = 30
+export CTS_LEAF_SIZE = 16
 export SETUP_SCAN_EN_LOW = 0

@@ -63,4 +63,5 @@ export HOLD_MARGIN = 10
 # The partitions cover about nine tenths of the core, so repair is not capped by utilization. Setup
 # repair holds scan_en low, since its paths into the partitions only need the shift period.
 export REPAIR_UTILIZATION = 100
+export SLEW_MARGIN = 10
 export SETUP_SCAN_EN_LOW = 1

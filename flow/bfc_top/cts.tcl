@@ -63,26 +63,6 @@ proc mean_register_arrival {} {
   return [expr {$sum / $count}]
 }
 
-# Tree nets reached from the clock port through buffers alone, so none is gated.
-proc ungated_taps {block} {
-  set taps {}
-  set front [list [[$block findBTerm clk] getNet]]
-  while {[llength $front]} {
-    set net [lindex $front 0]
-    set front [lrange $front 1 end]
-    foreach sink [$net getITerms] {
-      set inst [$sink getInst]
-      if {![$sink isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} continue
-      lappend front $output
-      lassign [$inst getLocation] x y
-      lappend taps [list $output $x $y [slow_arrival [$inst getName]/Y] $inst]
-    }
-  }
-  return $taps
-}
-
 # TOP REGISTER DELAY
 # The top's tree is shallower than the partitions'. Where a partition would need its pin ahead of
 # the top's clock port, the top's registers are delayed instead, by buffers ahead of the tree's root.
@@ -108,10 +88,13 @@ puts [format "clock tree: %d delay buffers ahead of the root, registers' mean ar
   [expr {$mean * 1e12}]]
 
 # PARTITION PINS ON THE TREE
-# Each pin joins an ungated net through repeaters about every 80 um along the way, then through
-# delay buffers beside the pin until it reaches its target. The tap is the nearest net whose arrival
-# plus an estimate of 30 ps a repeater still leaves the target ahead.
-set taps [ungated_taps $block]
+# The tree's ungated nets near the east end already arrive too late, so each partition pin is fed
+# from the clock port itself, by a line of repeaters about every 80 um from the port, and then
+# through delay buffers beside the pin until it reaches its target.
+set clock_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {max([$port_box yMax], [[$block getCoreArea] yMin])}]
 set spacing [expr {80.0 * $dbu}]
 set index 0
 foreach iterm $partition_clocks {
@@ -122,21 +105,8 @@ foreach iterm $partition_clocks {
   set pin_box [$iterm getBBox]
   set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best {}
-  set best_distance Inf
-  foreach tap $taps {
-    lassign $tap net x y arrival
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    set repeaters [expr {max(1, int(ceil($distance / $spacing)))}]
-    if {$arrival + $repeaters * 30e-12 > $target - 10e-12} continue
-    if {$distance < $best_distance} {
-      set best $tap
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 71 "no ungated tree net arrives early enough for $name"
-  }
+  set best [list $clock_net $port_x $port_y 0.0]
+  set best_distance [expr {abs($port_x - $px) + abs($port_y - $py)}]
   lassign $best net x y arrival
   $iterm connect $net
   estimate_parasitics -placement

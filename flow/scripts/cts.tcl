@@ -21,9 +21,15 @@ puts "clock tree: [llength $sram_clocks] SRAM clock pins set aside"
 # TREE
 # Wire RC for the clock is M5's (open.tcl), the layer that the tree mostly routes on. The platform's
 # default estimate is more than twice as resistive.
+# A level whose gated registers spread along an edge sets a smaller leaf cluster, which keeps the
+# slew at their clock pins under the kit's 60 ps at the typical corner.
+set cluster_args {}
+if {[info exists ::env(CTS_LEAF_DIAMETER)]} {
+  lappend cluster_args -sink_clustering_max_diameter $::env(CTS_LEAF_DIAMETER) -sink_clustering_size $::env(CTS_LEAF_SIZE)
+}
 set_placement_padding -global -left 0 -right 0
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$cluster_args
 detailed_placement
 
 # PROPAGATED CLOCKS
@@ -133,7 +139,7 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 # REPAIR
 # Setup first, then hold at both corners. The hold margin covers the few picoseconds by which flat
 # timing across the hierarchy reads worse than the partition alone.
-repair_design -max_utilization $::env(REPAIR_UTILIZATION) -slew_margin 10 -cap_margin 10
+repair_design -max_utilization $::env(REPAIR_UTILIZATION) -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
 if {$::env(SETUP_SCAN_EN_LOW)} {
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design -max_utilization $::env(REPAIR_UTILIZATION) -slew_margin 10 -cap_margin 10
+repair_design -max_utilization $::env(REPAIR_UTILIZATION) -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
 if {$::env(SETUP_SCAN_EN_LOW)} {
   set_case_analysis 0 [get_ports scan_en]
 }
