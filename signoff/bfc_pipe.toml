@@ -3,7 +3,8 @@ design = "designs/bfc_pipe.json"
 
 [files]
 synth = "build/bfc_pipe/synth/1_2_yosys.v"
-odb = "build/bfc_pipe/5_place.odb"
+odb = "build/bfc_pipe/8_route.odb"
+gds = "build/bfc_pipe/8_route.gds"
 
 # PORT BUDGETS, DERIVED IN THE CONSTRAINTS NOTE
 [[timing.port]]

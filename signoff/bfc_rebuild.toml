@@ -3,7 +3,8 @@ design = "designs/bfc_rebuild.json"
 
 [files]
 synth = "build/bfc_rebuild/synth/1_2_yosys.v"
-odb = "build/bfc_rebuild/5_place.odb"
+odb = "build/bfc_rebuild/8_route.odb"
+gds = "build/bfc_rebuild/8_route.gds"
 
 # PORT BUDGETS, DERIVED IN THE CONSTRAINTS NOTE
 [[timing.port]]
@@ -59,3 +60,46 @@ reason = "scan flops are swapped in and stitched after synthesis; scan_out is ti
 # The testbench runs the whole top, so it also needs the pipes' table SRAM model.
 [[macro]]
 name = "fakeram7_256x32"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "bfc_rebuild_ctrl"
+text = ["end else if (cmd_valid && idle) begin"]
+reason = "the command register is clocked through a gate enabled by fetch_load or cmd_valid && idle, so the last else arm never sees a clock edge"
+
+[[coverage.exclude]]
+module = "bfc_rebuild_peel_state"
+text = ["if (m_modify) begin"]
+reason = "the pending register is clocked through a gate enabled by m_modify, so the if never sees m_modify low"
+
+[[coverage.exclude]]
+module = "bfc_rebuild_rule_pipe"
+text = ["end else if (seed_write && epoch) begin", "end else if (seed_write && !epoch) begin", "if (key_load) begin"]
+reason = "each seed register and the key register is clocked through a gate whose enable is its reset or load condition, so the else arms never see a clock edge"
+
+[[coverage.exclude]]
+module = "bfc_rebuild_ctrl"
+text = ["default: begin"]
+reason = "the ring node launches only opcodes 1 to 6 and the core dispatch keeps READ, so the engine's opcode case never takes default, and state_q only ever holds the named states"
+
+[[coverage.exclude]]
+module = "bfc_rebuild_ctrl"
+text = ["if (!reject_q) begin", "rsp_status <= reject_q ? ST_BUSY"]
+reason = "the core dispatch starts an engine command only when none is pending and clears pending two cycles after rsp_valid, when the engine is back in ST_IDLE, so reject_q never rises"
+
+[[coverage.exclude]]
+module = "bfc_rebuild_ctrl"
+text = ["if (credit_one && can_issue) begin", "if (credit_one) begin"]
+reason = "one command runs at a time and every command that spends a credit answers only after all four counters are full again, so INSERT and DELETE start with credit_one high and no peel entry in flight"
+
+[[coverage.exclude]]
+module = "bfc_rebuild_ctrl"
+text = ["if (queues_empty) begin"]
+reason = "ST_RB_DRAIN follows the 256 FILL cycles, which start after the last KEY_WRITE, and a pipe writes each of its at most eight queued words within KQ_WAIT cycles plus its pipeline depth, so the queues are always empty on entry"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[26]", "rsp_data[27]", "rsp_data[28]", "rsp_data[29]", "rsp_data[30]", "rsp_data[31]",
+         "rsp_status[3]", "rsp_status[4]", "rsp_status[5]", "upd_op[3]"]
+reason = "fixed by the formats: a DONE count is at most 21 bits and a DUPLICATE word puts its upper rule in bits 25:16; every status code is 8'h80 to 8'h84 or 8'hc0 to 8'hc6; the engine sends token codes 1 to 6, while FLIP and RETIRE (7 and 8) come from the top's epoch controller"

@@ -20,6 +20,8 @@ module bfc_tb;
   localparam longint COMMAND_LIMIT = 8000;     // core cycles
   localparam longint REBUILD_LIMIT = 80000;
   localparam longint LOST_LIMIT = 1500;        // wait for an answer that a reset may have lost
+  localparam int FIXED_RULES = 128;
+  localparam longint FIXED_CYCLES [3] = '{3595, 4164, 5022};  // DONE counts of the fixed rebuilds, recorded
 
   typedef enum logic [1:0] {FREE, STAGED, IN_TABLE, IN_SPILL} rule_state_t;
   typedef enum int {PIPE_IDLE, PIPE_RANDOM, PIPE_ONE_KEY} pipe_mode_t;
@@ -1398,6 +1400,104 @@ module bfc_tb;
     set_traffic(PIPE_RANDOM);
     play_case(name, read_every);
     if (name == "peel_fail") fill_one_slot();
+    if (name == "spill") spill_duplicates();
+    if (name == "peel_fail") restore_after_failure();
+    if (name == "delete_repeat") zero_key();
+  endtask
+
+  // Rules 0 to 8 go in place, each onto one slot of one of three target keys whose slots were free. After a
+  // rebuild that fails, the degrees must count every one of them again, so each target goes to the spill.
+  task automatic restore_after_failure();
+    logic [KEY_W-1:0] targets [3];
+    logic [3*SLOT_W-1:0] wanted;
+    logic [3*SLOT_W-1:0] slots;
+    logic [KEY_W-1:0] key;
+    Command done;
+    pulse_reset(1'b1, 1'b0, RESET_CYCLES);
+    wait_walk();
+    for (int g = 0; g < 3; g++) begin
+      do begin
+        targets[g] = random_key();
+        wanted = slots_of(targets[g], seeds[epoch]);
+      end while (degree[0][wanted[0 +: SLOT_W]] != 0 || degree[1][wanted[SLOT_W +: SLOT_W]] != 0
+                 || degree[2][wanted[2*SLOT_W +: SLOT_W]] != 0);
+      for (int t = 0; t < 3; t++) begin
+        do begin
+          key = random_key();
+          slots = slots_of(key, seeds[epoch]);
+        end while (slots[SLOT_W*t +: SLOT_W] != wanted[SLOT_W*t +: SLOT_W]);
+        exchange(OP_INSERT, 3 * g + t, key, done);
+        expect_status(done, ST_ACK_TABLE);
+      end
+    end
+    key = random_key();
+    exchange(OP_ADD, 1000, key, done);
+    exchange(OP_ADD, 1001, key, done);
+    exchange(OP_REBUILD, 0, '0, done);
+    expect_status(done, ST_DUPLICATE);
+    foreach (targets[g]) begin
+      exchange(OP_INSERT, free_rule(), targets[g], done);
+      expect_status(done, ST_ACK_SPILL);
+    end
+    sweep();
+  endtask
+
+  // The all-zero key equals the key field of a cleared key-table word, so it must miss once its rule is deleted.
+  task automatic zero_key();
+    Command done;
+    int rule;
+    rule = free_rule();
+    exchange(OP_INSERT, rule, '0, done);
+    expect_status(done, ST_ACK_TABLE);
+    sweep();
+    exchange(OP_DELETE, rule, '0, done);
+    sweep();
+  endtask
+
+  // A key that the spill must take, under the model's degrees.
+  function automatic logic [KEY_W-1:0] spill_key();
+    logic [KEY_W-1:0] key;
+    for (int tries = 0; tries < 100000; tries++) begin
+      key = random_key();
+      if (insert_status(key) == ST_ACK_SPILL) return key;
+    end
+    error("no key found that the spill must take");
+    return key;
+  endfunction
+
+  // Every spill entry is compared, not only the newest one, so the key of each entry is offered again.
+  task automatic refuse_spill_duplicates();
+    Command done;
+    int count = 0;
+    foreach (rule_state[r]) begin
+      if (rule_state[r] == IN_SPILL) begin
+        exchange(count % 2 == 0 ? OP_ADD : OP_INSERT, free_rule(), rule_key[r], done);
+        expect_status(done, ST_DUPLICATE);
+        count++;
+      end
+    end
+    if (count != SPILL_N) error($sformatf("%0d spill entries checked for duplicates, not %0d", count, SPILL_N));
+  endtask
+
+  // The spill is filled, each entry is released and taken again in turn, and duplicates are refused before and
+  // after, so every entry's release and rule are exercised with later entries in use.
+  task automatic spill_duplicates();
+    Command done;
+    int spilled [$];
+    while (spill_used < SPILL_N && errors == 0) begin
+      exchange(OP_INSERT, free_rule(), spill_key(), done);
+      expect_status(done, ST_ACK_SPILL);
+    end
+    refuse_spill_duplicates();
+    foreach (rule_state[r]) if (rule_state[r] == IN_SPILL) spilled.push_back(r);
+    foreach (spilled[i]) begin
+      exchange(OP_DELETE, spilled[i], '0, done);
+      exchange(OP_INSERT, free_rule(), spill_key(), done);
+      expect_status(done, ST_ACK_SPILL);
+    end
+    refuse_spill_duplicates();
+    exchange(OP_READ, STATUS_SELECT, '0, done);
+    $display("spill: every entry released and taken again, duplicates refused");
   endtask
 
   // Sixty-three rules on one slot peel, an insert on that slot spills, and a sixty-fourth overflows its degree.
@@ -1509,7 +1609,7 @@ module bfc_tb;
     command_start(probe);
     command_finish(probe);
 
-    // aborted frames
+    // aborted frames, and a nine-word run
     rule = free_rule();
     for (int length = 1; length < 6; length++) begin
       first = new_command(OP_ADD, rule, random_key());
@@ -1521,7 +1621,14 @@ module bfc_tb;
       frame.send_words = length;
       tx_queue.push_back(frame);
     end
+    first = new_command(OP_ADD, rule, random_key());
+    outstanding.delete(first.seq);
+    first.frame.words[0][15:8] = QUIET_SEQ | 8'h09;
+    while (first.frame.words.size() < 9) first.frame.words.push_back($urandom);
+    first.frame.send_words = 9;
+    tx_queue.push_back(first.frame);
     wait_forwarded();
+    wait_ring_cycles(16);
     exchange(OP_ADD, rule, random_key(), probe);
     expect_status(probe, ST_ACK);
 
@@ -1778,7 +1885,57 @@ module bfc_tb;
     sweep();
     set_traffic(PIPE_RANDOM);
     repeat (200) @(posedge clk);
+    fixed_rebuild();
   endtask
+
+  // FIXED REBUILDS
+  // The counts were recorded from the design, with idle pipes, then with one word in five and then every word
+  // waiting for a forced bubble. Keys and rules come from no random source, so the counts hold from any start state, and a
+  // changed count means that the schedule, the credit flags or a queue's order changed.
+  function automatic logic [KEY_W-1:0] fixed_key(int n);
+    return {24'h5eed01, 16'(n), 80'h9e37_79b9_7f4a_7c15_f39c};
+  endfunction
+
+  task automatic fixed_count(int step);
+    Command probe;
+    exchange(OP_REBUILD, 0, '0, probe);
+    expect_status(probe, ST_DONE);
+    $display("one_bank: fixed rebuild %0d took %0d cycles, %0d recorded", step, probe.data[0], FIXED_CYCLES[step]);
+    if (probe.status == ST_DONE && probe.data[0] != FIXED_CYCLES[step]) begin
+      error($sformatf("fixed rebuild %0d took %0d cycles, not the recorded %0d", step, probe.data[0], FIXED_CYCLES[step]));
+    end
+  endtask
+
+  task automatic fixed_rebuild();
+    Command probe;
+    drain_lookups();
+    pulse_reset(1'b1, 1'b0, RESET_CYCLES);
+    wait_walk();
+    for (int i = 1; i <= FIXED_RULES; i++) begin
+      exchange(OP_ADD, i <= FIXED_RULES * 3 / 4 ? 16 + i : 256 * (1 + i % 3) + i, fixed_key(i), probe);
+    end
+    fixed_count(0);
+
+    for (int p = 0; p < 4; p++) begin
+      one_key[p] = fixed_key(1);
+      pipe_mode[p] = PIPE_ONE_KEY;
+    end
+    for (int i = 0; i < FIXED_RULES; i++) begin
+      exchange(OP_ADD, i % 5 == 0 ? 130 + i : 256 * (1 + i % 3) + 130 + i / 3, fixed_key(1000 + i), probe);
+    end
+    fixed_count(1);
+
+    // the same on a bank-3 rule, with every staged rule in bank 3
+    for (int p = 0; p < 4; p++) one_key[p] = fixed_key(98);
+    for (int i = 0; i < FIXED_RULES / 2; i++) exchange(OP_ADD, first_free_in_bank(3), fixed_key(2000 + i), probe);
+    fixed_count(2);
+    sweep();
+  endtask
+
+  function automatic int first_free_in_bank(int bank);
+    for (int offset = 0; offset < 256; offset++) if (rule_state[256 * bank + offset] == FREE) return 256 * bank + offset;
+    return 0;
+  endfunction
 
   // RUN: RESETS
   task automatic first_cycle_command(bit core, bit ring);
