@@ -39,7 +39,10 @@ $(addprefix synth-,$(PARTITIONS)): synth-%: $(BUILD)/%/synth/1_synth.odb
 # A partition depends on its own sources and the shared ones, and the top on every source.
 SHARED_SOURCES := rtl/bfc_pkg.sv rtl/bfc_hash.sv rtl/bfc_clock_gate.sv $(wildcard rtl/bfc_sram_*.sv)
 
+# ORFS decides on its own whether to synthesize and does not see a changed config.mk, so its results
+# are removed first.
 $(BUILD)/%/synth/1_synth.odb: flow/%/config.mk constraints/%.sdc $(SHARED_SOURCES) rtl/%.sv $$(wildcard rtl/$$*_*.sv)
+	rm -f $(BUILD)/$*/synth/1_*
 	$(ORFS) synth
 	$(ORFS) vars
 	touch $@
@@ -48,6 +51,7 @@ $(BUILD)/%/synth/1_synth.odb: flow/%/config.mk constraints/%.sdc $(SHARED_SOURCE
 synth-bfc_top: $(BUILD)/bfc_top/synth/1_2_yosys.v
 
 $(BUILD)/%/synth/1_2_yosys.v: flow/%/config.mk constraints/%.sdc $(wildcard rtl/*.sv)
+	rm -f $(BUILD)/$*/synth/1_*
 	$(ORFS) $(CURDIR)/$@
 	$(ORFS) vars
 	touch $@

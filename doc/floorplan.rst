@@ -11,13 +11,20 @@ Outlines
 ==============  ===================  ===================  ==============  ==============  ==========
 Partition       Die (um)             Core (um)            Core area       SRAM area       Target
 ==============  ===================  ===================  ==============  ==============  ==========
-bfc_pipe        152.28 x 152.28      150.12 x 150.12      22,536 um2      7,725 um2       52%
+bfc_pipe        156.60 x 152.28      154.44 x 150.12      23,185 um2      7,725 um2       52%
 bfc_rebuild     139.32 x 152.28      137.16 x 150.12      20,591 um2      8,427 um2       54%
 ==============  ===================  ===================  ==============  ==============  ==========
 
 The core sits 1.08 um (four rows) inside the die on every side. Sizes are multiples of 0.54 um, two rows and
 ten sites. Utilization counts cells, taps and SRAMs over the core, on the routed A0 design, and must be
 within one point of the target (Requirements, Targets).
+
+The pipe was first laid out at 152.28 um square. Routed (run r08a), it carried 12,068 um2 of cells, taps and
+SRAMs, 53.55% of that core, because the tree, the SRAM clock buffers and about 1,600 hold buffers added
+7,181 cells to the placed 19,330. The height is shared with the rebuild engine and the top, so the pipe grew
+in width alone, to the core area that puts the same content at 52%: 12,068 / 0.52 = 23,208 um2, or a core
+154.6 um wide, rounded down to 154.44 um on the 0.54 um grid. The rebuild engine routed at 53.5% (r08c) and
+keeps its outline.
 
 Sizing from the first synthesis
 -------------------------------

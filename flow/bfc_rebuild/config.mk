@@ -54,4 +54,7 @@ export REPAIR_UTILIZATION = 80
 export SLEW_MARGIN = 20
 export CTS_LEAF_DIAMETER = 30
 export CTS_LEAF_SIZE = 16
+# At 50 ps the master-list banks came out 134 ps early once routed (r08d), which cost 29 ps of setup
+# into their write data, so the engine aims at 20 ps.
+export SRAM_CLOCK_EARLY = 20
 export SETUP_SCAN_EN_LOW = 0

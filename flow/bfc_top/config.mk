@@ -64,4 +64,5 @@ export HOLD_MARGIN = 10
 # repair holds scan_en low, since its paths into the partitions only need the shift period.
 export REPAIR_UTILIZATION = 100
 export SLEW_MARGIN = 10
+export SRAM_CLOCK_EARLY = 0
 export SETUP_SCAN_EN_LOW = 1

@@ -42,7 +42,7 @@ estimate_parasitics -placement
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Nearly every register sits behind a clock gate, so no ungated tree net arrives as late as the
 # registers do. Each SRAM clock pin joins the nearest ungated tree net instead, through a chain of
-# buffers that brings it to about 50 ps before the registers' mean arrival at the slow corner. The
+# buffers that brings it to SRAM_CLOCK_EARLY before the registers' mean arrival at the slow corner. The
 # SRAMs' inputs gain that much hold margin, and their read data that much setup time.
 proc slow_arrival {name} {
   sta::worst_slack_cmd max
@@ -58,7 +58,7 @@ dict for {pin corners} [dict get $latencies clk] {
   incr count
 }
 set mean [expr {$sum / $count}]
-set target [expr {$mean - 50e-12}]
+set target [expr {$mean - $::env(SRAM_CLOCK_EARLY) * 1e-12}]
 puts [format "clock tree: %d registers, mean arrival %.1f ps at the slow corner" $count [expr {$mean * 1e12}]]
 
 # Only nets reached from the clock port through tree buffers qualify, since a net behind a clock
