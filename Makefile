@@ -124,6 +124,10 @@ $(BUILD)/%/5_place.png: $(BUILD)/%/5_place.odb flow/scripts/layout_image.py
 	source $(BUILD)/$*/synth/objects/vars.sh && \
 	  $${PYTHON_EXE:-python3} flow/scripts/layout_image.py $(BUILD)/$*/5_place.def $@ $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
 
+$(BUILD)/%/8_route.png: $(BUILD)/%/8_route.odb flow/scripts/layout_image.py
+	source $(BUILD)/$*/synth/objects/vars.sh && \
+	  $${PYTHON_EXE:-python3} flow/scripts/layout_image.py $(BUILD)/$*/8_route.def $@ $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
+
 # TOP LEVEL
 include flow/bfc_top/top.mk
 

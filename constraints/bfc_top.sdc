@@ -66,9 +66,9 @@ set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_i
 set_input_delay {*}$core -max 250 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-# The scan outputs are sampled only while shifting. In func they keep the period alone, since the
+# The scan outputs are sampled only while shifting. In func they keep nearly the whole period, since the
 # east pipes' chain ends lie about 600 um from the west edge.
-set core_scan_budget [expr {$mode eq "shift" ? 250 : 0}]
+set core_scan_budget [expr {$mode eq "shift" ? 250 : 10}]
 set_output_delay {*}$core -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$ring -max 250 [get_ports {scan_in[11]}]

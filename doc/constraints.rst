@@ -53,7 +53,7 @@ res{p}_*                               out        clk          440 ps
 ring_in_valid, ring_in_data            in         ring_clk     2,000 ps
 ring_out_valid, ring_out_data          out        ring_clk     2,000 ps
 scan_en, scan_in[10:0]                 in         clk          250 ps
-scan_out[10:0]                         out        clk          250 ps in shift, none in func
+scan_out[10:0]                         out        clk          250 ps in shift, 10 ps in func
 scan_in[11], scan_out[11]              in, out    ring_clk     250 ps
 =====================================  =========  ===========  ===============================
 

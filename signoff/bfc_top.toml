@@ -64,6 +64,13 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+# In func the scan outputs are not sampled and keep only the period (see the constraints note).
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.01]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
