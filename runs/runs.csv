@@ -16,3 +16,9 @@ top01,bfc_top,uncommitted,placed (stub partitions),scan_en free,15.8,0.0,,,,not 
 top02a,bfc_top,uncommitted,global placement,scan_en free,-480.2,-40446.1,,,,not routed,,,,top_02_placement.rst
 top02b,bfc_top,uncommitted,placed,scan_en low,12.8,0.0,3.2,-24.2,0 (global route),not routed,8920,91.57,6.1,top_02_placement.rst
 top03,bfc_top,1be265a,placed,scan_en low,11.1,0.0,3.3,-25.9,,not routed,8885,91.56,6.1,top_03_rerun.rst
+r08a,bfc_pipe,bfbb624,routed,func (sign-off),-27.2,-116.4,1.6,,,3,26511,53.55,10.45,r08_first_route.rst
+r08b,bfc_rebuild,bfbb624,routed,func (sign-off),27.7,0.0,3.0,,,2,,53.3,,r08_first_route.rst
+r08c,bfc_rebuild,7583f15,routed,func (sign-off),34.6,0.0,4.8,,,0,,53.5,,r08_first_route.rst
+r08d,bfc_rebuild,d12e6c8,routed,flow extraction,-29.4,-81.7,5.7,,,0,,53.2,,r08_first_route.rst
+r09a,bfc_pipe,4bb8b69,routed,func (sign-off),113.1,0.0,1.6,,,0,25960,51.89,10.94,r09_partitions_routed.rst
+r09b,bfc_rebuild,4bb8b69,routed,flow extraction,55.9,0.0,2.8,,,0,18516,53.46,17.44,r09_partitions_routed.rst

@@ -52,6 +52,7 @@ export REPAIR_UTILIZATION = 80
 # The first routed engine had a data pin 1% over the slew limit and ten token-register clock pins at
 # 68 ps (typical), so it repairs with 20% slew margin and clusters its leaves tighter.
 export SLEW_MARGIN = 20
+export GRT_INCREMENTAL = 1
 export CTS_LEAF_DIAMETER = 30
 export CTS_LEAF_SIZE = 16
 # At 50 ps the master-list banks came out 134 ps early once routed (r08d), which cost 29 ps of setup

@@ -55,6 +55,10 @@ export MACRO_KEEPOUT = 1.08
 export PIN_SIDES = key*:north res*:south clk:south rst_n:south ring_*:west rst_ring_n:west scan_*:west
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The ring column is 8.64 um wide and its M4 to M6 tracks are mostly taken, so on M4 and up the global
+# router sent 35 um ring_clk nets on detours of about 120 fF (a hold miss of 1.35 ns). Clock nets may
+# use M2 and M3 here.
+export MIN_CLK_ROUTING_LAYER = M2
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
@@ -64,5 +68,6 @@ export HOLD_MARGIN = 10
 # repair holds scan_en low, since its paths into the partitions only need the shift period.
 export REPAIR_UTILIZATION = 100
 export SLEW_MARGIN = 10
+export GRT_INCREMENTAL = 0
 export SRAM_CLOCK_EARLY = 0
 export SETUP_SCAN_EN_LOW = 1

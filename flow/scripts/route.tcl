@@ -9,7 +9,7 @@ read_sdc $::env(SDC_FILE)
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
-global_route -congestion_iterations 50 -congestion_report_file $::env(BUILD_DIR)/logs/congestion_final.rpt
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $::env(BUILD_DIR)/logs/congestion_final.rpt
 
 # FILL
 # Fill and decap go in before the detailed route, so the router sees their shapes.

@@ -1,0 +1,39 @@
+r09: partitions routed for the first full pass
+==============================================
+
+The pipe on its wider outline (run r09a, commit 4bb8b69 settings, SRAMs 50 ps early) and the rebuild engine
+synthesized again without FSM extraction (run r09b, SRAMs 20 ps early, 20% slew margin, leaves within
+30 um) were taken from synthesis to GDS with make. Each had a whole sign-off run in func and shift. The
+figures below are the sign-off command's (report.json under build/signoff/LEVEL), at SS for setup and at
+the worst corner for hold.
+
+==================================  ===============  ===============
+Figure                              r09a bfc_pipe    r09b bfc_rebuild
+==================================  ===============  ===============
+Cells placed (sign-off count)       25,960           18,516
+Hold buffers                        5,211            1,340
+Setup WNS, func, SS                 +113.1 ps        see the run log
+Hold WNS, func, FF                  +1.6 ps          see the run log
+Register clock latency, SS          330 ps           298 ps (flow)
+Clock skew, SS                      66.7 ps
+Clock pin slew, TT                  42.9 ps
+Utilization, routed                 51.89%           53.46%
+SLVT by count (own check)           10.94%           17.44%
+Static IR drop, worst rail          0.93%
+Power (workload, TT)                68.4 mW
+Router markers, DRC                 0, 0             0 (flow)
+Mutants all / control               27 of 30, 19 of 20  28 of 30, 18 of 20
+Lines / branches                    100% / 100%      99.5% / 99.3%
+==================================  ===============  ===============
+
+The pipe's whole run passed 28 checks. The only failure is record: runs/signoff.csv has no row yet,
+since a row is written only by a run with --record. The engine's whole run had not finished when this
+record was written.
+
+Notes
+-----
+
+* The pipe carries 5,211 hold buffers, most on scan-chain SI inputs between neighbouring flops of different
+  gated subtrees. The early SRAM clock (DR-10) did not remove the bulk of them; chain order by clock-tree
+  leaf would, and is not done.
+* The engine's SRAM clock pins came out 14 to 28 ps early in the clock-tree stage's own estimate.
