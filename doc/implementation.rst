@@ -63,3 +63,25 @@ make abstracts writes each partition's LEF and its slow, typical and fast Libert
 and its SPEF, one openroad session per corner. With several corners loaded, the fast view gets the slow
 clock-to-output and hides hold misses at the top. The views are written from the partition's SDC without
 set_driving_cell, because write_timing_model counts the clock port's driving cell into every arc.
+
+Results of the first full pass
+------------------------------
+
+==================================  ===============  ===============
+Figure                              bfc_pipe (r09a)  bfc_rebuild (r09b)
+==================================  ===============  ===============
+Register clock latency, SS          330 ps           298 ps
+Clock skew, SS (sign-off)           66.7 ps          not yet judged
+Clock pin slew, TT (sign-off)       42.9 ps          not yet judged
+SRAM clock lead, clock-tree stage   27 to 57 ps      14 to 28 ps
+Hold buffers                        5,211            1,340
+Setup WNS, func, SS                 +113.1 ps        +55.9 ps (flow extraction)
+Hold WNS                            +1.6 ps (FF)     +2.8 ps (flow extraction)
+Router markers                      0                0
+==================================  ===============  ===============
+
+The top's first routes did not complete. Its global route estimated the ring_clk nets in the 8.64 um ring
+column with detours of about 120 fF on 35 um nets, which read as hold misses of 1.35 to 2.9 ns on the ring
+node's scan inputs, and the incremental router stopped with GRT-0183 during hold repair. The top now repairs
+without the incremental router and lets clock nets use M2 and M3; the detours remain, and the ring column's
+tracks on M4 to M6 are the next thing to look at (a wider column or fewer grid straps over it).

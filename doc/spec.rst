@@ -551,6 +551,21 @@ between 55.1% and 57.3%. Hold buffers on the SRAM inputs would add about 4,000 c
 SRAM clock pins arrive early instead. We therefore size the outlines from the first placed run with repair,
 allow for the 4% of instances that the B0 ECO may add, and set SPILL_N against the placed count.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first routed runs set the outlines (runs r08a and r09). The partitions' cores are sized so that the
+routed cells, taps and SRAMs meet the utilization targets, and the top's outline follows from the
+partitions, the ring column, four channels of 2.376 um and the south strip of 9.72 um.
+
+==============  ===================  ==============  ===================
+Level           Die (um)             Die area        Routed utilization
+==============  ===================  ==============  ===================
+bfc_pipe        156.60 x 152.28      23,847 um2      51.89% (target 52%)
+bfc_rebuild     139.32 x 152.28      21,216 um2      53.46% (target 54%)
+bfc_top         787.104 x 166.32     130,911 um2     not routed yet
+==============  ===================  ==============  ===================
+
 Pins
 ~~~~
 
