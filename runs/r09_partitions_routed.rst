@@ -30,6 +30,13 @@ The pipe's whole run passed 28 checks. The only failure is record: runs/signoff.
 since a row is written only by a run with --record. The engine's whole run had not finished when this
 record was written.
 
+The project's own checks on the routed partitions:
+
+* scripts/scan_shift.sh: every chain shifts at its traced length with the right polarity (pipe 2,777 and
+  2,778 flops, engine 1,164 and 1,165), and no SRAM is enabled during shift. The top's level could not run,
+  as it has no routed netlist, so the script as a whole exits with SCAN FAIL.
+* SLVT and utilization checks pass on both (figures in the table).
+
 Notes
 -----
 
