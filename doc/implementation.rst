@@ -70,13 +70,13 @@ Results of the first full pass
 ==================================  ===============  ===============
 Figure                              bfc_pipe (r09a)  bfc_rebuild (r09b)
 ==================================  ===============  ===============
-Register clock latency, SS          330 ps           298 ps
-Clock skew, SS (sign-off)           66.7 ps          not yet judged
-Clock pin slew, TT (sign-off)       42.9 ps          not yet judged
+Register clock latency, SS          330 ps           258 ps
+Clock skew, SS (sign-off)           66.7 ps          52.7 ps
+Clock pin slew, TT (sign-off)       42.9 ps          30.3 ps
 SRAM clock lead, clock-tree stage   27 to 57 ps      14 to 28 ps
 Hold buffers                        5,211            1,340
-Setup WNS, func, SS                 +113.1 ps        +55.9 ps (flow extraction)
-Hold WNS                            +1.6 ps (FF)     +2.8 ps (flow extraction)
+Setup WNS, func, SS                 +113.1 ps        +55.9 ps
+Hold WNS, FF                        +1.6 ps          +4.2 ps
 Router markers                      0                0
 ==================================  ===============  ===============
 

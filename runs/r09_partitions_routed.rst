@@ -12,23 +12,24 @@ Figure                              r09a bfc_pipe    r09b bfc_rebuild
 ==================================  ===============  ===============
 Cells placed (sign-off count)       25,960           18,516
 Hold buffers                        5,211            1,340
-Setup WNS, func, SS                 +113.1 ps        see the run log
-Hold WNS, func, FF                  +1.6 ps          see the run log
-Register clock latency, SS          330 ps           298 ps (flow)
-Clock skew, SS                      66.7 ps
-Clock pin slew, TT                  42.9 ps
+Setup WNS, func, SS                 +113.1 ps        +55.9 ps
+Hold WNS, func, FF                  +1.6 ps          +4.2 ps
+Register clock latency, SS          330 ps           258 ps
+Clock skew, SS                      66.7 ps          52.7 ps
+Clock pin slew, TT                  42.9 ps          30.3 ps
 Utilization, routed                 51.89%           53.46%
 SLVT by count (own check)           10.94%           17.44%
-Static IR drop, worst rail          0.93%
-Power (workload, TT)                68.4 mW
-Router markers, DRC                 0, 0             0 (flow)
+Static IR drop, worst rail          0.93%            0.57%
+Power (workload, TT)                68.4 mW          55.9 mW
+Router markers, DRC                 0, 0             0, 0
 Mutants all / control               27 of 30, 19 of 20  28 of 30, 18 of 20
 Lines / branches                    100% / 100%      99.5% / 99.3%
 ==================================  ===============  ===============
 
-The pipe's whole run passed 28 checks. The only failure is record: runs/signoff.csv has no row yet,
-since a row is written only by a run with --record. The engine's whole run had not finished when this
-record was written.
+Both whole runs passed every check (lock, function, logic, timing, layout and decks) except record, which
+fails while runs/signoff.csv has no row for the level; a row is written only by a run with --record. The
+engine now passes rtl, with FSM extraction off, and clocks and electrical, with the tighter leaves and the
+20% slew margin.
 
 The project's own checks on the routed partitions:
 

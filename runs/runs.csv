@@ -21,4 +21,4 @@ r08b,bfc_rebuild,bfbb624,routed,func (sign-off),27.7,0.0,3.0,,,2,,53.3,,r08_firs
 r08c,bfc_rebuild,7583f15,routed,func (sign-off),34.6,0.0,4.8,,,0,,53.5,,r08_first_route.rst
 r08d,bfc_rebuild,d12e6c8,routed,flow extraction,-29.4,-81.7,5.7,,,0,,53.2,,r08_first_route.rst
 r09a,bfc_pipe,4bb8b69,routed,func (sign-off),113.1,0.0,1.6,,,0,25960,51.89,10.94,r09_partitions_routed.rst
-r09b,bfc_rebuild,4bb8b69,routed,flow extraction,55.9,0.0,2.8,,,0,18516,53.46,17.44,r09_partitions_routed.rst
+r09b,bfc_rebuild,4bb8b69,routed,func (sign-off),55.9,0.0,4.2,,,0,18516,53.46,17.44,r09_partitions_routed.rst

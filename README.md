@@ -14,7 +14,8 @@ hash and spill compare to the north, the compare and result flops to the south. 
 runs/bfc_top_placed.png.
 
 **Status: not signed off.** Both partitions are routed to GDS by make and have had a whole sign-off run in
-func and shift. The pipe's run passes 28 checks and fails only record (runs/signoff.csv has no row yet).
+func and shift. Each passes every check but record, which only asks for a row in runs/signoff.csv; the
+pipe's row has since been written with --record.
 The top is placed and has its clock tree, but its first routes failed at global route (see Open items), so
 it has no routed database, GDS or sign-off run yet. The RTL is frozen as of commit acc590c, its last change.
 
@@ -26,8 +27,8 @@ rests on the kit's typical-only fakeram views, so those figures are estimates. T
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Setup WNS, A0 | met at sign-off | pipe +113.1 ps (routed), rebuild +55.9 ps (routed, flow extraction), top not routed | r09a, r09b |
-| Hold WNS | met at sign-off | pipe +1.6 ps (FF), rebuild +2.8 ps (flow extraction) | r09a, r09b |
+| Setup WNS, A0 | met at sign-off | pipe +113.1 ps, rebuild +55.9 ps (routed, sign-off), top not routed | r09a, r09b |
+| Hold WNS | met at sign-off | pipe +1.6 ps, rebuild +4.2 ps (FF, sign-off) | r09a, r09b |
 | Setup WNS, B0 | met after the timing ECO | not run (ECO is later work) | |
 | Lookup latency | at most 12 cycles | 8 | bench, workload |
 | Throughput | one lookup a cycle, less one bubble per in-place insert | stall_excess 0 | bench, workload |
@@ -35,7 +36,7 @@ rests on the kit's typical-only fakeram views, so those figures are estimates. T
 | SLVT | at most 28% of cells per level | pipe 10.94%, rebuild 17.44% (routed), top 6.1% (placed) | r09a, r09b, top03 |
 | Utilization (routed) | pipe 52%, rebuild 54%, within one point | 51.89%, 53.46% | r09a, r09b |
 | Top channels | at most 10 um | 2.376 um between partitions, south strip 9.72 um (placed) | top03 |
-| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.93% alone; sum not judged (no top run) | r09a |
+| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.93%, rebuild 0.57% alone; sum not judged (no top run) | r09a, r09b |
 | Cells as placed | about 116,000 in all (estimate) | pipe 25,960 x 4, rebuild 18,516 routed; top 8,885 placed | r09a, r09b, top03 |
 | SRAMs | 48 | 48 (10 per pipe, 8 in the engine) | |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | every level above 99%; top 27/30 and 20/20, pipe 27/30 and 19/20, rebuild 28/30 and 18/20 | build/tbwork runs |
@@ -89,8 +90,8 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
   no top run there is no whole sign-off run, flat timing, channel check or IR sum on the routed top.
 - The partitions' clock pins at the top arrive 15 to 70 ps later than the top's own registers would need
   (repeaters from the clock port overshoot for pipe 3 and the engine).
-- The rebuild engine's whole sign-off run on r09b was still running at the end of the session.
-- runs/signoff.csv has no rows: a row is written only by a whole run with --record.
+- runs/signoff.csv holds the pipe's figures; the engine's row is written by a --record run of placement,
+  slack and power, which may not have finished (see the commit log).
 - The pipe carries 5,211 hold buffers, mostly on scan-chain SI inputs. The early SRAM clock of DR-10 reached
   its aim in the pipe (27 to 57 ps early at the clock-tree stage) but came out from 53 ps late to 134 ps
   early in the engine once routed; the engine now aims at 20 ps.
