@@ -6,3 +6,10 @@ bfc_pipe,hold_slack_ns,0.00164
 bfc_pipe,period_ns,0.9259
 bfc_pipe,power_mw,68.4195
 bfc_pipe,setup_slack_ns,0.113074
+bfc_rebuild,cell_area_um2,2492.22
+bfc_rebuild,core_area_um2,20590.5
+bfc_rebuild,die_area_um2,21215.6
+bfc_rebuild,hold_slack_ns,0.004237
+bfc_rebuild,period_ns,0.9259
+bfc_rebuild,power_mw,55.8995
+bfc_rebuild,setup_slack_ns,0.055867

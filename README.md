@@ -90,8 +90,7 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
   no top run there is no whole sign-off run, flat timing, channel check or IR sum on the routed top.
 - The partitions' clock pins at the top arrive 15 to 70 ps later than the top's own registers would need
   (repeaters from the clock port overshoot for pipe 3 and the engine).
-- runs/signoff.csv holds the pipe's figures; the engine's row is written by a --record run of placement,
-  slack and power, which may not have finished (see the commit log).
+- runs/signoff.csv holds both partitions' figures from --record runs of placement, slack and power.
 - The pipe carries 5,211 hold buffers, mostly on scan-chain SI inputs. The early SRAM clock of DR-10 reached
   its aim in the pipe (27 to 57 ps early at the clock-tree stage) but came out from 53 ps late to 134 ps
   early in the engine once routed; the engine now aims at 20 ps.
