@@ -22,3 +22,4 @@ r08c,bfc_rebuild,7583f15,routed,func (sign-off),34.6,0.0,4.8,,,0,,53.5,,r08_firs
 r08d,bfc_rebuild,d12e6c8,routed,flow extraction,-29.4,-81.7,5.7,,,0,,53.2,,r08_first_route.rst
 r09a,bfc_pipe,4bb8b69,routed,func (sign-off),113.1,0.0,1.6,,,0,25960,51.89,10.94,r09_partitions_routed.rst
 r09b,bfc_rebuild,4bb8b69,routed,func (sign-off),55.9,0.0,4.2,,,0,18516,53.46,17.44,r09_partitions_routed.rst
+top04,bfc_top,a64f53c,routed (diagnostic),scan_en free,-1343.7,-212474.5,-1456.3,,3 (global route),0,,92,,top_04_first_route.rst
