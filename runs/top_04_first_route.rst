@@ -14,8 +14,8 @@ Clock tree (slow corner, stage's own estimate)::
     clock tree: u_pipe3 pin at 273.7 ps, its registers at 526.7 ps, top registers at 455.8 ps
     clock tree: u_rebuild pin at 273.0 ps, its registers at 493.3 ps, top registers at 455.8 ps
 
-With placement estimates and scan_en held low the clock-tree database met setup and hold (worst setup +115 ps,
-hold +7.8 ps).
+With placement estimates and scan_en held low the clock-tree database had no violated path in its setup
+and hold reports.
 
 Global route
 ------------
