@@ -62,8 +62,13 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 
 # TEST, WEST EDGE
 # Chain 11 belongs to the ring clock and every other chain to the core clock.
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
-set_input_delay {*}$core -max 250 $core_scan_inputs
+set_input_delay {*}$core -max 250 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+# The scan inputs, too, are sampled only while shifting, and in func they keep nearly the whole period:
+# a partition's view times its scan inputs whatever scan_en holds, and the east pipes' chain starts
+# lie about 600 um from the west edge.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set_input_delay {*}$core -max [expr {$mode eq "shift" ? 250 : 10}] $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 # The scan outputs are sampled only while shifting. In func they keep nearly the whole period, since the
@@ -71,16 +76,19 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set core_scan_budget [expr {$mode eq "shift" ? 250 : 10}]
 set_output_delay {*}$core -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$ring -max 250 [get_ports {scan_in[11]}]
+set_input_delay {*}$ring -max [expr {$mode eq "shift" ? 250 : 10}] [get_ports {scan_in[11]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[11]}]
-set_output_delay {*}$ring -max 250 [get_ports {scan_out[11]}]
+set_output_delay {*}$ring -max $core_scan_budget [get_ports {scan_out[11]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[11]}]
 
 # ASYNCHRONOUS RESETS
 # rst_n and rst_ring_n are asynchronous at the pins and enter a synchronizer in each domain.
 set reset_inputs [get_ports {rst_n rst_ring_n}]
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$ring 0 [get_ports rst_ring_n]
+# Their delays count from the ideal clock edge, not from the registers' mean arrival: the bound below
+# ignores clock latency, and counted from the mean it would leave rst_n about 290 ps for the 390 um from
+# the south centre to the ring-side synchronizer (top08).
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports rst_ring_n]
 # The reset wires are bounded to one core period, so both domains see an edge within a cycle of each other.
 set_max_delay 925.9 -ignore_clock_latency -from $reset_inputs
 # The synchronizers take a reset edge at any time, so the reset inputs have no hold check.
@@ -103,3 +111,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # response data never reaches bit 26, and the engine never sends RETIRE). Its timing model has no arc
 # for them, so the registers that capture them would be unconstrained endpoints.
 set_case_analysis 0 [get_pins {u_rebuild/rsp_data[26] u_rebuild/rsp_data[27] u_rebuild/rsp_data[28] u_rebuild/rsp_data[29] u_rebuild/rsp_data[30] u_rebuild/rsp_data[31] u_rebuild/rsp_status[3] u_rebuild/rsp_status[4] u_rebuild/rsp_status[5] u_rebuild/upd_op[3]}]
+
+# TRANSITION LIMIT
+# The partitions' views carry no transition limit on their pins, so a net into a partition had no
+# limit at all and the first global route left 650 ps at a pipe's scan input (top05). The cells' own
+# limit of 320 ps holds on every net of the top.
+set_max_transition 320 [current_design]

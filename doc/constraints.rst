@@ -52,12 +52,18 @@ key{p}_ready                           out        clk          400 ps
 res{p}_*                               out        clk          440 ps
 ring_in_valid, ring_in_data            in         ring_clk     2,000 ps
 ring_out_valid, ring_out_data          out        ring_clk     2,000 ps
-scan_en, scan_in[10:0]                 in         clk          250 ps
+scan_en                                in         clk          250 ps
+scan_in[10:0]                          in         clk          250 ps in shift, 10 ps in func
 scan_out[10:0]                         out        clk          250 ps in shift, 10 ps in func
-scan_in[11], scan_out[11]              in, out    ring_clk     250 ps
+scan_in[11], scan_out[11]              in, out    ring_clk     250 ps in shift, 10 ps in func
 =====================================  =========  ===========  ===============================
 
 Chain 11 runs in the ring domain, so its scan ports are timed against ring_clk.
+
+The scan inputs and outputs are sampled only while shifting, so in func they keep nearly the whole period.
+The partitions' views time their scan inputs whatever scan_en holds, and the east pipes' chain ends lie
+about 600 um from the west edge: with 250 ps in func, pipe 2's scan input missed by 56 ps at the top's
+global route (top07).
 
 Partition budgets
 -----------------

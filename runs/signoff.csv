@@ -1,11 +1,19 @@
 name,figure,value
+bfc_pipe,bench_lookup_latency,8
+bfc_pipe,bench_rebuild_cycles,7210
+bfc_pipe,bench_stall_excess,0
 bfc_pipe,cell_area_um2,4194.81
 bfc_pipe,core_area_um2,23184.5
 bfc_pipe,die_area_um2,23847
+bfc_pipe,excepted_endpoints,0
+bfc_pipe,exceptions,1
 bfc_pipe,hold_slack_ns,0.00164
 bfc_pipe,period_ns,0.9259
 bfc_pipe,power_mw,68.4195
 bfc_pipe,setup_slack_ns,0.113074
+bfc_pipe,synth_cells,18608
+bfc_pipe,timed_endpoints,23890
+bfc_pipe,wire_length_um,234422
 bfc_rebuild,cell_area_um2,2492.22
 bfc_rebuild,core_area_um2,20590.5
 bfc_rebuild,die_area_um2,21215.6

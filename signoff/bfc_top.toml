@@ -64,11 +64,21 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
-# In func the scan outputs are not sampled and keep only the period (see the constraints note).
+# In func the scan inputs and outputs are not sampled and keep nearly the whole period (see the
+# constraints note). scan_en keeps its shift budget.
 [[timing.port]]
-name = "scan_*"
+name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.01]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 0.01]
 
 [[timing.port]]

@@ -48,22 +48,24 @@ export FAST_ADDITIONAL_LIBS = $(ABSTRACT_DIR)/bfc_pipe/bfc_pipe_fast.lib \
 # The outline is not set here. outline.tcl derives it from the partitions' LEF sizes and these
 # margins, and hands DIE_AREA and CORE_AREA to the floorplan stage.
 export EDGE_MARGIN = 1.08
-export RING_COLUMN_WIDTH = 8.64
+# The ring column holds the ring node, both crossings and the epoch controller, with about 3,400 cells
+# and the command, response and status nets to the engine's west pins. At 8.64 um (top04) its tracks
+# ran short, the global router sent ring_clk nets on detours of about 120 fF, and hold at the ring
+# node read -1.35 ns. It is twice that now. The column is not a channel between partitions.
+export RING_COLUMN_WIDTH = 17.28
 export SOUTH_STRIP = 9.72
 export NORTH_BAND = 2.16
 export MACRO_KEEPOUT = 1.08
 export PIN_SIDES = key*:north res*:south clk:south rst_n:south ring_*:west rst_ring_n:west scan_*:west
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# The ring column is 8.64 um wide and its M4 to M6 tracks are mostly taken, so on M4 and up the global
-# router sent 35 um ring_clk nets on detours of about 120 fF (a hold miss of 1.35 ns). Clock nets may
-# use M2 and M3 here.
-export MIN_CLK_ROUTING_LAYER = M2
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-export SETUP_MARGIN = 10
-export HOLD_MARGIN = 10
+# Slack moved by up to 20 ps between the global-route repair and the detailed route's own global
+# route (top07, top08), so the top repairs with that much in hand.
+export SETUP_MARGIN = 30
+export HOLD_MARGIN = 20
 # The partitions cover about nine tenths of the core, so repair is not capped by utilization. Setup
 # repair holds scan_en low, since its paths into the partitions only need the shift period.
 export REPAIR_UTILIZATION = 100
@@ -71,3 +73,6 @@ export SLEW_MARGIN = 10
 export GRT_INCREMENTAL = 0
 export SRAM_CLOCK_EARLY = 0
 export SETUP_SCAN_EN_LOW = 1
+# The timing ECO after the detailed route repairs on the extracted layout with these margins (ps).
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 10

@@ -100,28 +100,65 @@ set index 0
 foreach iterm $partition_clocks {
   set inst [$iterm getInst]
   set name [$inst getName]/clk
-  set latency [dict get $view_latency [[$inst getMaster] getName]]
-  set target [expr {$mean - ([dict get $latency min] + [dict get $latency max]) / 2.0}]
   set pin_box [$iterm getBBox]
   set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best [list $clock_net $port_x $port_y 0.0]
-  set best_distance [expr {abs($port_x - $px) + abs($port_y - $py)}]
-  lassign $best net x y arrival
-  $iterm connect $net
+  set distance [expr {abs($port_x - $px) + abs($port_y - $py)}]
+  $iterm connect $clock_net
   estimate_parasitics -placement
-
-  set repeaters [expr {max(1, int(ceil($best_distance / $spacing)))}]
+  set repeaters [expr {max(1, int(ceil($distance / $spacing)))}]
   for {set step 0} {$step < $repeaters} {incr step} {
     set fraction [expr {double($step) / $repeaters}]
-    set location [list [expr {($x + $fraction * ($px - $x)) / double($dbu)}] \
-      [expr {($y + $fraction * ($py - $y)) / double($dbu)}]]
+    set location [list [expr {($port_x + $fraction * ($px - $port_x)) / double($dbu)}] \
+      [expr {($port_y + $fraction * ($py - $port_y)) / double($dbu)}]]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [get_pins $name] \
       -location $location -buffer_name partition_clock_repeater_${index}_$step -net_name partition_clock_${index}_$step
     estimate_parasitics -placement
   }
+  incr index
+}
 
-  set location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu) - 2.0}]]
+proc partition_target {iterm mean} {
+  global view_latency
+  set latency [dict get $view_latency [[[$iterm getInst] getMaster] getName]]
+  return [expr {$mean - ([dict get $latency min] + [dict get $latency max]) / 2.0}]
+}
+
+# TOP TREE DELAY FOR THE LATEST PARTITION
+# A repeater line cannot arrive earlier than its wire allows. Where a partition pin is later than its
+# target, the top's own tree is delayed by that much, ahead of its root, and the other partitions
+# get delay buffers below.
+set lateness 0.0
+foreach iterm $partition_clocks {
+  set name [[$iterm getInst] getName]/clk
+  set lateness [expr {max($lateness, [slow_arrival $name] - [partition_target $iterm $mean])}]
+}
+set top_mean $mean
+set stages 0
+while {$mean < $top_mean + $lateness && $stages < 12} {
+  set tree_loads {}
+  foreach load [$clock_net getITerms] {
+    if {![string match partition_clock_repeater_* [[$load getInst] getName]]} {
+      lappend tree_loads [[$load getInst] getName]/[[$load getMTerm] getName]
+    }
+  }
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$clock_net getName] -load_pins [get_pins $tree_loads] \
+    -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) + 1.0}]] \
+    -buffer_name top_clock_delay_$stages -net_name top_clock_delay_$stages
+  estimate_parasitics -placement
+  set mean [mean_register_arrival]
+  incr stages
+}
+puts [format "clock tree: latest partition pin %.1f ps behind its target, %d delay buffers ahead of the top's tree, registers' mean arrival %.1f ps" \
+  [expr {$lateness * 1e12}] $stages [expr {$mean * 1e12}]]
+
+set index 0
+foreach iterm $partition_clocks {
+  set name [[$iterm getInst] getName]/clk
+  set target [partition_target $iterm $mean]
+  set pin_box [$iterm getBBox]
+  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu - 2.0}]]
   set stages 0
   while {[slow_arrival $name] < $target - 10e-12 && $stages < 16} {
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [get_pins $name] \

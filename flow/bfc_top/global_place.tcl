@@ -8,6 +8,35 @@ set dbu [$block getDbUnitsPerMicron]
 # partition pin. The key buffers land in the north band, the result buffers in the strip.
 buffer_ports
 
+# COUNTER REGIONS
+# A pipe's counters take only res_valid and res_hit from it, while their readback chain runs west
+# toward the ring node, so the placer drew all four into the ring column (top05) and res_hit
+# crossed up to 490 um of the strip. Each counter's registers are held to the strip under their own
+# pipe, and their logic follows them. The detailed placer keeps every other cell out of a region, so
+# each region takes only the strip's lowest eight rows.
+set core [$block getCoreArea]
+set region_height [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+foreach pipe [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bfc_pipe"} continue
+  set inst
+}]] {
+  regexp {(\d+)$} [$pipe getName] -> index
+  set box [$pipe getBBox]
+  set region [odb::dbRegion_create $block counters_$index]
+  odb::dbBox_create $region [$box xMin] [$core yMin] [$box xMax] [expr {[$core yMin] + $region_height}]
+  set group [odb::dbGroup_create $region counters_$index]
+  set prefix "g_counters\\\[$index\\\].u_counters."
+  foreach inst [$block getInsts] {
+    if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+  if {[llength [$group getInsts]] == 0} {
+    utl::error FLW 63 "no registers of g_counters\[$index\] found"
+  }
+  puts "counters of [$pipe getName]: [llength [$group getInsts]] registers in the strip under it"
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 

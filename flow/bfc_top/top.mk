@@ -89,8 +89,12 @@ $(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/bfc_top/cts.tcl
 $(TOP)/7_grt.odb: $(TOP)/6_cts.odb flow/scripts/global_route.tcl
 	$(call top_stage,flow/scripts/global_route.tcl,global_route)
 
-$(TOP)/8_route.odb: $(TOP)/7_grt.odb flow/scripts/route.tcl
-	$(call top_stage,flow/scripts/route.tcl,route)
+# The top's detailed route is followed by a timing ECO on the extracted layout, which gives 8_route.
+$(TOP)/8_0_route.odb: $(TOP)/7_grt.odb flow/scripts/route.tcl
+	mkdir -p $(TOP)/logs && ROUTE_OUTPUT=8_0_route $(TOP_OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(TOP)/logs/route.log
+
+$(TOP)/8_route.odb: $(TOP)/8_0_route.odb flow/scripts/eco.tcl
+	mkdir -p $(TOP)/logs && ECO_INPUT=8_0_route $(TOP_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(TOP)/logs/eco.log
 
 $(TOP)/9_final.spef: $(TOP)/8_route.odb flow/scripts/final.tcl
 	$(call top_stage,flow/scripts/final.tcl,final)
