@@ -12,6 +12,8 @@ Stage          Database            Work
 cts            6_cts.odb           tree, SRAM or partition clock pins, repair_design, setup and hold repair
 global_route   7_grt.odb           global route, repair on routed estimates in incremental mode
 route          8_route.odb         global route again, fill and decap, detailed route, DEF and netlist
+               (top: 8_0_route.odb)
+eco (top)      8_route.odb         extraction, setup and hold repair, legalization, route of touched nets
 final          9_final.spef        extraction with the kit's rules, reports at both corners
 gds            8_route.gds         KLayout stream of the DEF with the kit's cells and the partitions' GDS
 =============  ==================  ==============================================================
@@ -42,10 +44,20 @@ Each partition's view carries the arrival of its registers behind its clock pin 
 max_clock_tree_path arcs. The top stage reads both from the slow views and takes their middle as the
 partition's latency. The partitions' clock pins are taken off the net, the tree builder builds the top's own
 tree (clk from the south centre, ring_clk from the west end), and each partition pin is then fed from the clk
-port by a line of BUFx12 repeaters about every 80 um and BUFx8 delay buffers beside the pin, until the pin
-arrives one view latency before the top's registers' mean. Where the top's own tree is shallower than a
-partition's, BUFx12 stages ahead of the tree's root delay the top's registers instead; the latest runs
-needed none.
+port by a line of BUFx12 repeaters about every 80 um. A repeater line cannot arrive earlier than its wires
+allow, so the stage then measures how late the latest partition pin is against its target (one view latency
+before the top's registers' mean) and delays the top's own tree by that much, with BUFx12 stages between the
+clk port and the tree's root. The other partition pins get BUFx8 delay buffers beside the pin until each
+reaches its new target. In top10 pipe 3's pin was the latest; the top's registers moved from about 460 to
+575 ps and every partition's registers came within 10 ps of them at the clock-tree stage.
+
+Timing ECO at the top
+---------------------
+
+The top's detailed route (8_0_route) is followed by a timing ECO (flow/scripts/eco.tcl), which writes
+8_route. It extracts the routed layout with the final stage's rules, repairs setup (scan_en low) and hold
+with a 10 ps margin, legalizes only the new and resized cells (every other cell is locked), removes the
+wires of the nets whose pins changed or whose cells were touched, and routes again with fill in place.
 
 Routing
 -------
@@ -55,6 +67,11 @@ pin access. The partitions route on M2 to M6 and the top on M2 to M7 (Requiremen
 decap go in before detailed routing, so the router sees their shapes. Stacked SRAMs stand one row apart:
 abutted, the lowest read pin of the upper SRAM (48 nm from its edge) left one M4 spacing marker per stack
 against the lower SRAM's obstruction, which the router could not remove in 64 iterations.
+
+The partitions repair on their global routes in the router's incremental mode. The top's incremental router
+stopped with GRT-0183 (top04), so the top repairs on its global routes, routes again in full and repairs a
+second time: after one round the nets that repair had touched were judged by placement estimates, and an
+ICG enable at the east end read +38 ps after repair and -28 ps on the next route (top09).
 
 Views
 -----
@@ -80,8 +97,7 @@ Hold WNS, FF                        +1.6 ps          +4.2 ps
 Router markers                      0                0
 ==================================  ===============  ===============
 
-The top's first routes did not complete. Its global route estimated the ring_clk nets in the 8.64 um ring
-column with detours of about 120 fF on 35 um nets, which read as hold misses of 1.35 to 2.9 ns on the ring
-node's scan inputs, and the incremental router stopped with GRT-0183 during hold repair. The top now repairs
-without the incremental router and lets clock nets use M2 and M3; the detours remain, and the ring column's
-tracks on M4 to M6 are the next thing to look at (a wider column or fewer grid straps over it).
+The top's first routes (top04) did not complete. Its global route estimated the ring_clk nets in the
+8.64 um ring column with detours of about 120 fF on 35 um nets, which read as hold misses of 1.35 to 2.9 ns on
+the ring node's scan inputs. With the column at 17.28 um (top05 on) the global route has no overflow and takes
+8 s, and the ring node's hold is met; the top's results are in runs/top_05_routed.rst.

@@ -14,10 +14,18 @@ bfc_pipe,setup_slack_ns,0.113074
 bfc_pipe,synth_cells,18608
 bfc_pipe,timed_endpoints,23890
 bfc_pipe,wire_length_um,234422
+bfc_rebuild,bench_lookup_latency,8
+bfc_rebuild,bench_rebuild_cycles,7210
+bfc_rebuild,bench_stall_excess,0
 bfc_rebuild,cell_area_um2,2492.22
 bfc_rebuild,core_area_um2,20590.5
 bfc_rebuild,die_area_um2,21215.6
+bfc_rebuild,excepted_endpoints,0
+bfc_rebuild,exceptions,1
 bfc_rebuild,hold_slack_ns,0.004237
 bfc_rebuild,period_ns,0.9259
 bfc_rebuild,power_mw,55.8995
 bfc_rebuild,setup_slack_ns,0.055867
+bfc_rebuild,synth_cells,16991
+bfc_rebuild,timed_endpoints,11434
+bfc_rebuild,wire_length_um,174752
