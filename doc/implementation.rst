@@ -48,7 +48,10 @@ port by a line of BUFx12 repeaters about every 80 um. A repeater line cannot arr
 allow, so the stage then measures how late the latest partition pin is against its target (one view latency
 before the top's registers' mean) and delays the top's own tree by that much, with BUFx12 stages between the
 clk port and the tree's root. The other partition pins get BUFx8 delay buffers beside the pin until each
-reaches its new target. In top10 pipe 3's pin was the latest; the top's registers moved from about 460 to
+reaches its new target. The top's tree has no non-default rule: in top10 sign-off found end-of-line markers
+on M4 between a leaf net with the double-spacing rule and its neighbour, where the router had reported none.
+The response crossing's registers are held to the lower 40 um of the ring column, since spread into the
+strip their leaves spanned 64 x 63 um and read 160 ps of clock slew at TT. In top10 pipe 3's pin was the latest; the top's registers moved from about 460 to
 575 ps and every partition's registers came within 10 ps of them at the clock-tree stage.
 
 Timing ECO at the top
@@ -56,8 +59,13 @@ Timing ECO at the top
 
 The top's detailed route (8_0_route) is followed by a timing ECO (flow/scripts/eco.tcl), which writes
 8_route. It extracts the routed layout with the final stage's rules, repairs setup (scan_en low) and hold
-with a 10 ps margin, legalizes only the new and resized cells (every other cell is locked), removes the
-wires of the nets whose pins changed or whose cells were touched, and routes again with fill in place.
+with a 10 ps margin (no repair_design: its buffers are judged by placement estimates until routed, and in
+top12 a slew repair chain on a scan input lost 54 ps once routed), and legalizes only the new and resized cells (every other
+cell is locked). A detailed route in a new session over the old wires, with fresh guides for the 26 touched
+nets, left 489,077 markers and crashed (top10), so the ECO removes every signal net's wires and routes the
+block again from new global routes, with fill in place. That re-route moved slack by up to 40 ps, so the
+stage keeps its layout only if the worse of setup and hold improves; at top12 it read +24.8 / -12.1 ps
+against the routed +44.3 / +4.0 ps, and the routed input stands as 8_route.
 
 Routing
 -------

@@ -556,15 +556,22 @@ Outlines at RTL freeze
 
 The first routed runs set the outlines (runs r08a and r09). The partitions' cores are sized so that the
 routed cells, taps and SRAMs meet the utilization targets, and the top's outline follows from the
-partitions, the ring column, four channels of 2.376 um and the south strip of 9.72 um.
+partitions, the ring column of 17.28 um, four channels of 2.376 um and the south strip of 9.72 um.
 
 ==============  ===================  ==============  ===================
 Level           Die (um)             Die area        Routed utilization
 ==============  ===================  ==============  ===================
 bfc_pipe        156.60 x 152.28      23,847 um2      51.89% (target 52%)
 bfc_rebuild     139.32 x 152.28      21,216 um2      53.46% (target 54%)
-bfc_top         787.104 x 166.32     130,911 um2     not routed yet
+bfc_top         795.744 x 166.32     132,348 um2     no target (the partitions cover 89.5% of the core)
 ==============  ===================  ==============  ===================
+
+The ring column holds the ring node, both crossings, the core dispatch and the epoch controller. At
+8.64 um its tracks ran short and the global router sent the ring clock on long detours (run top04), so it
+is 17.28 um wide; it lies at the west end and is not a channel between partitions. Each pipe's counters
+are held to the lowest eight rows of the strip under their pipe: left free, the placer drew all four into
+the ring column, toward the end of their read chain, and res_hit of pipe 3 then crossed 490 um of the
+strip (run top05). The outline is 4.8:1.
 
 Pins
 ~~~~

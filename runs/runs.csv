@@ -23,3 +23,10 @@ r08d,bfc_rebuild,d12e6c8,routed,flow extraction,-29.4,-81.7,5.7,,,0,,53.2,,r08_f
 r09a,bfc_pipe,4bb8b69,routed,func (sign-off),113.1,0.0,1.6,,,0,25960,51.89,10.94,r09_partitions_routed.rst
 r09b,bfc_rebuild,4bb8b69,routed,func (sign-off),55.9,0.0,4.2,,,0,18516,53.46,17.44,r09_partitions_routed.rst
 top04,bfc_top,a64f53c,routed (diagnostic),scan_en free,-1343.7,-212474.5,-1456.3,,3 (global route),0,,92,,top_04_first_route.rst
+top05,bfc_top,uncommitted,global route,scan_en low,-68.0,,-18.1,,0,not routed,,,,top_05_routed.rst
+top06,bfc_top,uncommitted,placement failed,,,,,,,not routed,,,,top_05_routed.rst
+top07,bfc_top,uncommitted,global route,scan_en low,-56.4,,-3.9,,0,not routed,,,,top_05_routed.rst
+top08,bfc_top,uncommitted,global route,scan_en low,-21.1,,6.0,,0,not routed,,,,top_05_routed.rst
+top09,bfc_top,uncommitted,global route,scan_en low,-27.6,,1.6,,0,not routed,,,,top_05_routed.rst
+top10,bfc_top,e19894b,routed (8_0_route),flow extraction,32.0,0.0,2.4,,0,0,,,,top_05_routed.rst
+top12,bfc_top,uncommitted,routed (8_route),func (sign-off),41.8,,-0.04,,0,32 (M4.S.2 in pipes; tool),13431,,4.62,top_05_routed.rst

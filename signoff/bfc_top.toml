@@ -96,13 +96,13 @@ reason = "asynchronous reset pins, each through its own synchronizer in each dom
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cmd_crossing.req_q", "u_rsp_crossing.ack_q"]
-reason = "request and acknowledge toggles of the command and response crossings"
+from = ["u_cmd_crossing.ring_req", "u_rsp_crossing.ack_q"]
+reason = "request and acknowledge toggles of the command and response crossings (synthesis names the request flop req_q after the ring_req output it drives)"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cmd_crossing.held_*", "u_cmd_crossing.g_key_word*", "u_rsp_crossing.held_*"]
-reason = "holding registers, stable from the toggle until the acknowledge, captured on the synchronized toggle"
+from = ["u_cmd_crossing.held_*", "u_cmd_crossing.ring_held_seq*", "u_cmd_crossing.g_key_word*", "u_rsp_crossing.held_*"]
+reason = "holding registers, stable from the toggle until the acknowledge, captured on the synchronized toggle (held_seq_q is named after the ring_held_seq output it drives)"
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]

@@ -69,7 +69,8 @@ export HOLD_MARGIN = 20
 # The partitions cover about nine tenths of the core, so repair is not capped by utilization. Setup
 # repair holds scan_en low, since its paths into the partitions only need the shift period.
 export REPAIR_UTILIZATION = 100
-export SLEW_MARGIN = 10
+# At a 10% margin four pins of the spine read 0.339 ns in sign-off's extraction against 0.32 (top10).
+export SLEW_MARGIN = 20
 export GRT_INCREMENTAL = 0
 export SRAM_CLOCK_EARLY = 0
 export SETUP_SCAN_EN_LOW = 1

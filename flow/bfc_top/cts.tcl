@@ -38,9 +38,12 @@ foreach library $::env(ADDITIONAL_LIBS) {
 }
 
 # TREE
+# No non-default rule: the only routing markers that sign-off found at top10 were end-of-line rules
+# between a leaf net with the double-spacing rule and its neighbour. Leaf clusters of 30 um (top11)
+# left leaves of 120 um along the strip, so the top keeps the builder's own clustering.
 set_placement_padding -global -left 0 -right 0
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 detailed_placement
 
 set ::clock_tree_built 1
@@ -180,7 +183,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # REPAIR
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
@@ -192,6 +195,16 @@ global_connect
 
 estimate_parasitics -placement
 report_clock_skew
+set worst_clock_slew 0.0
+set worst_clock_pin ""
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_clock_slew} {
+    set worst_clock_slew $slew
+    set worst_clock_pin [get_full_name $pin]
+  }
+}
+puts "clock tree: worst clock pin slew $worst_clock_slew (slow corner, placement estimate) at $worst_clock_pin"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

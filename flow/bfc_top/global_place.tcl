@@ -37,6 +37,31 @@ foreach pipe [lsort -dictionary [lmap inst [$block getInsts] {
   puts "counters of [$pipe getName]: [llength [$group getInsts]] registers in the strip under it"
 }
 
+# RESPONSE CROSSING REGION
+# The response crossing's holding registers take their data from the counters' read chain and the
+# core dispatch, and the placer spread them from the ring column to 74 um into the strip; their leaf
+# nets then spanned 64 x 63 um and their clock pins read 160 ps at TT in sign-off (top10). Its
+# registers are held to the lower part of the ring column, beside the ring node above them.
+set rebuild [lindex [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bfc_rebuild"} continue
+  set inst
+}] 0]
+set rebuild_box [$rebuild getBBox]
+set region [odb::dbRegion_create $block response_crossing]
+odb::dbBox_create $region [$core xMin] [$rebuild_box yMin] \
+  [expr {[$rebuild_box xMin] - round($::env(MACRO_KEEPOUT) * $dbu)}] [expr {[$rebuild_box yMin] + round(40.0 * $dbu)}]
+set group [odb::dbGroup_create $region response_crossing]
+set prefix "u_rsp_crossing."
+foreach inst [$block getInsts] {
+  if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+if {[llength [$group getInsts]] == 0} {
+  utl::error FLW 64 "no registers of u_rsp_crossing found"
+}
+puts "response crossing: [llength [$group getInsts]] registers in the ring column"
+
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 

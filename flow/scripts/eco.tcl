@@ -14,17 +14,20 @@ write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
+# The worst setup (scan_en low) and hold slack, in ps.
 proc report_slack {label} {
   if {$::env(SETUP_SCAN_EN_LOW)} {
     set_case_analysis 0 [get_ports scan_en]
   }
-  puts "eco: $label, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   if {$::env(SETUP_SCAN_EN_LOW)} {
     unset_case_analysis [get_ports scan_en]
   }
-  puts "eco: $label, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  puts [format "eco: %s, setup %.1f ps, hold %.1f ps" $label $setup $hold]
+  return [list $setup $hold]
 }
-report_slack "routed"
+set before [report_slack "routed"]
 
 # SNAPSHOT
 # Each instance's master and place, and each net's pins, so that the nets touched below can be found.
@@ -55,8 +58,9 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Fillers come out so that new buffers find room. Every other cell keeps its place.
+# No repair_design here: its buffers are judged by placement estimates until routed, and in top12
+# the slew repair's BUFx3 chain on a scan input lost 54 ps of setup once routed.
 remove_fillers
-global_route -start_incremental
 if {$::env(SETUP_SCAN_EN_LOW)} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -83,9 +87,11 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# WIRES OF TOUCHED NETS
-# A net whose pins changed, or that reaches a new, resized or moved cell, loses its wires and is
-# routed again. The others keep theirs.
+# TOUCHED NETS AND NEW ROUTES
+# The nets whose pins changed, or that reach a new, resized or moved cell, are counted. A detailed route
+# in a new session over the old wires and fresh guides for the touched nets left 489,077 markers and
+# crashed (top10), so every signal net loses its wires and the whole block is routed again from new
+# guides, with the same layer adjustments as the route stage.
 set touched_insts [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -106,15 +112,16 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$changed} {
-    incr touched
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  incr touched $changed
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched_insts] new, resized or moved cells, $touched nets routed again"
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/logs/congestion_eco.rpt
+puts "eco: [dict size $touched_insts] new, resized or moved cells, $touched nets touched"
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $::env(BUILD_DIR)/logs/congestion_eco.rpt
 
 # FILL AND DETAILED ROUTE
 filler_placement $::env(FILL_CELLS)
@@ -124,13 +131,24 @@ set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(BUILD_DIR)/logs/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # RESULT
+# The ECO's layout is kept only if its worse slack of setup and hold is better than the routed input's.
+# Otherwise the routed input stands as the stage's result.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_slack "after the ECO"
-
-save_stage 8_route
-write_def $::env(BUILD_DIR)/8_route.def
-write_verilog $::env(BUILD_DIR)/8_route.v
+set eco_spef $::env(BUILD_DIR)/logs/eco_result.spef
+write_spef $eco_spef
+read_spef -corner slow $eco_spef
+read_spef -corner fast $eco_spef
+set after [report_slack "after the ECO"]
+if {[tcl::mathfunc::min {*}$after] > [tcl::mathfunc::min {*}$before]} {
+  puts "eco: the ECO's layout is kept"
+  save_stage 8_route
+  write_def $::env(BUILD_DIR)/8_route.def
+  write_verilog $::env(BUILD_DIR)/8_route.v
+} else {
+  puts "eco: the ECO made the worst slack no better, so the routed input stands"
+  foreach extension {odb def v} {
+    file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).$extension $::env(BUILD_DIR)/8_route.$extension
+    file mtime $::env(BUILD_DIR)/8_route.$extension [clock seconds]
+  }
+}

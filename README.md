@@ -10,34 +10,34 @@ The pipe is hardened once and placed four times; the rebuild engine is a second 
 ![bfc_pipe as routed](runs/bfc_pipe_routed.png)
 
 The pipe as routed (run r09a): key-table banks and the six table SRAMs in the middle band, the input flops,
-hash and spill compare to the north, the compare and result flops to the south. The top as placed is in
-runs/bfc_top_placed.png.
+hash and spill compare to the north, the compare and result flops to the south. The routed top (top12) is in
+runs/bfc_top_routed.png and the routed engine in runs/bfc_rebuild_routed.png.
 
-**Status: not signed off.** Both partitions are routed to GDS by make and have had a whole sign-off run in
-func and shift. Each passes every check but record, which only asks for a row in runs/signoff.csv; the
-pipe's row has since been written with --record.
-The top is placed and has its clock tree, but its first routes failed at global route (see Open items), so
-it has no routed database, GDS or sign-off run yet. The RTL is frozen as of commit acc590c, its last change.
+**Status: partitions signed off, top not signed off.** bfc_pipe (r09a) and bfc_rebuild (r09b) each show
+SIGNOFF PASS in a whole sign-off run (func and shift), with their figures in runs/signoff.csv. The top is
+routed to GDS from make (top12, runs/bfc_top_routed.png) and has had a whole sign-off run: it fails drc (a
+'tool:' row), slack (hold -0.04 ps), clocks (port skew), electrical (slew) and record, each listed in
+signoff/pending. The RTL is frozen as of commit acc590c.
 
 ## Targets against measured results
 
 A0 is 1.08 GHz (0.9259 ns); B0 is 1.125 GHz (0.8889 ns). Partition figures are the sign-off command's on the
 routed, extracted layout (5% derates, 10% on the SRAMs, 25 ps setup and 8 ps hold uncertainty); SRAM timing
-rests on the kit's typical-only fakeram views, so those figures are estimates. The top's are from placement.
+rests on the kit's typical-only fakeram views, so those figures are estimates. The top's are from its whole sign-off run (top12), timed on the partitions' views.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Setup WNS, A0 | met at sign-off | pipe +113.1 ps, rebuild +55.9 ps (routed, sign-off), top not routed | r09a, r09b |
-| Hold WNS | met at sign-off | pipe +1.6 ps, rebuild +4.2 ps (FF, sign-off) | r09a, r09b |
+| Setup WNS, A0 | met at sign-off | pipe +113.1 ps, rebuild +55.9 ps, top +41.8 ps (routed, sign-off) | r09a, r09b, top12 |
+| Hold WNS | met at sign-off | pipe +1.6 ps, rebuild +4.2 ps, top -0.04 ps (miss, FF, sign-off); flat -7.8 ps | r09a, r09b, top12 |
 | Setup WNS, B0 | met after the timing ECO | not run (ECO is later work) | |
 | Lookup latency | at most 12 cycles | 8 | bench, workload |
 | Throughput | one lookup a cycle, less one bubble per in-place insert | stall_excess 0 | bench, workload |
 | Rebuild of 1,024 rules | at most 12,000 cycles | 7,210 | bench, workload |
-| SLVT | at most 28% of cells per level | pipe 10.94%, rebuild 17.44% (routed), top 6.1% (placed) | r09a, r09b, top03 |
+| SLVT | at most 28% of cells per level | pipe 10.94%, rebuild 17.44%, top 4.62% (routed) | r09a, r09b, top12 |
 | Utilization (routed) | pipe 52%, rebuild 54%, within one point | 51.89%, 53.46% | r09a, r09b |
-| Top channels | at most 10 um | 2.376 um between partitions, south strip 9.72 um (placed) | top03 |
-| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.93%, rebuild 0.57% alone; sum not judged (no top run) | r09a, r09b |
-| Cells as placed | about 116,000 in all (estimate) | pipe 25,960 x 4, rebuild 18,516 routed; top 8,885 placed | r09a, r09b, top03 |
+| Top channels | at most 10 um | 2.376 um between partitions, south strip 9.72 um (routed) | top12 |
+| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.93%, rebuild 0.57%, top 1.79% alone; sum 2.65% (miss) | r09a, r09b, top12 |
+| Cells as placed | about 116,000 in all (estimate) | pipe 25,960 x 4, rebuild 18,516, top 13,431 (routed, 135,787 in all) | r09a, r09b, top12 |
 | SRAMs | 48 | 48 (10 per pipe, 8 in the engine) | |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | every level above 99%; top 27/30 and 20/20, pipe 27/30 and 19/20, rebuild 28/30 and 18/20 | build/tbwork runs |
 
@@ -83,17 +83,19 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
 
 ## Open items
 
-- The top has no routed database. Its global route estimated ring_clk nets in the 8.64 um ring column with
-  detours of about 120 fF, which read as hold misses of 1.35 to 2.9 ns on the ring node's scan inputs, and
-  the incremental router stopped with GRT-0183 on a gated clock net. Allowing clock routes on M2 and M3 did
-  not remove the detours. A diagnostic detailed route from the clock-tree database is in build/ only. With
-  no top run there is no whole sign-off run, flat timing, channel check or IR sum on the routed top.
-- The partitions' clock pins at the top arrive 15 to 70 ps later than the top's own registers would need
-  (repeaters from the clock port overshoot for pipe 3 and the engine).
-- runs/signoff.csv holds both partitions' figures from --record runs of placement, slack and power.
-- The pipe carries 5,211 hold buffers, mostly on scan-chain SI inputs. The early SRAM clock of DR-10 reached
-  its aim in the pipe (27 to 57 ps early at the clock-tree stage) but came out from 53 ps late to 134 ps
-  early in the engine once routed; the engine now aims at 20 ps.
-- Scan shift simulation has passed on placed and clock-tree netlists of every level; on the routed
-  partitions see build/scan after make scan-shift. Flat timing has run only on placed data.
+Figures below are from runs r09a, r09b and top12 (runs/top_05_routed.rst).
+
+- The top is not signed off. Its misses (signoff/pending): hold -0.04 ps on one scan input path; the first
+  register of scan chain 10 (behind a clock gate) 72 ps after the mean clock arrival against 46 ps; six data
+  pins at up to 0.350 ns of slew against 0.32; no runs/signoff.csv row yet.
+- drc at the top: 32 M4.S.2 markers, all at fakeram pins inside pipes 2 and 3. The pipe's own runs take the
+  SRAMs as their LEF pins and pass on three draws; the top's run does not for SRAMs nested in a partition.
+  This stands as a 'tool:' row, and no own check stands in for it yet.
+- IR sum (own check) misses A0: the top's own drop at a pipe's straps is 1.79%, and with the pipe's 0.93% the
+  sum is 2.65% against 1.85%. A denser top grid (M7 every 5.4 um, M8 and M9 3.2 um wide) is the next step.
+- Flat timing (own script, runs/signoff/flat_timing_top12.txt) reads func SS setup -0.1 ps through a
+  partition boundary and hold -7.8 ps (func FF) and -10.4 ps (shift FF), worse than the views-based sign-off.
+- The top's timing ECO stage re-routes every net, which moved slack by up to 40 ps; it keeps its result only
+  if the worst slack improves, and at top12 the routed input stood. An in-session incremental ECO is open.
+- The pipe carries 5,211 hold buffers, mostly on scan-chain SI inputs.
 - The B0 timing ECO has not started.
