@@ -154,7 +154,7 @@ flat-timing:
 
 # PROJECT CHECKS
 # No prerequisites, so a missing database fails the check instead of starting the flow.
-.PHONY: check-slvt check-utilization check-channels check-ir-sum check-self-tests project-checks
+.PHONY: check-slvt check-utilization check-channels check-ir-sum check-nested-drc check-self-tests project-checks
 check-slvt:
 	scripts/checks/layout_check.sh slvt $(BUILD)/bfc_pipe/8_route.odb $(BUILD)/bfc_rebuild/8_route.odb $(TOP)/8_route.odb
 
@@ -168,11 +168,20 @@ check-ir-sum:
 	tclsh scripts/checks/ir_sum.tcl --stepping A0 --top $(BUILD)/signoff/bfc_top/report.json \
 	  --pipe $(BUILD)/signoff/bfc_pipe/report.json --rebuild $(BUILD)/signoff/bfc_rebuild/report.json
 
+# Stands in for the top's drc rule items at memories inside a partition, which the sign-off command does
+# not take as their LEF pins (the 'tool:' row of signoff/pending). Reads the top's whole sign-off run.
+NESTED_MEMORY_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeram_256x128.lef fakeram_256x64.lef)
+check-nested-drc:
+	python3 scripts/checks/nested_macro_drc.py --report $(BUILD)/signoff/bfc_top/report.json \
+	  --violations $(BUILD)/signoff/bfc_top/drc/violations.txt --top-def $(TOP)/8_route.def \
+	  --partition bfc_pipe=$(BUILD)/bfc_pipe/8_route.def --partition bfc_rebuild=$(BUILD)/bfc_rebuild/8_route.def \
+	  $(addprefix --lef ,$(NESTED_MEMORY_LEFS))
+
 check-self-tests:
 	scripts/checks/run_self_tests.sh
 	scripts/fourstate.sh --self-test
 
-project-checks: check-slvt check-utilization check-channels check-ir-sum scan-shift flat-timing fourstate
+project-checks: check-slvt check-utilization check-channels check-ir-sum check-nested-drc scan-shift flat-timing fourstate
 
 # HOOKS
 sim:

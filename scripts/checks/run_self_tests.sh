@@ -80,6 +80,15 @@ run_case ir_wrong_level fail 'is not a report of bfc_top' $ir_sum $ir_pass --top
 run_case ir_truncated fail 'is not JSON' $ir_sum $ir_pass --top "$work/truncated.json"
 run_case ir_missing fail 'missing or cannot be read' $ir_sum $ir_pass --rebuild "$work/missing.json"
 
+nested="python3 scripts/checks/nested_macro_drc.py"
+nested_in="--top-def $fixtures/nested/nested_top.def --partition part=$fixtures/nested/nested_partition.def --lef $fixtures/nested/nested_mem.lef"
+run_case nested_at_pins pass '^M4\.S\.2 +M4 +2 +2 pass$' $nested --report "$fixtures/nested/nested_report.json" --violations "$fixtures/nested/nested_markers.txt" $nested_in
+run_case nested_outside fail 'outside every nested memory.s M4 pins: 4\.000 6\.024' $nested --report "$fixtures/nested/nested_report.json" --violations "$fixtures/nested/nested_markers_outside.txt" $nested_in
+run_case nested_other_item fail 'no nested memory explains: gds/wires' $nested --report "$fixtures/nested/nested_report_wires.json" --violations "$fixtures/nested/nested_markers.txt" $nested_in
+run_case nested_short_line fail 'cannot parse' $nested --report "$fixtures/nested/nested_report.json" --violations "$fixtures/nested/nested_markers_short.txt" $nested_in
+run_case nested_missing fail 'missing or cannot be read' $nested --report "$fixtures/nested/nested_report.json" --violations "$work/missing.txt" $nested_in
+run_case nested_no_drc fail 'has no drc check' $nested --report "$fixtures/ir_top.json" --violations "$fixtures/nested/nested_markers.txt" $nested_in
+
 # The four-state run plants its own fault and passes only when the bench finds it.
 run_case fourstate_self_test pass '^FOURSTATE SELF-TEST PASS' env FOURSTATE_OUT="$work/fourstate" scripts/fourstate.sh --self-test
 
