@@ -636,6 +636,26 @@ is 1.125 / 1.08 = 1.042 times A0's, which raises dynamic power by 4.2%, and its 
 the instances and more SLVT leakage, all on a grid frozen at A0. The A0 limit of 2% / 1.08 = 1.85% leaves
 room for about 8%.
 
+The top's grid, from flow/bfc_top/pdn.tcl:
+
+=======  =========  ==========  =====================================================================
+Layer    Width      Pitch       Use
+=======  =========  ==========  =====================================================================
+M1, M2   0.018 um   0.54 um     rails along the rows of the top's own cells
+M5       0.12 um    5.4 um      vertical straps over the top's own cells
+M6       0.288 um   5.4 um      horizontal straps over the top's own cells
+M7       0.544 um   5.4 um      vertical straps over everything, with a V6 array on every partition M6
+                                strap of the same net that they cross
+M8       1.6 um     10.8 um     horizontal mesh
+M9       1.6 um     10.8 um     vertical mesh; these straps are the top's supply pins
+=======  =========  ==========  =====================================================================
+
+Each pitch holds one VDD and one VSS strap. With M7 every 10.8 um and M8 and M9 every 21.6 um (top12) the
+top's own drop read 1.79% at pipe 1, which with the pipe's 0.93% broke the 1.85% of A0. The drop lay in the
+M7 and M8 runs between the M9 straps and the partitions' M6 straps. On the same floor plan and power, the
+grid above read 0.54% in a static analysis of the placed top with the sign-off run's instance power
+(runs/top_05_routed.rst, top13).
+
 We share the limit out in build order. The partitions are routed first, and each one's worst drop per rail is
 measured on that partition's routed database. The top's grid then gets the rest of the 1.85% at each
 partition's connection. The IR-sum check adds the two drops per rail for the rebuild engine and for each of

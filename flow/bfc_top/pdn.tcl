@@ -11,14 +11,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and the M5 and M6 straps serve the top's own cells in the ring column, the strip and the north
 # band. M7 runs north to south over everything, and M8 and M9 carry the mesh. The top's supply pins
 # are its M9 straps.
+# Pitches: with M7 every 10.8 um and M8 and M9 every 21.6 um, the top's own static drop read 1.79%
+# at pipe 1 (run top12), and with the pipe's own 0.93% the sum broke the 1.85% that A0 is held to.
+# Most of that drop is in the M7 and M8 runs between the M9 straps and the partitions' M6 straps.
+# M7 every 5.4 um and M8 and M9 every 10.8 um read 0.54% on the same floor plan and power.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.7 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 10.8 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 5.4 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 10.8 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
