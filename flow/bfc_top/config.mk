@@ -65,12 +65,14 @@ export PLACE_DENSITY = 0.55
 # Slack moved by up to 20 ps between the global-route repair and the detailed route's own global
 # route (top07, top08), so the top repairs with that much in hand.
 export SETUP_MARGIN = 30
-export HOLD_MARGIN = 20
+# At 20 ps one scan-input path read -0.04 ps of hold in sign-off (top12).
+export HOLD_MARGIN = 30
 # The partitions cover about nine tenths of the core, so repair is not capped by utilization. Setup
 # repair holds scan_en low, since its paths into the partitions only need the shift period.
 export REPAIR_UTILIZATION = 100
-# At a 10% margin four pins of the spine read 0.339 ns in sign-off's extraction against 0.32 (top10).
-export SLEW_MARGIN = 20
+# At a 10% margin four pins of the spine read 0.339 ns in sign-off's extraction against 0.32 (top10),
+# and at 20% six pins in the ring column and the strip read up to 0.350 ns (top12).
+export SLEW_MARGIN = 30
 export GRT_INCREMENTAL = 0
 export SRAM_CLOCK_EARLY = 0
 export SETUP_SCAN_EN_LOW = 1
