@@ -39,7 +39,12 @@ Every partition input is driven from a top flop and every partition output is ca
 flop before any logic. The exceptions are the key and result ports and the scan pins
 (``scan_en``, ``scan_in``, ``scan_out``), which connect straight to the top's ports. The top's
 own scan chains (``scan_out[10]`` for clk and ``scan_out[11]`` for ring_clk) are tied to 0 in RTL
-and built in the flow.
+and built in the flow (flow/bfc_top/global_place.tcl). Each chain runs east along the south half of its
+registers and back west along the north half. Its first and last flops are taken from the flops on the
+clock port's own net, the westmost of each half, and never a synchronizer's first stage: sign-off holds the
+clock arrival at port registers to the mean, and a flop behind a clock gate arrives later (in top12 the
+first flop of chain 10 sat behind the response crossing's gate and arrived 72 ps after the mean, against
+46 ps allowed).
 
 Ring node
 ---------

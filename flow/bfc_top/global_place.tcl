@@ -93,11 +93,31 @@ foreach {clock flops} $domains index {10 11} {
   }
   set order [concat [lsort -integer -index 1 $outward] [lsort -integer -decreasing -index 1 $homeward]]
 
-  # A chain must not end on a synchronizer's first stage, so such a flop trades places with the one
-  # before it.
-  if {[string match *meta_q* [[lindex $order end 0] getName]]} {
-    set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+  # CHAIN ENDS
+  # The first and last flops of a chain face the scan ports, and sign-off holds their clock arrival to
+  # the mean of the port registers. A flop behind a clock gate arrives later: the first flop of chain
+  # 10 was u_rsp_crossing.held_seq_q[3], 72 ps after the mean against 46 allowed (run top12). So each
+  # end is a flop on the ungated clock net (the net of the clock port itself), and never a
+  # synchronizer's first stage. The first is the westmost such flop of the outward half, the last the
+  # westmost of the homeward half, so both stay near the west ports.
+  set clock_net [[$block findBTerm $clock] getNet]
+  set ends {}
+  foreach part [list $outward $homeward] {
+    set candidates [lmap flop $part {
+      set inst [lindex $flop 0]
+      if {[[$inst findITerm CLK] getNet] ne $clock_net || [string match *meta_q* [$inst getName]]} continue
+      set flop
+    }]
+    if {[llength $candidates] == 0} {
+      utl::error FLW 65 "scan chain $index has no flop on the ungated $clock net in one half"
+    }
+    lappend ends [lindex [lsort -integer -index 1 $candidates] 0]
   }
+  lassign $ends first last
+  set order [lsearch -all -inline -not -exact $order $first]
+  set order [lsearch -all -inline -not -exact $order $last]
+  set order [concat [list $first] $order [list $last]]
+  puts "scan chain $index: starts at [[lindex $first 0] getName], ends at [[lindex $last 0] getName]"
 
   # The RTL leaves the top's own scan inputs unread, so they get their port buffers here.
   set core [$block getCoreArea]
