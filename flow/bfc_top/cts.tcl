@@ -193,6 +193,10 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+# PARTITION BALANCE ON GLOBAL ROUTES
+source $::env(PROJECT_ROOT)/flow/bfc_top/balance.tcl
+check_placement -verbose
+
 estimate_parasitics -placement
 report_clock_skew
 set worst_clock_slew 0.0
