@@ -54,18 +54,51 @@ The response crossing's registers are held to the lower 40 um of the ring column
 strip their leaves spanned 64 x 63 um and read 160 ps of clock slew at TT. In top10 pipe 3's pin was the latest; the top's registers moved from about 460 to
 575 ps and every partition's registers came within 10 ps of them at the clock-tree stage.
 
+That balance is made on placement estimates, and it did not survive routing. In top12 every partition lay
+within 5 ps of the top's registers at the clock-tree stage, but with the extracted layout they lay from
+30 ps before to 13 ps after them (pipe 1 -30.3, rebuild -12.4, pipe 0 -10.7, pipe 2 -5.8, pipe 3 +12.6 ps
+at SS): the estimate missed the top's own tree by 38 ps and the repeater lines by 5 to 46 ps. Flat timing
+showed the spread as -7.8 ps of hold at FF on pipe 3's key ports, whose port budget counts from the mean
+arrival of all registers. Global routes tracked the extracted arrivals within about 13 ps (top12's routes
+read -23 to +12 ps on the mean of SS and FF). So the stage ends with a second balance on global routes
+(flow/bfc_top/balance.tcl): it routes the block globally, measures each partition's registers against the
+top's at both corners, and adds BUFx8 delay buffers at the pin of each partition that is early by more than
+0.6 of a buffer on the mean of the two corners, for up to three rounds, removing its own buffers again
+where a partition comes out late. (At half a buffer, pipe 3 took a buffer in one round and gave it back in
+the next, top13, since one buffer is 19 ps there.) The resizer's insert_buffer stops with a floating-point
+exception once global routes exist, so these buffers are made in the database and legalized by the
+detailed placer. A partition that is late with no buffer of this stage cannot be corrected there; it is
+reported. In top14 the partitions lay from -35.9 to -3.0 ps on global routes before this balance and from
+-8.2 to +7.8 ps after it (SS -10.9 to +15.4 ps, FF -8.8 to +4.8 ps), with six buffers.
+
 Timing ECO at the top
 ---------------------
 
-The top's detailed route (8_0_route) is followed by a timing ECO (flow/scripts/eco.tcl), which writes
-8_route. It extracts the routed layout with the final stage's rules, repairs setup (scan_en low) and hold
-with a 10 ps margin (no repair_design: its buffers are judged by placement estimates until routed, and in
-top12 a slew repair chain on a scan input lost 54 ps once routed), and legalizes only the new and resized cells (every other
-cell is locked). A detailed route in a new session over the old wires, with fresh guides for the 26 touched
-nets, left 489,077 markers and crashed (top10), so the ECO removes every signal net's wires and routes the
-block again from new global routes, with fill in place. That re-route moved slack by up to 40 ps, so the
-stage keeps its layout only if the worse of setup and hold improves; at top12 it read +24.8 / -12.1 ps
-against the routed +44.3 / +4.0 ps, and the routed input stands as 8_route.
+The top's route stage (flow/bfc_top/route.tcl) runs the shared detailed route, writes 8_0_route, and then
+runs the timing ECO (flow/scripts/eco.tcl) in the same session, which writes 8_route. The ECO extracts the
+routed layout with the final stage's rules and reads it into both corners. It then sizes up, in place, the
+driver of every net with a data pin over 310 ps of transition (10 ps under the top's 320 ps limit). A
+register whose clock pin reads over 60 ps at the slow corner lies far from the rest of its leaf, so a larger
+leaf buffer does not help (top15: BUFx10 for BUFx8 left 67.2 ps at TT against sign-off's 60); the ECO moves
+its clock pin to the nearest leaf buffer under the same clock gate, or the same port, whose output arrives
+within 15 ps of its own leaf's at both corners. It then repairs setup (scan_en low) and hold with a 10 ps margin, and legalizes only the new and resized cells
+(every other cell is locked). It adds no repair_design buffers: those are judged by placement estimates
+until routed, and in top12 a slew repair chain on a scan input lost 54 ps once routed.
+
+The session's global and detailed routers still hold every net, so only the nets that the ECO touched are
+routed again: global_route -start_incremental before the edits, -end_incremental after them, and a second
+detailed_route. Two earlier forms failed. A detailed route in a new session over the old wires left about
+488,000 markers (top10, and again with fresh guides for every net in a trial on top14's database). Removing
+every signal net's wires and routing the block again (top12 to top14) moved slack by up to 33 ps on an
+unchanged block: top13's re-route read +2.4 ps of setup against the routed +35.7 ps. The ECO keeps its layout
+if the worse of setup and hold improves with no more slew misses, or if the slew misses fall while setup and
+hold stay at the ECO's margins or at the input's hold; otherwise, and when nothing was changed, the routed
+input stands.
+
+In top15 the ECO sized up two flops of the core dispatch (SDFHx1 to SDFHx2), an inverter and a leaf clock
+buffer (BUFx8 to BUFx10, for a reset register 82 um from its leaf), routed their 14 nets again with 0
+markers after four repair iterations, and kept setup at +35.7 ps and hold at +14.9 ps. Two drivers stay
+between 310 and 320 ps, inside the limit.
 
 Routing
 -------

@@ -1,9 +1,43 @@
-source [file join [file dirname [info script]] open.tcl]
-open_stage $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# TIMING ECO ON THE ROUTED DATABASE
+# Run on its own, it opens ECO_INPUT. Sourced right after the detailed route (flow/bfc_top/route.tcl),
+# with eco_in_session set, it works on the routed block of that session, whose global and detailed
+# routers still hold every net, so that only the nets that the ECO touches are routed again.
+if {![info exists eco_in_session]} {
+  set eco_in_session 0
+  source [file join [file dirname [info script]] open.tcl]
+  open_stage $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+}
 unset_dont_use [get_lib_cells */SDFH*]
 set block [ord::get_db_block]
+
+# SETTINGS
+# ECO_ROUTE: incremental (the touched nets only) or full (every signal net again).
+# ECO_MAX_SLEW_PS: drivers with a pin over this transition are sized up; 10 ps under the top's limit.
+# ECO_MAX_CLOCK_SLEW_PS: the same for register clock pins, at the slow corner.
+if {![info exists ::env(ECO_ROUTE)]} {
+  set ::env(ECO_ROUTE) [expr {$eco_in_session ? "incremental" : "full"}]
+}
+if {![info exists ::env(ECO_MAX_SLEW_PS)]} {
+  set ::env(ECO_MAX_SLEW_PS) 310
+}
+if {![info exists ::env(ECO_MAX_CLOCK_SLEW_PS)]} {
+  set ::env(ECO_MAX_CLOCK_SLEW_PS) 60
+}
+# ECO_MAX_PORT_SKEW_PS: a port register whose clock arrives further than this from its clock's mean
+# register arrival, at either corner, moves to another leaf. Sign-off's limit is 5% of the period
+# (46.3 ps for clk); this leaves about 6 ps for the extraction's differences.
+if {![info exists ::env(ECO_MAX_PORT_SKEW_PS)]} {
+  set ::env(ECO_MAX_PORT_SKEW_PS) 40
+}
+if {$::env(ECO_ROUTE) ni {incremental full}} {
+  utl::error FLW 80 "ECO_ROUTE must be incremental or full, not $::env(ECO_ROUTE)"
+}
+if {$::env(ECO_ROUTE) eq "incremental" && !$eco_in_session} {
+  # A detailed route in a new session over the old wires left 488,435 markers (top10, top14).
+  utl::error FLW 81 "an incremental ECO runs only in the detailed route's own session"
+}
 
 # PARASITICS OF THE ROUTED DATABASE
 # The same rules as the final stage, read into both corners.
@@ -27,7 +61,116 @@ proc report_slack {label} {
   puts [format "eco: %s, setup %.1f ps, hold %.1f ps" $label $setup $hold]
   return [list $setup $hold]
 }
+# Pins over the transition limit that the SDC sets (320 ps at the top), with the driver of each net.
+proc slew_violators {} {
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin slew_max] > $::env(ECO_MAX_SLEW_PS) } {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] [get_full_name $pin]
+      }
+    }
+  }
+  return $drivers
+}
+# Register clock pins over ECO_MAX_CLOCK_SLEW_PS at the slow corner. Sign-off's limit is 60 ps at TT,
+# which reads about 68 ps at SS here (top14: 67.0 ps at TT was 76.4 ps at SS on one register 82 um from
+# its leaf buffer).
+proc clock_slew_sinks {} {
+  set sinks {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match {SDFH*} $master] && ![string match {DFF*} $master]} continue
+    if {[get_property $pin slew_max] > $::env(ECO_MAX_CLOCK_SLEW_PS)} {
+      lappend sinks [get_full_name $pin]
+    }
+  }
+  return $sinks
+}
+# Port registers: those that a port reaches, or that reach a port, through buffers and inverters only.
+# Sign-off holds their clock arrival to the clock's mean register arrival (port_skew).
+proc is_repeater {master} {
+  return [regexp {^(BUF|INV|HB)} $master]
+}
+proc is_register {master} {
+  return [regexp {^(SDFH|DFF)} $master]
+}
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    # Clocks, scan_en and the asynchronous resets have no port budget.
+    if {[$bterm getName] in {clk ring_clk scan_en rst_n rst_ring_n}} continue
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+          if {[is_register $master] && [[$iterm getMTerm] getName] in {D SI}} {
+            dict set found [$inst getName] 1
+          } elseif {[is_repeater $master]} {
+            foreach other [$inst getITerms] {
+              if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                lappend queue [$other getNet]
+              }
+            }
+          }
+        } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+          if {[is_register $master]} {
+            dict set found [$inst getName] 1
+          } elseif {[is_repeater $master]} {
+            foreach other [$inst getITerms] {
+              if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+                lappend queue [$other getNet]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+# Port registers whose clock pin arrives further than ECO_MAX_PORT_SKEW_PS from the mean, as a dict of
+# clock pin and {clock {corner mean}}.
+proc port_skew_sinks {} {
+  set sinks [dict create]
+  set registers [dict create]
+  foreach name [port_registers] {
+    dict set registers $name 1
+  }
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} continue
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || ![dict exists $registers [$inst getName]]} continue
+      dict for {corner time} $corners {
+        if {abs($time - [dict get $means $corner]) > $::env(ECO_MAX_PORT_SKEW_PS) * 1e-12} {
+          dict set sinks [get_full_name $pin] [list $name $means]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
 set before [report_slack "routed"]
+set slew_before [slew_violators]
+set clock_sinks_before [clock_slew_sinks]
+set port_sinks_before [port_skew_sinks]
+puts "eco: [dict size $slew_before] drivers with a data pin over $::env(ECO_MAX_SLEW_PS) ps, [llength $clock_sinks_before] register clock pins over $::env(ECO_MAX_CLOCK_SLEW_PS) ps, [dict size $port_sinks_before] port registers over $::env(ECO_MAX_PORT_SKEW_PS) ps from their clock's mean arrival"
+set slew_before [dict merge $slew_before [concat {*}[lmap sink [concat $clock_sinks_before [dict keys $port_sinks_before]] {list $sink $sink}]]]
 
 # SNAPSHOT
 # Each instance's master and place, and each net's pins, so that the nets touched below can be found.
@@ -61,6 +204,207 @@ foreach net [$block getNets] {
 # No repair_design here: its buffers are judged by placement estimates until routed, and in top12
 # the slew repair's BUFx3 chain on a scan input lost 54 ps of setup once routed.
 remove_fillers
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
+if {$::env(ECO_ROUTE) eq "incremental"} {
+  # The global router of the route stage still holds every net, and reroutes only what changes.
+  global_route -start_incremental
+}
+
+# DRIVERS OVER THE TRANSITION LIMIT
+# Slew repair on global routes underestimated some long nets of the ring column by a third (top14:
+# a SDFHx1 on 78 um read 0.357 ns extracted against 0.32). Each such driver is sized up one step on
+# the extracted layout, in place; no buffer is added.
+set resized 0
+dict for {driver pin} $slew_before {
+  if {$driver eq $pin} continue
+  set cell [get_cells -quiet [file dirname $driver]]
+  if {$cell eq ""} {
+    utl::error FLW 82 "no instance found for the driver $driver"
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set inst_name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*x)(\d+)(\w*_ASAP7_75t_\w+)$} $master -> head drive tail]} {
+    puts "eco: $inst_name ($master) has no drive strength in its name, left as it is"
+    continue
+  }
+  set bigger ""
+  foreach step {1 2 3 4} {
+    set candidate [[ord::get_db] findMaster $head[expr {$drive + $step}]$tail]
+    if {$candidate ne "NULL"} {
+      set bigger $candidate
+      break
+    }
+  }
+  if {$bigger eq ""} {
+    puts "eco: no larger cell than $master for $inst_name ($pin over the limit)"
+    continue
+  }
+  replace_cell $cell [$bigger getName]
+  puts "eco: $inst_name $master -> [$bigger getName] for $pin"
+  incr resized
+}
+puts "eco: $resized drivers sized up for slew"
+
+# REGISTER CLOCK PINS
+# A register whose clock pin is over the slew limit lies far from the rest of its leaf (top14: 82 um),
+# so a larger leaf buffer does not help (top15: BUFx10 for BUFx8 left 67.2 ps at TT). Its clock pin
+# moves to the nearest tree buffer under the same clock gate, or the same port, at less than half the
+# distance to its own leaf, whose output arrives within 15 ps of its own leaf's at both corners. Where
+# there is none (a small tree such as ring_clk's), the register itself moves beside the other registers
+# of its leaf, and is legalized there. A port register whose clock arrives too far from the mean (top16:
+# a scan chain end on a leaf 79 ps late) moves to the nearest tree buffer under the same gate or port,
+# within 60 um, whose output arrives within 20 ps of the mean at both corners; a buffer a level above
+# the leaves serves where the leaves nearby are late.
+proc clock_arrivals {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
+  dict for {clock corners} $found {
+    return [list $clock $corners]
+  }
+  return {}
+}
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# The first cell above a leaf that is not a buffer or inverter (a clock gate), or the clock port: a
+# register may move only between leaves under the same one, so that its gating stays as it is.
+proc clock_root {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set master [[$inst getMaster] getName]
+    if {![is_repeater $master]} {
+      return [$inst getName]
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$input getBTerms]
+      return [expr {[llength $bterms] ? "port:[[lindex $bterms 0] getName]" : ""}]
+    }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+# Tree buffers: the clock tree builder's buffers (clkbuf_*), leaves and the levels above them.
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [output_iterm $inst] ne "" && [[output_iterm $inst] getNet] ne "NULL"} {
+    lappend tree_buffers $inst
+  }
+}
+# The nearest tree buffer other than the register's own leaf, under the same root and clock, at most
+# max_distance um from the register, whose output arrives within tolerance of targets ({corner seconds})
+# at every corner; "" if none.
+proc nearest_tap {inst targets tolerance max_distance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set iterm [$inst findITerm CLK]
+  set leaf [[[$iterm getNet] getFirstOutput] getInst]
+  set root [clock_root $leaf]
+  if {$root eq ""} {
+    utl::error FLW 83 "no clock gate or port found above [$leaf getName]"
+  }
+  set own [clock_arrivals [$leaf getName]/[[[output_iterm $leaf] getMTerm] getName]]
+  lassign [$inst getLocation] sx sy
+  set best ""
+  set best_distance [expr {$max_distance * $dbu}]
+  foreach other $::tree_buffers {
+    if {$other eq $leaf} continue
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $sx) + abs($oy - $sy)}]
+    if {$distance >= $best_distance} continue
+    if {[clock_root $other] ne $root} continue
+    set theirs [clock_arrivals [$other getName]/[[[output_iterm $other] getMTerm] getName]]
+    if {[llength $theirs] != 2 || [llength $own] != 2 || [lindex $theirs 0] ne [lindex $own 0]} continue
+    set close 1
+    dict for {corner time} $targets {
+      if {![dict exists [lindex $theirs 1] $corner] || abs([dict get [lindex $theirs 1] $corner] - $time) > $tolerance} {
+        set close 0
+      }
+    }
+    if {!$close} continue
+    set best $other
+    set best_distance $distance
+  }
+  return [list $best [expr {$best_distance / double($dbu)}]]
+}
+# Distance in um from a register to the buffer that drives its clock pin.
+proc leaf_distance {inst} {
+  set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+  lassign [$inst getLocation] sx sy
+  lassign [$leaf getLocation] lx ly
+  return [expr {(abs($lx - $sx) + abs($ly - $sy)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc move_clock_pin {inst tap distance why} {
+  set iterm [$inst findITerm CLK]
+  set old [[[$iterm getNet] getFirstOutput] getInst]
+  set net [[output_iterm $tap] getNet]
+  $iterm disconnect
+  $iterm connect $net
+  puts [format "eco: %s/CLK moves from %s to %s, %.1f um away (%s)" [$inst getName] [$old getName] [$tap getName] $distance $why]
+}
+set moved 0
+set moved_insts {}
+foreach sink $clock_sinks_before {
+  set inst [sta::sta_to_db_inst [[sta::find_pin $sink] instance]]
+  set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+  set own [clock_arrivals [$leaf getName]/[[[output_iterm $leaf] getMTerm] getName]]
+  # A tap at less than half the distance to its own leaf.
+  lassign [nearest_tap $inst [lindex $own 1] 15e-12 [expr {[leaf_distance $inst] / 2.0}]] best distance
+  if {$best ne ""} {
+    move_clock_pin $inst $best $distance "clock slew"
+    incr moved
+    continue
+  }
+  # Beside the other registers of its leaf.
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst || ![is_register [[$other getMaster] getName]]} continue
+    lassign [$other getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0} {
+    puts "eco: $sink has no other register on its leaf and no leaf buffer near it, left as it is"
+    continue
+  }
+  set from [$inst getLocation]
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  lappend moved_insts $inst
+  puts "eco: [$inst getName] moves from $from to [$inst getLocation], beside the other registers of [$leaf getName] (clock slew)"
+  incr moved
+}
+dict for {sink clock_means} $port_sinks_before {
+  set inst [sta::sta_to_db_inst [[sta::find_pin $sink] instance]]
+  # A tap no further than 60 um, or than its own leaf if that is further.
+  lassign [nearest_tap $inst [lindex $clock_means 1] 20e-12 [expr {max(60.0, [leaf_distance $inst])}]] best distance
+  if {$best eq ""} {
+    puts "eco: no tree buffer within reach arrives within 20 ps of the mean for $sink, left as it is"
+    continue
+  }
+  move_clock_pin $inst $best $distance "port skew"
+  incr moved
+}
+puts "eco: $moved registers moved to another leaf or beside their leaf"
+
 if {$::env(SETUP_SCAN_EN_LOW)} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -71,13 +415,13 @@ if {$::env(SETUP_SCAN_EN_LOW)} {
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION) -max_buffer_percent 10
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
-# Cells that kept their master are locked, so only new and resized cells move.
+# Cells that kept their master and place are locked, so only new, resized and moved cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $instances_before $name]} continue
   if {[lindex [dict get $instances_before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[$inst getPlacementStatus] ne "PLACED" || $inst in $moved_insts} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -113,15 +457,47 @@ foreach net [$block getNets] {
     }
   }
   incr touched $changed
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
 }
 puts "eco: [dict size $touched_insts] new, resized or moved cells, $touched nets touched"
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $::env(BUILD_DIR)/logs/congestion_eco.rpt
+
+# NOTHING TO ROUTE
+# With no cell and no net changed, the routed input stands as it is. A full re-route of an unchanged
+# top moved setup from +35.7 to +2.4 ps (top13).
+if {[dict size $touched_insts] == 0 && $touched == 0} {
+  puts "eco: nothing changed, so the routed input stands"
+  foreach extension {odb def v} {
+    file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).$extension $::env(BUILD_DIR)/8_route.$extension
+    file mtime $::env(BUILD_DIR)/8_route.$extension [clock seconds]
+  }
+  return
+}
+# ROUTES FOR THE ECO
+# Incremental: only the touched nets lose their wires and get new guides; the router keeps the other
+# wires. Full: every signal net loses its wires and the block is routed again (top12, top13), which
+# moved slack by up to 33 ps on an unchanged block.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  if {$::env(ECO_ROUTE) eq "incremental"} {
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$changed} break
+      if {[dict exists $touched_insts [[$iterm getInst] getName]]} {
+        set changed 1
+      }
+    }
+    if {!$changed} continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "eco: wires of $destroyed nets removed ($::env(ECO_ROUTE) route)"
+if {$::env(ECO_ROUTE) eq "incremental"} {
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/logs/congestion_eco.rpt
+} else {
+  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $::env(BUILD_DIR)/logs/congestion_eco.rpt
+}
 
 # FILL AND DETAILED ROUTE
 filler_placement $::env(FILL_CELLS)
@@ -140,7 +516,13 @@ write_spef $eco_spef
 read_spef -corner slow $eco_spef
 read_spef -corner fast $eco_spef
 set after [report_slack "after the ECO"]
-if {[tcl::mathfunc::min {*}$after] > [tcl::mathfunc::min {*}$before]} {
+set slew_after [dict merge [slew_violators] [concat {*}[lmap sink [concat [clock_slew_sinks] [dict keys [port_skew_sinks]]] {list $sink $sink}]]]
+puts "eco: [dict size $slew_after] drivers or clock pins over their limits after the ECO"
+# Kept if the worse slack improves without more slew misses, or if slew misses fall while both slacks
+# stay at or above the ECO's margins.
+set better_slack [expr {[tcl::mathfunc::min {*}$after] > [tcl::mathfunc::min {*}$before] && [dict size $slew_after] <= [dict size $slew_before]}]
+set better_slew [expr {[dict size $slew_after] < [dict size $slew_before] && [lindex $after 0] >= min($::env(ECO_SETUP_MARGIN), [lindex $before 0]) && [lindex $after 1] >= min($::env(ECO_HOLD_MARGIN), [lindex $before 1])}]
+if {$better_slack || $better_slew} {
   puts "eco: the ECO's layout is kept"
   save_stage 8_route
   write_def $::env(BUILD_DIR)/8_route.def
