@@ -98,20 +98,29 @@ foreach {clock flops} $domains index {10 11} {
   # the mean of the port registers. A flop behind a clock gate arrives later: the first flop of chain
   # 10 was u_rsp_crossing.held_seq_q[3], 72 ps after the mean against 46 allowed (run top12). So each
   # end is a flop on the ungated clock net (the net of the clock port itself), and never a
-  # synchronizer's first stage. The first is the westmost such flop of the outward half, the last the
-  # westmost of the homeward half, so both stay near the west ports.
+  # synchronizer's first stage. The first is the flop of the outward half on that net nearest to the chain's
+  # scan_in port, the last the one of the homeward half nearest to its scan_out port. (The westmost
+  # flop of the homeward half lay in the north-west corner of the ring column, the far end of the clk
+  # tree from its south-centre root, and arrived 79 ps after the mean at SS, run top16.)
   set clock_net [[$block findBTerm $clock] getNet]
   set ends {}
-  foreach part [list $outward $homeward] {
+  foreach part [list $outward $homeward] port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+      utl::error FLW 66 "no placed port $port for scan chain $index"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
     set candidates [lmap flop $part {
       set inst [lindex $flop 0]
       if {[[$inst findITerm CLK] getNet] ne $clock_net || [string match *meta_q* [$inst getName]]} continue
-      set flop
+      list {*}$flop [expr {abs([lindex $flop 1] - $px) + abs([lindex $flop 2] - $py)}]
     }]
     if {[llength $candidates] == 0} {
       utl::error FLW 65 "scan chain $index has no flop on the ungated $clock net in one half"
     }
-    lappend ends [lindex [lsort -integer -index 1 $candidates] 0]
+    lappend ends [lrange [lindex [lsort -integer -index 3 $candidates] 0] 0 2]
   }
   lassign $ends first last
   set order [lsearch -all -inline -not -exact $order $first]
