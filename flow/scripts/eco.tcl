@@ -165,6 +165,19 @@ proc port_skew_sinks {} {
   return $sinks
 }
 
+# Signal nets with wires, counted before and after the ECO: a detailed route in the same session wrote
+# back only the nets that it routed again, and top16 and top17 lost the wires of three quarters of the
+# block (the DEF's routing fell from 305,774 to 76,907 lines) while the router reported 0 markers.
+proc routed_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set routed_before [routed_nets]
 set before [report_slack "routed"]
 set slew_before [slew_violators]
 set clock_sinks_before [clock_slew_sinks]
@@ -522,7 +535,13 @@ puts "eco: [dict size $slew_after] drivers or clock pins over their limits after
 # stay at or above the ECO's margins.
 set better_slack [expr {[tcl::mathfunc::min {*}$after] > [tcl::mathfunc::min {*}$before] && [dict size $slew_after] <= [dict size $slew_before]}]
 set better_slew [expr {[dict size $slew_after] < [dict size $slew_before] && [lindex $after 0] >= min($::env(ECO_SETUP_MARGIN), [lindex $before 0]) && [lindex $after 1] >= min($::env(ECO_HOLD_MARGIN), [lindex $before 1])}]
-if {$better_slack || $better_slew} {
+set routed_after [routed_nets]
+puts "eco: $routed_before signal nets had wires before the ECO, $routed_after after it"
+set complete [expr {$routed_before > 0 && $routed_after >= $routed_before}]
+if {!$complete} {
+  puts "eco: the ECO's layout lost wires, so the routed input stands"
+}
+if {$complete && ($better_slack || $better_slew)} {
   puts "eco: the ECO's layout is kept"
   save_stage 8_route
   write_def $::env(BUILD_DIR)/8_route.def
