@@ -30,3 +30,7 @@ top08,bfc_top,uncommitted,global route,scan_en low,-21.1,,6.0,,0,not routed,,,,t
 top09,bfc_top,uncommitted,global route,scan_en low,-27.6,,1.6,,0,not routed,,,,top_05_routed.rst
 top10,bfc_top,e19894b,routed (8_0_route),flow extraction,32.0,0.0,2.4,,0,0,,,,top_05_routed.rst
 top12,bfc_top,uncommitted,routed (8_route),func (sign-off),41.8,,-0.04,,0,32 (M4.S.2 in pipes; tool),13431,,4.62,top_05_routed.rst
+top13,bfc_top,uncommitted,routed (8_route),flow extraction,35.7,,14.5,,0,0,15533,,4.23,top_05_routed.rst
+top14,bfc_top,uncommitted,routed (8_route),func (sign-off),40.7,,14.5,,0,32 (M4.S.2 in pipes; tool),15533,,4.23,top_05_routed.rst
+top16,bfc_top,uncommitted,routed (8_route; ECO lost wires),func (sign-off timing only; figures void),,,,,0,not run,,,,top_05_routed.rst
+top17,bfc_top,uncommitted,routed (8_route = detailed route; ECO refused),func (sign-off),23.1,,-20.5,,0,24 (M4.S.2 in pipes; tool),15536,,4.24,top_05_routed.rst

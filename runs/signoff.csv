@@ -29,3 +29,19 @@ bfc_rebuild,setup_slack_ns,0.055867
 bfc_rebuild,synth_cells,16991
 bfc_rebuild,timed_endpoints,11434
 bfc_rebuild,wire_length_um,174752
+bfc_top,bench_lookup_latency,8
+bfc_top,bench_rebuild_cycles,7210
+bfc_top,bench_stall_excess,0
+bfc_top,cell_area_um2,1949.42
+bfc_top,core_area_um2,130275
+bfc_top,die_area_um2,132348
+bfc_top,excepted_endpoints,852
+bfc_top,exceptions,8
+bfc_top,hold_slack_ns,-0.020532
+bfc_top,max_delays_ns,0.9259
+bfc_top,period_ns,0.9259
+bfc_top,power_mw,333.009
+bfc_top,setup_slack_ns,0.023055
+bfc_top,synth_cells,7260
+bfc_top,timed_endpoints,12236
+bfc_top,wire_length_um,262954
