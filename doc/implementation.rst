@@ -85,20 +85,29 @@ within 15 ps of its own leaf's at both corners. It then repairs setup (scan_en l
 (every other cell is locked). It adds no repair_design buffers: those are judged by placement estimates
 until routed, and in top12 a slew repair chain on a scan input lost 54 ps once routed.
 
-The session's global and detailed routers still hold every net, so only the nets that the ECO touched are
-routed again: global_route -start_incremental before the edits, -end_incremental after them, and a second
-detailed_route. Two earlier forms failed. A detailed route in a new session over the old wires left about
-488,000 markers (top10, and again with fresh guides for every net in a trial on top14's database). Removing
-every signal net's wires and routing the block again (top12 to top14) moved slack by up to 33 ps on an
-unchanged block: top13's re-route read +2.4 ps of setup against the routed +35.7 ps. The ECO keeps its layout
-if the worse of setup and hold improves with no more slew misses, or if the slew misses fall while setup and
-hold stay at the ECO's margins or at the input's hold; otherwise, and when nothing was changed, the routed
-input stands.
+The ECO is meant to route again only the nets that it touched, in the session whose global and detailed
+routers still hold every net: global_route -start_incremental before the edits, -end_incremental after
+them, and a second detailed_route. Two earlier forms failed. A detailed route in a new session over the old
+wires left about 488,000 markers (top10, and again with fresh guides for every net in a trial on top14's
+database). Removing every signal net's wires and routing the block again (top12 to top14) moved slack by up
+to 33 ps on an unchanged block: top13's re-route read +2.4 ps of setup against the routed +35.7 ps.
 
-In top15 the ECO sized up two flops of the core dispatch (SDFHx1 to SDFHx2), an inverter and a leaf clock
-buffer (BUFx8 to BUFx10, for a reset register 82 um from its leaf), routed their 14 nets again with 0
-markers after four repair iterations, and kept setup at +35.7 ps and hold at +14.9 ps. Two drivers stay
-between 310 and 320 ps, inside the limit.
+The in-session form fails as well. Its second detailed_route reported 0 markers, but it wrote back only
+the nets that it routed again: in top16 and top17 the DEF's routing fell from 305,774 lines (8_0_route) to
+76,907 (8_route), and the sign-off command's routing check then found 13,631 Min_Area markers on M2 alone.
+The ECO also found none of the touched nets with wires of their own to remove, so the wires were gone
+before its route. top15's ECO result came from the same form and is not to be trusted; its whole sign-off
+run was stopped before the routing check. The ECO now counts the signal nets with wires before and after
+and keeps its layout only if none was lost; otherwise, when nothing was changed, or when the worse of setup
+and hold does not improve (nor the limit misses fall with setup and hold held), the routed input stands as
+8_route. With the form as it is, the routed input always stands, so the top's figures are those of the
+detailed route alone. A working ECO on the routed top (a new session with guides for every net and the old
+wires kept, or a metal-only ECO as its own flow variant) is open.
+
+What the ECO would change on top17: the clock pins of two ring_clk synchronizer first stages read over 60 ps
+at SS (u_core_reset_to_ring.meta_q, placed 87 um from its leaf toward the core reset's source, and
+u_rsp_crossing.u_ack_sync.meta_q); no other ring_clk leaf lay nearer, so each would move beside the other
+registers of its leaf, next to its second stage, with two Vt swaps and 21 hold buffers.
 
 Routing
 -------

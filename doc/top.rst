@@ -41,10 +41,11 @@ flop before any logic. The exceptions are the key and result ports and the scan 
 own scan chains (``scan_out[10]`` for clk and ``scan_out[11]`` for ring_clk) are tied to 0 in RTL
 and built in the flow (flow/bfc_top/global_place.tcl). Each chain runs east along the south half of its
 registers and back west along the north half. Its first and last flops are taken from the flops on the
-clock port's own net, the westmost of each half, and never a synchronizer's first stage: sign-off holds the
-clock arrival at port registers to the mean, and a flop behind a clock gate arrives later (in top12 the
-first flop of chain 10 sat behind the response crossing's gate and arrived 72 ps after the mean, against
-46 ps allowed).
+clock port's own net, in each half the one nearest to the chain's scan port, and never a synchronizer's
+first stage: sign-off holds the clock arrival at port registers to the mean, and a flop behind a clock gate
+arrives later (in top12 the first flop of chain 10 sat behind the response crossing's gate and arrived 72 ps
+after the mean, against 46 ps allowed). The westmost flop of the north half, the earlier choice, lay in the
+north-west corner of the ring column, the far end of the clk tree, and arrived 79 ps after the mean (top16).
 
 Ring node
 ---------

@@ -10,34 +10,36 @@ The pipe is hardened once and placed four times; the rebuild engine is a second 
 ![bfc_pipe as routed](runs/bfc_pipe_routed.png)
 
 The pipe as routed (run r09a): key-table banks and the six table SRAMs in the middle band, the input flops,
-hash and spill compare to the north, the compare and result flops to the south. The routed top (top12) is in
+hash and spill compare to the north, the compare and result flops to the south. The routed top (top17) is in
 runs/bfc_top_routed.png and the routed engine in runs/bfc_rebuild_routed.png.
 
 **Status: partitions signed off, top not signed off.** bfc_pipe (r09a) and bfc_rebuild (r09b) each show
-SIGNOFF PASS in a whole sign-off run (func and shift), with their figures in runs/signoff.csv. The top is
-routed to GDS from make (top12, runs/bfc_top_routed.png) and has had a whole sign-off run: it fails drc (a
-'tool:' row), slack (hold -0.04 ps), clocks (port skew), electrical (slew) and record, each listed in
-signoff/pending. The RTL is frozen as of commit acc590c.
+SIGNOFF PASS in a whole sign-off run (func and shift), with their figures in runs/signoff.csv; both were
+rebuilt from make on a new machine and passed again with the same figures. The top is routed to GDS from make
+(top17) and has had a whole sign-off run: it fails slack (hold -20.5 ps on 12 scan-input endpoints), clocks
+(one synchronizer clock pin at 91.5 ps against 60), and drc (a 'tool:' row), each listed in
+signoff/pending. The top's timing ECO, which would repair the first two, loses wires and is not used (see
+Open items). The RTL is frozen as of commit acc590c.
 
 ## Targets against measured results
 
 A0 is 1.08 GHz (0.9259 ns); B0 is 1.125 GHz (0.8889 ns). Partition figures are the sign-off command's on the
 routed, extracted layout (5% derates, 10% on the SRAMs, 25 ps setup and 8 ps hold uncertainty); SRAM timing
-rests on the kit's typical-only fakeram views, so those figures are estimates. The top's are from its whole sign-off run (top12), timed on the partitions' views.
+rests on the kit's typical-only fakeram views, so those figures are estimates. The top's are from its whole sign-off run (top17), timed on the partitions' views.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Setup WNS, A0 | met at sign-off | pipe +113.1 ps, rebuild +55.9 ps, top +41.8 ps (routed, sign-off) | r09a, r09b, top12 |
-| Hold WNS | met at sign-off | pipe +1.6 ps, rebuild +4.2 ps, top -0.04 ps (miss, FF, sign-off); flat -7.8 ps | r09a, r09b, top12 |
+| Setup WNS, A0 | met at sign-off | pipe +113.1 ps, rebuild +55.9 ps, top +23.1 ps (routed, sign-off); flat -41.3 ps (miss) | r09a, r09b, top17 |
+| Hold WNS | met at sign-off | pipe +1.6 ps, rebuild +4.2 ps, top -20.5 ps (miss, SS, 12 scan-input endpoints); flat -20.5 ps | r09a, r09b, top17 |
 | Setup WNS, B0 | met after the timing ECO | not run (ECO is later work) | |
 | Lookup latency | at most 12 cycles | 8 | bench, workload |
 | Throughput | one lookup a cycle, less one bubble per in-place insert | stall_excess 0 | bench, workload |
 | Rebuild of 1,024 rules | at most 12,000 cycles | 7,210 | bench, workload |
-| SLVT | at most 28% of cells per level | pipe 10.94%, rebuild 17.44%, top 4.62% (routed) | r09a, r09b, top12 |
+| SLVT | at most 28% of cells per level | pipe 10.94%, rebuild 17.44%, top 4.24% (routed) | r09a, r09b, top17 |
 | Utilization (routed) | pipe 52%, rebuild 54%, within one point | 51.89%, 53.46% | r09a, r09b |
-| Top channels | at most 10 um | 2.376 um between partitions, south strip 9.72 um (routed) | top12 |
-| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.93%, rebuild 0.57%, top 1.79% alone; sum 2.65% (miss) | r09a, r09b, top12 |
-| Cells as placed | about 116,000 in all (estimate) | pipe 25,960 x 4, rebuild 18,516, top 13,431 (routed, 135,787 in all) | r09a, r09b, top12 |
+| Top channels | at most 10 um | 2.376 um between partitions, south strip 9.72 um (routed) | top17 |
+| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.93%, rebuild 0.57%, top 0.55% alone; sum 1.47% (pipe and top, VDD) | r09a, r09b, top17 |
+| Cells as placed | about 116,000 in all (estimate) | pipe 25,960 x 4, rebuild 18,516, top 15,536 (routed, 137,892 in all) | r09a, r09b, top17 |
 | SRAMs | 48 | 48 (10 per pipe, 8 in the engine) | |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | every level above 99%; top 27/30 and 20/20, pipe 27/30 and 19/20, rebuild 28/30 and 18/20 | build/tbwork runs |
 
@@ -83,19 +85,21 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
 
 ## Open items
 
-Figures below are from runs r09a, r09b and top12 (runs/top_05_routed.rst).
+Figures below are from runs r09a, r09b and top17 (runs/top_05_routed.rst).
 
-- The top is not signed off. Its misses (signoff/pending): hold -0.04 ps on one scan input path; the first
-  register of scan chain 10 (behind a clock gate) 72 ps after the mean clock arrival against 46 ps; six data
-  pins at up to 0.350 ns of slew against 0.32; no runs/signoff.csv row yet.
-- drc at the top: 32 M4.S.2 markers, all at fakeram pins inside pipes 2 and 3. The pipe's own runs take the
+- The top is not signed off. Its misses (signoff/pending): hold -20.5 ps at SS on 12 scan inputs (SI) of the
+  top's own flops; the clock pin of u_core_reset_to_ring.meta_q at 91.5 ps against 60 (TT), 87 um from its
+  leaf.
+- The top's timing ECO does not work. Run in the detailed route's session, its second detailed route wrote
+  back only the nets it routed again (the DEF's routing fell from 305,774 to 76,907 lines, 13,631 Min_Area
+  markers on M2 in sign-off), while reporting 0 markers. It now refuses any layout that lost wires, so 8_route
+  is the detailed route. A new-session ECO with guides for every net, or a metal-only ECO variant, is open;
+  it would take the two misses above (the ECO found both and had repaired them before its route).
+- drc at the top: 24 M4.S.2 markers, all at fakeram pins inside pipes 2 and 3. The pipe's own runs take the
   SRAMs as their LEF pins and pass on three draws; the top's run does not for SRAMs nested in a partition.
-  This stands as a 'tool:' row, and no own check stands in for it yet.
-- IR sum (own check) misses A0: the top's own drop at a pipe's straps is 1.79%, and with the pipe's 0.93% the
-  sum is 2.65% against 1.85%. A denser top grid (M7 every 5.4 um, M8 and M9 3.2 um wide) is the next step.
-- Flat timing (own script, runs/signoff/flat_timing_top12.txt) reads func SS setup -0.1 ps through a
-  partition boundary and hold -7.8 ps (func FF) and -10.4 ps (shift FF), worse than the views-based sign-off.
-- The top's timing ECO stage re-routes every net, which moved slack by up to 40 ps; it keeps its result only
-  if the worst slack improves, and at top12 the routed input stood. An in-session incremental ECO is open.
-- The pipe carries 5,211 hold buffers, mostly on scan-chain SI inputs.
+  This stands as a 'tool:' row; scripts/checks/nested_macro_drc.py stands in and passes (24 of 24).
+- Flat timing (own script, runs/signoff/flat_timing_top17.txt) misses: func SS setup -41.3 ps from scan_in[7]
+  through pipe 3's hold buffers to u_update.token_index[2] SI (the func budget of a scan input), func SS hold
+  -20.5 ps and func FF hold -7.9 ps, worse than the views-based sign-off on setup (+23.1 ps).
+- The pipe carries 5,211 hold buffers, mostly on scan-chain SI inputs; they also set the flat setup miss above.
 - The B0 timing ECO has not started.
