@@ -89,14 +89,19 @@ $(addprefix route-,$(PARTITIONS)): route-%: $(BUILD)/%/8_route.odb
 $(addprefix final-,$(PARTITIONS)): final-%: $(BUILD)/%/9_final.spef
 $(addprefix gds-,$(PARTITIONS)): gds-%: $(BUILD)/%/8_route.gds
 
-$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/scripts/cts.tcl
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/scripts/cts.tcl flow/scripts/restitch.tcl
 	$(call stage,cts)
 
 $(BUILD)/%/7_grt.odb: $(BUILD)/%/6_cts.odb flow/scripts/global_route.tcl
 	$(call stage,global_route)
 
-$(BUILD)/%/8_route.odb: $(BUILD)/%/7_grt.odb flow/scripts/route.tcl
+$(BUILD)/%/8_0_route.odb: $(BUILD)/%/7_grt.odb flow/scripts/route.tcl
 	$(call stage,route)
+
+# The timing ECO on the routed database keeps its layout only if it improves, else copies the route.
+$(BUILD)/%/8_route.odb: $(BUILD)/%/8_0_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl
+	$(call stage,extract)
+	$(call stage,eco)
 
 $(BUILD)/%/9_final.spef: $(BUILD)/%/8_route.odb flow/scripts/final.tcl
 	$(call stage,final)
@@ -151,6 +156,12 @@ scan-shift: $(BUILD)/bfc_pipe/8_route.odb $(BUILD)/bfc_rebuild/8_route.odb $(TOP
 .PHONY: flat-timing
 flat-timing:
 	scripts/flat_timing.sh
+
+# B0 HEADROOM
+# Each level's routed netlist and SPEF with clk at B0's period, worst paths by path class.
+.PHONY: b0-headroom
+b0-headroom:
+	scripts/b0_headroom.sh
 
 # PROJECT CHECKS
 # No prerequisites, so a missing database fails the check instead of starting the flow.

@@ -32,3 +32,7 @@ max = 12
 [[goal]]
 figure = "bench_stall_excess"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 23848                    # outline at RTL freeze: 156.600 x 152.280 um, sized for 52% utilization

@@ -28,3 +28,7 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_rebuild_cycles"
 max = 12000
+
+[[goal]]
+figure = "die_area_um2"
+max = 21216                    # outline at RTL freeze: 139.320 x 152.280 um, sized for 54% utilization

@@ -37,6 +37,13 @@ input_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+
+# TIMING ECO
+# The ECO stage starts from the detailed route and keeps its layout only if it improves.
+[frozen]
+start = "build/bfc_rebuild/8_0_route.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bfc_rebuild.sdc"]

@@ -83,3 +83,7 @@ max = 0
 [[goal]]
 figure = "bench_rebuild_cycles"
 max = 12000
+
+[[goal]]
+figure = "die_area_um2"
+max = 132349                   # die at RTL freeze: 795.744 x 166.320 um, partitions at their utilization and channels of at most 10 um

@@ -6,6 +6,13 @@ synth = "build/bfc_top/synth/1_2_yosys.v"
 odb = "build/bfc_top/8_route.odb"
 gds = "build/bfc_top/8_route.gds"
 
+
+# TIMING ECO
+# The ECO stage starts from the detailed route and keeps its layout only if it improves.
+[frozen]
+start = "build/bfc_top/8_0_route.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bfc_top.sdc"]

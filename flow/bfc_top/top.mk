@@ -89,10 +89,12 @@ $(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/bfc_top/cts.tcl flow/bfc_top/balance.t
 $(TOP)/7_grt.odb: $(TOP)/6_cts.odb flow/scripts/global_route.tcl
 	$(call top_stage,flow/scripts/global_route.tcl,global_route)
 
-# The top's detailed route (8_0_route) is followed, in the same session, by a timing ECO on the
-# extracted layout, which gives 8_route.
-$(TOP)/8_route.odb: $(TOP)/7_grt.odb flow/scripts/route.tcl flow/scripts/eco.tcl flow/bfc_top/route.tcl
-	mkdir -p $(TOP)/logs && $(TOP_OPENROAD) flow/bfc_top/route.tcl 2>&1 | tee $(TOP)/logs/route.log
+$(TOP)/8_0_route.odb: $(TOP)/7_grt.odb flow/scripts/route.tcl
+	$(call top_stage,flow/scripts/route.tcl,route)
+
+$(TOP)/8_route.odb: $(TOP)/8_0_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl
+	$(call top_stage,flow/scripts/extract.tcl,extract)
+	$(call top_stage,flow/scripts/eco.tcl,eco)
 	test -s $(TOP)/8_route.v
 
 $(TOP)/9_final.spef: $(TOP)/8_route.odb flow/scripts/final.tcl

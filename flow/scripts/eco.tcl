@@ -1,29 +1,25 @@
-# TIMING ECO ON THE ROUTED DATABASE
-# Run on its own, it opens ECO_INPUT. Sourced right after the detailed route (flow/bfc_top/route.tcl),
-# with eco_in_session set, it works on the routed block of that session, whose global and detailed
-# routers still hold every net, so that only the nets that the ECO touches are routed again.
-if {![info exists eco_in_session]} {
-  set eco_in_session 0
-  source [file join [file dirname [info script]] open.tcl]
-  open_stage $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_FILE)
+source [file join [file dirname [info script]] open.tcl]
+if {![info exists ::env(ECO_INPUT)]} {
+  set ::env(ECO_INPUT) 8_0_route
 }
+if {![info exists ::env(ECO_OUTPUT)]} {
+  set ::env(ECO_OUTPUT) 8_route
+}
+open_stage $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 unset_dont_use [get_lib_cells */SDFH*]
 set block [ord::get_db_block]
 
 # SETTINGS
-# ECO_ROUTE: incremental (the touched nets only) or full (every signal net again).
 # ECO_MAX_SLEW_PS: drivers with a pin over this transition are sized up; 10 ps under the top's limit.
 # ECO_MAX_CLOCK_SLEW_PS: the same for register clock pins, at the slow corner.
-if {![info exists ::env(ECO_ROUTE)]} {
-  set ::env(ECO_ROUTE) [expr {$eco_in_session ? "incremental" : "full"}]
-}
-if {![info exists ::env(ECO_MAX_SLEW_PS)]} {
-  set ::env(ECO_MAX_SLEW_PS) 310
-}
-if {![info exists ::env(ECO_MAX_CLOCK_SLEW_PS)]} {
-  set ::env(ECO_MAX_CLOCK_SLEW_PS) 60
+# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN: repair targets (ps). With none set, as in the partitions, only
+# endpoints that miss are repaired, so a block that passes stays as routed.
+foreach {name value} {ECO_MAX_SLEW_PS 310 ECO_MAX_CLOCK_SLEW_PS 60 ECO_SETUP_MARGIN 0 ECO_HOLD_MARGIN 0} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
 }
 # ECO_MAX_PORT_SKEW_PS: a port register whose clock arrives further than this from its clock's mean
 # register arrival, at either corner, moves to another leaf. Sign-off's limit is 5% of the period
@@ -31,20 +27,15 @@ if {![info exists ::env(ECO_MAX_CLOCK_SLEW_PS)]} {
 if {![info exists ::env(ECO_MAX_PORT_SKEW_PS)]} {
   set ::env(ECO_MAX_PORT_SKEW_PS) 40
 }
-if {$::env(ECO_ROUTE) ni {incremental full}} {
-  utl::error FLW 80 "ECO_ROUTE must be incremental or full, not $::env(ECO_ROUTE)"
-}
-if {$::env(ECO_ROUTE) eq "incremental" && !$eco_in_session} {
-  # A detailed route in a new session over the old wires left 488,435 markers (top10, top14).
-  utl::error FLW 81 "an incremental ECO runs only in the detailed route's own session"
-}
 
 # PARASITICS OF THE ROUTED DATABASE
-# The same rules as the final stage, read into both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The extraction stage's SPEF, read into both corners. Placement estimates come first so that the
+# resizer takes them for the nets that it changes, while every other net keeps its extracted values.
 set spef $::env(BUILD_DIR)/$::env(ECO_INPUT).spef
-write_spef $spef
+if {![file exists $spef]} {
+  utl::error FLW 84 "no parasitics of $::env(ECO_INPUT) ($spef)"
+}
+estimate_parasitics -placement
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
@@ -185,8 +176,10 @@ set port_sinks_before [port_skew_sinks]
 puts "eco: [dict size $slew_before] drivers with a data pin over $::env(ECO_MAX_SLEW_PS) ps, [llength $clock_sinks_before] register clock pins over $::env(ECO_MAX_CLOCK_SLEW_PS) ps, [dict size $port_sinks_before] port registers over $::env(ECO_MAX_PORT_SKEW_PS) ps from their clock's mean arrival"
 set slew_before [dict merge $slew_before [concat {*}[lmap sink [concat $clock_sinks_before [dict keys $port_sinks_before]] {list $sink $sink}]]]
 
+
 # SNAPSHOT
-# Each instance's master and place, and each net's pins, so that the nets touched below can be found.
+# Each instance's master and place, each net's pins and a signature of its wires, so that the nets
+# touched below can be found and the others shown to keep their routes.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -202,6 +195,30 @@ proc inst_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Each net's routing in a DEF, as a sorted list of its segments.
+proc def_routes {path} {
+  set source [open $path]
+  set text [read $source]
+  close $source
+  set start [string first "\nNETS " $text]
+  set end [string first "END NETS" $text $start]
+  set routes [dict create]
+  foreach entry [split [string range $text $start $end] ";"] {
+    set entry [string trim $entry]
+    if {![string match "- *" $entry]} continue
+    set name [lindex [split $entry] 1]
+    set at [string first "+ ROUTED" $entry]
+    if {$at < 0} continue
+    set segments [lmap segment [regsub -all {\+ ROUTED|NEW} [string range $entry $at end] "\n"] {
+      set segment [string trim [regsub -all {\s+} $segment " "]]
+      if {$segment eq ""} continue
+      set segment
+    }]
+    dict set routes $name [lsort [split [join $segments "\n"] "\n"]]
+  }
+  return $routes
+}
+
 set instances_before [dict create]
 foreach inst [$block getInsts] {
   dict set instances_before [$inst getName] [inst_state $inst]
@@ -212,18 +229,21 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# REPAIR
-# Fillers come out so that new buffers find room. Every other cell keeps its place.
-# No repair_design here: its buffers are judged by placement estimates until routed, and in top12
-# the slew repair's BUFx3 chain on a scan input lost 54 ps of setup once routed.
+# INCREMENTAL GLOBAL ROUTE
+# The routed database keeps every net's guides. The global router starts empty in this session and
+# routes again only the nets that the edits below make dirty; the other nets keep their guides and
+# wires. Fillers come out so that new buffers find room.
 remove_fillers
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.20
-if {$::env(ECO_ROUTE) eq "incremental"} {
-  # The global router of the route stage still holds every net, and reroutes only what changes.
-  global_route -start_incremental
-}
+global_route -start_incremental
+# The fill removal and the router's callbacks leave the estimator with pending nets (EST-0104 in the
+# hold repair), so the estimates are made again and the extracted values read over them.
+estimate_parasitics -placement
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_slack "routed, before the edits"
 
 # DRIVERS OVER THE TRANSITION LIMIT
 # Slew repair on global routes underestimated some long nets of the ring column by a third (top14:
@@ -444,11 +464,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# TOUCHED NETS AND NEW ROUTES
-# The nets whose pins changed, or that reach a new, resized or moved cell, are counted. A detailed route
-# in a new session over the old wires and fresh guides for the touched nets left 489,077 markers and
-# crashed (top10), so every signal net loses its wires and the whole block is routed again from new
-# guides, with the same layer adjustments as the route stage.
+# TOUCHED NETS
+# A net is touched if its pins changed or if it reaches a new, resized or moved cell.
 set touched_insts [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -456,72 +473,107 @@ foreach inst [$block getInsts] {
     dict set touched_insts $name 1
   }
 }
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+proc touched {net} {
   set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $touched_insts [[$iterm getInst] getName]]} {
-        set changed 1
-        break
-      }
+  if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $::touched_insts [[$iterm getInst] getName]]} {
+      return 1
     }
   }
-  incr touched $changed
+  return 0
 }
-puts "eco: [dict size $touched_insts] new, resized or moved cells, $touched nets touched"
-
-# NOTHING TO ROUTE
-# With no cell and no net changed, the routed input stands as it is. A full re-route of an unchanged
-# top moved setup from +35.7 to +2.4 ps (top13).
-if {[dict size $touched_insts] == 0 && $touched == 0} {
-  puts "eco: nothing changed, so the routed input stands"
-  foreach extension {odb def v} {
-    file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).$extension $::env(BUILD_DIR)/8_route.$extension
-    file mtime $::env(BUILD_DIR)/8_route.$extension [clock seconds]
+set touched_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [touched $net]} {
+    dict set touched_nets [$net getName] 1
   }
+}
+puts "eco: [dict size $touched_insts] new, resized or moved cells, [dict size $touched_nets] nets touched"
+
+proc keep_input {why} {
+  puts "eco: $why, so the routed input stands"
+  foreach extension {odb def v} {
+    file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).$extension $::env(BUILD_DIR)/$::env(ECO_OUTPUT).$extension
+    file mtime $::env(BUILD_DIR)/$::env(ECO_OUTPUT).$extension [clock seconds]
+  }
+}
+if {[dict size $touched_insts] == 0 && [dict size $touched_nets] == 0} {
+  keep_input "nothing changed"
   return
 }
-# ROUTES FOR THE ECO
-# Incremental: only the touched nets lose their wires and get new guides; the router keeps the other
-# wires. Full: every signal net loses its wires and the block is routed again (top12, top13), which
-# moved slack by up to 33 ps on an unchanged block.
+
+# ROUTES OF THE TOUCHED NETS
 set destroyed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set name [$net getName]
-  if {$::env(ECO_ROUTE) eq "incremental"} {
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-      if {$changed} break
-      if {[dict exists $touched_insts [[$iterm getInst] getName]]} {
-        set changed 1
-      }
-    }
-    if {!$changed} continue
-  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || ![dict exists $touched_nets [$net getName]]} continue
   odb::dbWire_destroy [$net getWire]
   incr destroyed
 }
-puts "eco: wires of $destroyed nets removed ($::env(ECO_ROUTE) route)"
-if {$::env(ECO_ROUTE) eq "incremental"} {
-  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/logs/congestion_eco.rpt
-} else {
-  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $::env(BUILD_DIR)/logs/congestion_eco.rpt
-}
+puts "eco: wires of $destroyed nets removed"
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/logs/congestion_eco.rpt
 
 # FILL AND DETAILED ROUTE
+# A pin without an access point (DRT-1231) can stop the router on a net that was not touched. That
+# net loses its wires too, and the route starts again.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(BUILD_DIR)/logs/eco_drc.rpt -droute_end_iter 64 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(BUILD_DIR)/logs/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set nets {}
+  foreach line [split "$log\n$message" "\n"] {
+    if {[string match *DRT-1231* $line] && [regexp {net (\S+)} $line -> name]} {
+      lappend nets [string trim $name ".,"]
+    }
+  }
+  if {$attempt >= 3 || ![llength $nets]} {
+    keep_input "the ECO's detailed route failed ($message)"
+    return
+  }
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set touched_nets $name 1
+      puts "eco: $name has a pin without access, its wires removed"
+    }
+  }
+}
 
 # RESULT
-# The ECO's layout is kept only if its worse slack of setup and hold is better than the routed input's.
-# Otherwise the routed input stands as the stage's result.
+# Untouched nets must keep their wires exactly. The layout is kept only if the worse slack of setup
+# and hold improves without more limit misses, or if limit misses fall with both slacks at their
+# margins; otherwise the routed input stands.
+save_stage 8_1_eco
+write_def $::env(BUILD_DIR)/8_1_eco.def
+write_verilog $::env(BUILD_DIR)/8_1_eco.v
+set routes_before [def_routes $::env(BUILD_DIR)/$::env(ECO_INPUT).def]
+set routes_after [def_routes $::env(BUILD_DIR)/8_1_eco.def]
+set kept 0
+set rerouted 0
+set lost 0
+dict for {name segments} $routes_before {
+  if {[dict exists $touched_nets $name]} continue
+  if {![dict exists $routes_after $name]} {
+    incr lost
+  } elseif {[dict get $routes_after $name] eq $segments} {
+    incr kept
+  } else {
+    incr rerouted
+  }
+}
+set routed_after [routed_nets]
+puts "eco: $routed_before signal nets had wires before the ECO and $routed_after after it"
+puts "eco: of the untouched routed nets, $kept kept their wires exactly, $rerouted were routed again by the detailed router beside the changes, and $lost lost their wires"
+
+# The layout was saved before its extraction, which rewrites the wires in memory.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set eco_spef $::env(BUILD_DIR)/logs/eco_result.spef
@@ -531,25 +583,15 @@ read_spef -corner fast $eco_spef
 set after [report_slack "after the ECO"]
 set slew_after [dict merge [slew_violators] [concat {*}[lmap sink [concat [clock_slew_sinks] [dict keys [port_skew_sinks]]] {list $sink $sink}]]]
 puts "eco: [dict size $slew_after] drivers or clock pins over their limits after the ECO"
-# Kept if the worse slack improves without more slew misses, or if slew misses fall while both slacks
-# stay at or above the ECO's margins.
 set better_slack [expr {[tcl::mathfunc::min {*}$after] > [tcl::mathfunc::min {*}$before] && [dict size $slew_after] <= [dict size $slew_before]}]
 set better_slew [expr {[dict size $slew_after] < [dict size $slew_before] && [lindex $after 0] >= min($::env(ECO_SETUP_MARGIN), [lindex $before 0]) && [lindex $after 1] >= min($::env(ECO_HOLD_MARGIN), [lindex $before 1])}]
-set routed_after [routed_nets]
-puts "eco: $routed_before signal nets had wires before the ECO, $routed_after after it"
-set complete [expr {$routed_before > 0 && $routed_after >= $routed_before}]
-if {!$complete} {
-  puts "eco: the ECO's layout lost wires, so the routed input stands"
-}
-if {$complete && ($better_slack || $better_slew)} {
+if {$lost > 0 || $routed_after < $routed_before} {
+  keep_input "the ECO's layout lost wires"
+} elseif {$better_slack || $better_slew} {
   puts "eco: the ECO's layout is kept"
-  save_stage 8_route
-  write_def $::env(BUILD_DIR)/8_route.def
-  write_verilog $::env(BUILD_DIR)/8_route.v
-} else {
-  puts "eco: the ECO made the worst slack no better, so the routed input stands"
   foreach extension {odb def v} {
-    file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).$extension $::env(BUILD_DIR)/8_route.$extension
-    file mtime $::env(BUILD_DIR)/8_route.$extension [clock seconds]
+    file copy -force $::env(BUILD_DIR)/8_1_eco.$extension $::env(BUILD_DIR)/$::env(ECO_OUTPUT).$extension
   }
+} else {
+  keep_input "the ECO made the worst slack no better"
 }

@@ -21,11 +21,7 @@ check_placement -verbose
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(BUILD_DIR)/logs/route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# A level with a timing ECO after this stage names its output here (ROUTE_OUTPUT).
-set output 8_route
-if {[info exists ::env(ROUTE_OUTPUT)]} {
-  set output $::env(ROUTE_OUTPUT)
-}
-save_stage $output
-write_def $::env(BUILD_DIR)/$output.def
-write_verilog $::env(BUILD_DIR)/$output.v
+# The timing ECO stage follows and writes 8_route.
+save_stage 8_0_route
+write_def $::env(BUILD_DIR)/8_0_route.def
+write_verilog $::env(BUILD_DIR)/8_0_route.v
