@@ -502,7 +502,7 @@ proc keep_input {why} {
 }
 if {[dict size $touched_insts] == 0 && [dict size $touched_nets] == 0} {
   keep_input "nothing changed"
-  return
+  exit 0
 }
 
 # ROUTES OF THE TOUCHED NETS
@@ -535,7 +535,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   if {$attempt >= 3 || ![llength $nets]} {
     keep_input "the ECO's detailed route failed ($message)"
-    return
+    exit 0
   }
   foreach name [lsort -unique $nets] {
     set net [$block findNet $name]
