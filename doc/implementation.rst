@@ -2,7 +2,7 @@ Clock trees, routing and views
 ==============================
 
 Every level goes from its placed database through the same stages: clock tree with repair, global route
-with repair, fill and detailed route, extraction and GDS. The partitions share the stage scripts in
+with repair, fill and detailed route, a timing ECO, extraction and GDS. The partitions share the stage scripts in
 flow/scripts. The top has a clock tree stage of its own (flow/bfc_top/cts.tcl) and otherwise uses the
 shared ones.
 
@@ -11,9 +11,9 @@ Stage          Database            Work
 =============  ==================  ==============================================================
 cts            6_cts.odb           tree, SRAM or partition clock pins, repair_design, setup and hold repair
 global_route   7_grt.odb           global route, repair on routed estimates in incremental mode
-route          8_route.odb         global route again, fill and decap, detailed route, DEF and netlist
-               (top: 8_0_route.odb)
-eco (top)      8_route.odb         extraction, setup and hold repair, legalization, route of touched nets
+route          8_0_route.odb       global route again, fill and decap, detailed route, DEF and netlist
+extract        8_0_route.spef      extraction of the detailed route with the kit's rules
+eco            8_route.odb         timing ECO on the extracted layout, kept only if it improves
 final          9_final.spef        extraction with the kit's rules, reports at both corners
 gds            8_route.gds         KLayout stream of the DEF with the kit's cells and the partitions' GDS
 =============  ==================  ==============================================================
@@ -71,43 +71,44 @@ detailed placer. A partition that is late with no buffer of this stage cannot be
 reported. In top14 the partitions lay from -35.9 to -3.0 ps on global routes before this balance and from
 -8.2 to +7.8 ps after it (SS -10.9 to +15.4 ps, FF -8.8 to +4.8 ps), with six buffers.
 
-Timing ECO at the top
----------------------
+Timing ECO
+----------
 
-The top's route stage (flow/bfc_top/route.tcl) runs the shared detailed route, writes 8_0_route, and then
-runs the timing ECO (flow/scripts/eco.tcl) in the same session, which writes 8_route. The ECO extracts the
-routed layout with the final stage's rules and reads it into both corners. It then sizes up, in place, the
+Every level ends with a timing ECO on its routed database (flow/scripts/eco.tcl), in a session of its own
+that opens 8_0_route and reads the extraction stage's SPEF into both corners. It sizes up, in place, the
 driver of every net with a data pin over 310 ps of transition (10 ps under the top's 320 ps limit). A
 register whose clock pin reads over 60 ps at the slow corner lies far from the rest of its leaf, so a larger
-leaf buffer does not help (top15: BUFx10 for BUFx8 left 67.2 ps at TT against sign-off's 60); the ECO moves
-its clock pin to the nearest leaf buffer under the same clock gate, or the same port, whose output arrives
-within 15 ps of its own leaf's at both corners. It then repairs setup (scan_en low) and hold with a 10 ps margin, and legalizes only the new and resized cells
-(every other cell is locked). It adds no repair_design buffers: those are judged by placement estimates
-until routed, and in top12 a slew repair chain on a scan input lost 54 ps once routed.
+leaf buffer does not help (top15: BUFx10 for BUFx8 left 67.2 ps at TT); its clock pin moves to a tree
+buffer under the same clock gate or port, at less than half the distance, that arrives within 15 ps of its
+own leaf, or the register itself moves beside the other registers of its leaf. A port register whose clock
+arrives more than 40 ps from its clock's mean moves to a tree buffer near the mean. Setup (scan_en low) and
+hold are then repaired, to 10 ps at the top and to 0 in the partitions, so that a partition that passes
+stays as routed. Only new, resized and moved cells are legalized; every other cell is locked.
 
-The ECO is meant to route again only the nets that it touched, in the session whose global and detailed
-routers still hold every net: global_route -start_incremental before the edits, -end_incremental after
-them, and a second detailed_route. Two earlier forms failed. A detailed route in a new session over the old
-wires left about 488,000 markers (top10, and again with fresh guides for every net in a trial on top14's
-database). Removing every signal net's wires and routing the block again (top12 to top14) moved slack by up
-to 33 ps on an unchanged block: top13's re-route read +2.4 ps of setup against the routed +35.7 ps.
+The routed database keeps every net's guides. The global router starts incremental before the edits and
+routes again, at its end, only the nets that the edits made dirty, whose wires it removes. The detailed
+router then runs in incremental mode: its first three iterations skip every net that still has wires, and
+later ones repair markers, which can route a few neighbours again. The stage then compares each untouched
+net's routing in the DEF before and after, and keeps its layout only if none lost its wires and the worse
+of setup and hold improves (or the limit misses fall with both at their margins). Otherwise 8_route is a
+copy of the detailed route. The signoff configurations count the ECO against 8_0_route ([frozen]: logic,
+ports, pins, pin order and outline kept; cells added, moved and resized and nets rerouted reported).
 
-The in-session form fails as well. Its second detailed_route reported 0 markers, but it wrote back only
-the nets that it routed again: in top16 and top17 the DEF's routing fell from 305,774 lines (8_0_route) to
-76,907 (8_route), and the sign-off command's routing check then found 13,631 Min_Area markers on M2 alone.
-The ECO also found none of the touched nets with wires of their own to remove, so the wires were gone
-before its route. top15's ECO result came from the same form and is not to be trusted; its whole sign-off
-run was stopped before the routing check. The ECO now counts the signal nets with wires before and after
-and keeps its layout only if none was lost; otherwise, when nothing was changed, or when the worse of setup
-and hold does not improve (nor the limit misses fall with setup and hold held), the routed input stands as
-8_route. With the form as it is, the routed input always stands, so the top's figures are those of the
-detailed route alone. A working ECO on the routed top (a new session with guides for every net and the old
-wires kept, or a metal-only ECO as its own flow variant) is open.
+Three earlier forms failed, and two traps are worth knowing:
 
-What the ECO would change on top17: the clock pins of two ring_clk synchronizer first stages read over 60 ps
-at SS (u_core_reset_to_ring.meta_q, placed 87 um from its leaf toward the core reset's source, and
-u_rsp_crossing.u_ack_sync.meta_q); no other ring_clk leaf lay nearer, so each would move beside the other
-registers of its leaf, next to its second stage, with two Vt swaps and 21 hold buffers.
+- A second detailed route in the route stage's own session wrote back only the nets that it routed again
+  (top16, top17: the DEF's routing fell from 305,774 to 76,907 lines, with 0 markers reported).
+- Removing every signal net's wires and routing again moved slack by up to 33 ps on an unchanged block
+  (top13).
+- A session that runs extract_parasitics before its detailed route gets hundreds of thousands of markers
+  (378,168 on a copy of the engine, 489,077 on top10), because the extraction rewrites the wires in memory.
+  Extraction is therefore a stage of its own, and the ECO extracts its result only after saving it.
+- Hold repair after remove_fillers and the incremental start stops with EST-0104 (inconsistent parasitics
+  state) unless the estimates are made and the SPEF read again after the start.
+
+Run r10 (runs/r10_eco_stage.rst) forced 296 hold buffers on a copy of the engine: 0 markers, 18,728 of the
+untouched nets kept their wires exactly and 100 were routed again, and sign-off's drc, lvs, routing, slack
+and frozen passed on the result.
 
 Routing
 -------
