@@ -161,9 +161,28 @@ Scan
 ASAP7 has no scan flop with Q, so after the power grid every DFFHQN is replaced by the SDFH of the same drive
 and Vt. SE goes to scan_en at once. After global placement the flops are split by position into two chains of
 equal length, west and east, and each chain runs north and south through an even number of vertical strips
-about 20 um wide, starting at the strip next to the middle. Both ends of both chains are then near the scan
-pins at the middle of the south edge. The RTL ties scan_out low, so the tie cell is removed and the last flop
-drives the port buffer. SDFH has QN only, so the chains invert from flop to flop.
+about 20 um wide, starting at the strip next to the middle. The RTL ties scan_out low, so the tie cell is
+removed and the last flop drives the port buffer. SDFH has QN only, so the chains invert from flop to flop.
+
+Neighbours in a strip often hang on different clock gates, and once the tree is built such a link needs hold
+buffers. With SCAN_RESTITCH = 1 the clock-tree stage stitches both chains again before repair, along the
+tree:
+
+* Each chain takes whole clock-gate groups and ungated leaves from west to east, so the two lengths differ
+  by at most one group.
+* A chain runs from its first flop through the ungated leaves, then through each gated group once, and ends
+  with the leaf of its last flop. Within a group the leaves, and within a leaf the flops, follow a short
+  path.
+* The first and last flops are those nearest scan_in and scan_out whose clock arrives within 15 ps of the
+  registers' mean at both corners, because sign-off holds port registers to the mean. Near the rebuild
+  engine's scan pins only gated flops are that close. A synchronizer's first stage never ends a chain.
+
+Both ends of both chains are then near the scan pins at the middle of the south edge.
+
+In run r11 this took the pipe's hold buffers from 5,211 to 1,595 and the engine's from 1,340 to 454, but
+the pipe then routed at 50.75% utilization, outside the point that its outline allows. The option stays
+off until both outlines are derived again from re-stitched runs, so the chains as built still follow the
+strips, and their ends lie at the far corners of the south edge (the pipe's at x = 13.9 and 145 um).
 
 Placement
 ---------

@@ -54,6 +54,18 @@ The response crossing's registers are held to the lower 40 um of the ring column
 strip their leaves spanned 64 x 63 um and read 160 ps of clock slew at TT. In top10 pipe 3's pin was the latest; the top's registers moved from about 460 to
 575 ps and every partition's registers came within 10 ps of them at the clock-tree stage.
 
+Two steps of the top's own placement and tree keep its clock pins and scan links short. After global
+placement, both stages of every synchronizer (the flops named meta_q and the flop that each one drives)
+move to the cells that the second stage drives, among the other registers of their clock, and are
+legalized there: in top17 u_core_reset_to_ring.meta_q was drawn toward its asynchronous source, 87 um
+from its ring_clk leaf, and its clock pin read 91.5 ps at TT. After the tree, chains 10 (clk) and 11
+(ring_clk) are stitched again along their clock's tree (flow/scripts/restitch.tcl): gate group by gate
+group, each group's leaves and flops on a short path, and the ends near their ports on flops within 15 ps
+of the mean. In top18 this halved the chains' SI wire (13,771 to 6,192 um), with 11 and 14 gate
+changes, and before repair the worst hold went from -84.0 to -55.2 ps and its TNS from -5,278 to -413 ps.
+Hold repair still adds about 4,200 buffers, because its 30 ps margin puts nearly every direct QN to SI link
+under target, whatever the order.
+
 That balance is made on placement estimates, and it did not survive routing. In top12 every partition lay
 within 5 ps of the top's registers at the clock-tree stage, but with the extracted layout they lay from
 30 ps before to 13 ps after them (pipe 1 -30.3, rebuild -12.4, pipe 0 -10.7, pipe 2 -5.8, pipe 3 +12.6 ps

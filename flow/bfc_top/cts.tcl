@@ -182,6 +182,16 @@ foreach iterm $partition_clocks {
 detailed_placement
 estimate_parasitics -placement
 
+# SCAN CHAINS BY CLOCK LEAF
+# Chains 10 and 11 were stitched by position before the tree existed, so neighbours sat on leaves of
+# different clock gates: before repair 2,940 scan inputs missed hold by up to 84 ps, and 4,563 hold
+# buffers ran into the resizer's buffer limit (RSZ-0060). Each chain is stitched again along its
+# clock's tree, gate group by gate group, with its ends near its ports on flops within 15 ps of the
+# mean arrival.
+set restitch_domains {10 clk 11 ring_clk}
+source $::env(PROJECT_ROOT)/flow/scripts/restitch.tcl
+estimate_parasitics -placement
+
 # REPAIR
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]

@@ -65,6 +65,66 @@ puts "response crossing: [llength [$group getInsts]] registers in the ring colum
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
+# SYNCHRONIZERS
+# The placer draws a synchronizer's first stage toward its asynchronous source: in top17
+# u_core_reset_to_ring.meta_q sat 87 um from its ring_clk leaf, and its clock pin read 91.5 ps at TT.
+# Both stages of every synchronizer go to the cells that the second stage drives, among the other
+# registers of their clock, and are legalized there with the rest.
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Registers whose D a net reaches through buffers and inverters only.
+proc d_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|INV)} $master] && [$iterm isInputSignal]} {
+      lappend found {*}[d_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+set synchronizers 0
+foreach first [$block getInsts] {
+  if {![string match *meta_q* [$first getName]] || ![string match SDFH* [[$first getMaster] getName]]} continue
+  set seconds [d_loads [[$first findITerm QN] getNet]]
+  if {[llength $seconds] != 1} {
+    utl::error FLW 67 "synchronizer stage [$first getName] drives [llength $seconds] second stages"
+  }
+  set second [lindex $seconds 0]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$second findITerm QN] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $second || [[$inst getMaster] isBlock]} continue
+    lassign [cell_centre $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0} {
+    lassign [cell_centre $second] sum_x sum_y
+    set count 1
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set from [cell_centre $first]
+  foreach inst [list $first $second] {
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  }
+  puts [format "synchronizer %s: both stages to (%.1f, %.1f) um, first stage was at (%.1f, %.1f) um" [$first getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[lindex $from 0] / double($dbu)}] [expr {[lindex $from 1] / double($dbu)}]]
+  incr synchronizers
+}
+if {$synchronizers == 0} {
+  utl::error FLW 68 "no synchronizer stages found"
+}
+
 # SCAN CHAINS
 # Chain 10 holds the top's clk registers and chain 11 its ring_clk registers, so no chain mixes the
 # two clocks. Both ports are on the west edge, so each chain runs east along the south half of its

@@ -131,6 +131,17 @@ foreach entry $sram_clocks {
     [expr {[slow_arrival $name] * 1e12}] [expr {($mean - [slow_arrival $name]) * 1e12}]]
 }
 detailed_placement
+
+# SCAN CHAINS BY CLOCK LEAF
+# The chains were stitched by position before the tree existed, and links between flops under
+# different clock gates took 3,674 of the pipe's 4,935 hold buffers. With SCAN_RESTITCH = 1 they are
+# stitched again along the tree before repair. It stays off until the outlines are derived again: the
+# re-stitched pipe routed at 50.75% utilization, outside its outline's point (run r11).
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  estimate_parasitics -placement
+  source [file join [file dirname [info script]] restitch.tcl]
+}
+
 estimate_parasitics -placement
 set path_report $::env(BUILD_DIR)/logs/cts_clock_paths.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 > $path_report
