@@ -38,9 +38,9 @@ signoff_step() {
 step model-tests python3 -m unittest discover -s model -p 'test_*.py'
 step fourstate scripts/fourstate.sh
 step check-self-tests make check-self-tests
-step signoff-top signoff_step bfc_top lock,design,bench,coverage,mutants -j 3 &
-step signoff-pipe signoff_step bfc_pipe lock,design,bench,coverage,mutants -j 2 &
-step signoff-rebuild signoff_step bfc_rebuild lock,design,bench,coverage,mutants -j 2 &
+step signoff-top signoff_step bfc_top lock,design,bench,coverage,mutants -j 5 &
+step signoff-pipe signoff_step bfc_pipe lock,design,bench,coverage,mutants -j 3 &
+step signoff-rebuild signoff_step bfc_rebuild lock,design,bench,coverage,mutants -j 3 &
 step flow make -j 2 flow-ci
 wait
 

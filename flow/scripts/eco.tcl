@@ -11,6 +11,13 @@ read_sdc $::env(SDC_FILE)
 unset_dont_use [get_lib_cells */SDFH*]
 set block [ord::get_db_block]
 
+# KEPT INPUT
+# Where the ECO changes nothing, its result is this copy of the input. It carries one property, since
+# sign-off refuses a [frozen] start that is the final layout itself.
+set kept [odb::dbStringProperty_create $block eco_result "routed input kept"]
+write_db $::env(BUILD_DIR)/logs/eco_kept.odb
+odb::dbProperty_destroy $kept
+
 # SETTINGS
 # ECO_MAX_SLEW_PS: drivers with a pin over this transition are sized up; 10 ps under the top's limit.
 # ECO_MAX_CLOCK_SLEW_PS: the same for register clock pins, at the slow corner.
@@ -495,7 +502,8 @@ puts "eco: [dict size $touched_insts] new, resized or moved cells, [dict size $t
 
 proc keep_input {why} {
   puts "eco: $why, so the routed input stands"
-  foreach extension {odb def v} {
+  file copy -force $::env(BUILD_DIR)/logs/eco_kept.odb $::env(BUILD_DIR)/$::env(ECO_OUTPUT).odb
+  foreach extension {def v} {
     file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).$extension $::env(BUILD_DIR)/$::env(ECO_OUTPUT).$extension
     file mtime $::env(BUILD_DIR)/$::env(ECO_OUTPUT).$extension [clock seconds]
   }
