@@ -22,6 +22,9 @@ once for each mode (func, shift) and corner (slow, fast). Two sessions run at a 
    * - Input
      - Default
      - Variable
+   * - Design
+     - bfc_top
+     - FLAT_DESIGN
    * - Netlists
      - build/LEVEL/8_route.v
      - BFC_PIPE_NETLIST, BFC_REBUILD_NETLIST, BFC_TOP_NETLIST
@@ -32,7 +35,7 @@ once for each mode (func, shift) and corner (slow, fast). Two sessions run at a 
      - build/bfc_pipe/synth/objects/vars.tcl
      - FLOW_VARS
    * - Constraints
-     - constraints/bfc_top.sdc
+     - constraints/DESIGN.sdc
      - FLAT_SDC
    * - Sign-off result on the views
      - build/signoff/bfc_top/report.json
@@ -45,6 +48,10 @@ once for each mode (func, shift) and corner (slow, fast). Two sessions run at a 
      - Contents
    * - build/flat/summary.txt
      - One row for each mode, corner and check (setup, hold)
+   * - build/flat/MODE/CORNER/classes.txt
+     - Worst slack, TNS and number of failing endpoints of each class
+   * - build/flat/MODE/CORNER/worst.txt
+     - The worst five paths of each class, one line each
    * - build/flat/MODE/CORNER/paths.rpt
      - The worst five paths of each class, with the clock paths expanded
    * - build/flat/MODE/CORNER/session.log
@@ -106,7 +113,12 @@ one class.
      - From and to the top's cells and ports
 
 Each search keeps one path per endpoint. A path found by the partition or top search that passes through
-another level is dropped from that list, since the crossing search has it.
+another level is dropped from that list, since the crossing search has it. A class's TNS sums the worst slack
+of each of its endpoints below zero, so an endpoint that is reached from two classes counts in both.
+
+With FLAT_DESIGN set to bfc_pipe or bfc_rebuild, the session times that partition alone with its own SDC,
+netlist and SPEF. It then has two classes. The partition class holds the paths between its own cells, and
+the port class holds those from an input or to an output, timed against the partition's port budgets.
 
 Comparing with sign-off
 -----------------------
@@ -138,6 +150,20 @@ A session fails, and the summary shows FAIL for it, when any of these happens:
 
 Taps, fillers and decaps have no Liberty view. They are linked as black boxes and only counted. Slack itself
 never fails a session.
+
+B0 headroom
+-----------
+
+``make b0-headroom`` runs scripts/b0_headroom.sh. It sets CORE_PERIOD_PS to 888.9 and runs the sessions
+above for each partition alone and for the flat top, four at a time with one thread each. Results go to
+build/b0_headroom/LEVEL/MODE/CORNER, and build/b0_headroom/summary.txt collects the class tables and the
+worst paths. ``--level`` picks levels, ``--period`` sets another period, and ``--parallel`` sets the
+number of sessions.
+
+Only the functional core period changes. The shift period, the ring clock and the port budgets stay as in
+A0, so shift timing and hold are the same as A0's. The top's maximum delays on the resets and the clock
+crossings are written as 925.9 ps and do not follow CORE_PERIOD_PS either. A func session fails when the
+log shows another clk period than the one asked for.
 
 Validation
 ----------

@@ -34,3 +34,6 @@ top13,bfc_top,uncommitted,routed (8_route),flow extraction,35.7,,14.5,,0,0,15533
 top14,bfc_top,uncommitted,routed (8_route),func (sign-off),40.7,,14.5,,0,32 (M4.S.2 in pipes; tool),15533,,4.23,top_05_routed.rst
 top16,bfc_top,uncommitted,routed (8_route; ECO lost wires),func (sign-off timing only; figures void),,,,,0,not run,,,,top_05_routed.rst
 top17,bfc_top,uncommitted,routed (8_route = detailed route; ECO refused),func (sign-off),23.1,,-20.5,,0,24 (M4.S.2 in pipes; tool),15536,,4.24,top_05_routed.rst
+r12a,bfc_pipe,uncommitted,routed (8_route),B0 headroom (sta alone; clk 888.9 ps),113.3,0.0,1.7,76.3,,,,,,r12_b0_headroom.rst
+r12b,bfc_rebuild,uncommitted,routed (8_route),B0 headroom (sta alone; clk 888.9 ps),55.9,0.0,4.2,18.9,,,,,,r12_b0_headroom.rst
+r12c,bfc_top,uncommitted,routed (8_route),B0 headroom (flat sta; clk 888.9 ps),-13.5,-13.5,1.9,-50.5,,,,,,r12_b0_headroom.rst

@@ -30,6 +30,10 @@ foreach name {SIGNOFF_MODE SIGNOFF_CORNER} {
 }
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(SIGNOFF_CORNER)
+set design [setting FLAT_DESIGN bfc_top]
+if {$design ni {bfc_pipe bfc_rebuild bfc_top}} {
+  fail "design $design is none of bfc_pipe, bfc_rebuild, bfc_top"
+}
 if {$mode ni {func shift}} {
   fail "mode $mode is neither func nor shift"
 }
@@ -41,14 +45,15 @@ set use_spef [expr {[setting FLAT_NO_SPEF 0] ne "1"}]
 file mkdir $out_dir
 
 # INPUTS
-set levels {bfc_pipe bfc_rebuild bfc_top}
+# A partition is timed alone, with its own constraints. The top brings in all three levels.
+set levels [expr {$design eq "bfc_top" ? {bfc_pipe bfc_rebuild bfc_top} : [list $design]}]
 foreach level $levels {
   set key [string toupper $level]
   set netlist($level) [setting ${key}_NETLIST build/$level/8_route.v]
   set spef($level) [setting ${key}_SPEF build/$level/9_final.spef]
 }
 set vars_file [setting FLOW_VARS build/bfc_pipe/synth/objects/vars.tcl]
-set sdc_file [setting FLAT_SDC constraints/bfc_top.sdc]
+set sdc_file [setting FLAT_SDC constraints/$design.sdc]
 set views_report [setting FLAT_SIGNOFF_REPORT build/signoff/bfc_top/report.json]
 set sram_cells {fakeram7_256x32 fakeram_256x128 fakeram_256x64}
 
@@ -94,11 +99,11 @@ set messages [output_of {
   foreach level $levels {
     read_verilog $netlist($level)
   }
-  set linked [link_design bfc_top]
+  set linked [link_design $design]
 }]
 puts -nonewline $messages
 if {!$linked} {
-  fail "link_design bfc_top"
+  fail "link_design $design"
 }
 if {[regexp -line {^Warning.*$} $messages warning]} {
   fail "link: $warning"
@@ -112,9 +117,11 @@ foreach instance [get_cells *] {
     dict set partitions [get_full_name $instance] $master
   }
 }
-foreach level {bfc_pipe bfc_rebuild} {
-  if {$level ni [dict values $partitions]} {
-    fail "no instance of $level is linked from its netlist"
+if {$design eq "bfc_top"} {
+  foreach level {bfc_pipe bfc_rebuild} {
+    if {$level ni [dict values $partitions]} {
+      fail "no instance of $level is linked from its netlist"
+    }
   }
 }
 
@@ -136,7 +143,7 @@ if {[dict size $black_boxes]} {
   }
   fail "cells without a Liberty view: [dict keys $black_boxes]"
 }
-puts "linked bfc_top with [dict size $partitions] partitions: [dict keys $partitions]"
+puts "linked $design with [dict size $partitions] partitions: [dict keys $partitions]"
 puts "physical-only cells without timing: $physical"
 
 # PARASITICS
@@ -157,7 +164,7 @@ proc read_parasitics {file args} {
 # The top's SPEF goes first. Read after a partition's, it drops the partition's share of every net
 # that crosses the boundary, and the same happens when it is read again later.
 if {$use_spef} {
-  read_parasitics $spef(bfc_top)
+  read_parasitics $spef($design)
   dict for {instance level} $partitions {
     read_parasitics $spef($level) -path $instance
   }
@@ -191,11 +198,11 @@ if {$use_spef} {
     if {$loads eq "0"} continue
     set owner [lindex [split $name /] 0]
     if {![dict exists $partitions $owner]} {
-      set owner bfc_top
+      set owner $design
     }
     dict lappend unannotated $owner $name
   }
-  foreach owner [concat bfc_top [dict keys $partitions]] {
+  foreach owner [concat $design [dict keys $partitions]] {
     set names [expr {[dict exists $unannotated $owner] ? [dict get $unannotated $owner] : {}}]
     puts "unannotated loaded nets in $owner: [llength $names]"
     foreach name [lrange $names 0 9] {
@@ -229,6 +236,9 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock pin
   puts "port delays of $clock count from $pin"
 }
+foreach clock [all_clocks] {
+  puts "clock [get_name $clock] period [get_property $clock period] ps"
+}
 
 # clk and ring_clk have no common period (STA-1010). Every path between them has a max delay and no
 # hold check, so the clock edges don't matter.
@@ -237,20 +247,37 @@ suppress_msg 1010
 # SRAM DERATE
 # The SRAM models have a typical view only. The partitions' constraints derate them by 10% at every
 # corner and the top's have no SRAM, so the derate is repeated here for the flat design.
-set sram_lib_cells [get_lib_cells [lmap cell $sram_cells {string cat */ $cell}]]
-set_timing_derate -early 0.90 -cell_delay $sram_lib_cells
-set_timing_derate -late 1.10 -cell_delay $sram_lib_cells
+if {$design eq "bfc_top"} {
+  set sram_lib_cells [get_lib_cells [lmap cell $sram_cells {string cat */ $cell}]]
+  set_timing_derate -early 0.90 -cell_delay $sram_lib_cells
+  set_timing_derate -late 1.10 -cell_delay $sram_lib_cells
+}
 
 # PATH CLASSES
 # Each class gets its own search, with one path per endpoint. A path that leaves the partition or
-# the top on its way belongs to the crossing class only.
+# the top on its way belongs to the crossing class only. A partition timed alone has its own paths
+# and its port paths, which count against the port budgets.
 set top_cells {}
 foreach instance [get_cells *] {
   if {[$instance is_leaf]} {
     lappend top_cells $instance
   }
 }
-set boundary_pins [get_pins [lmap instance [dict keys $partitions] {string cat $instance /*}]]
+set searches {}
+if {$design eq "bfc_top"} {
+  set classes {partition crossing top}
+  dict for {instance level} $partitions {
+    set cells [get_cells $instance/*]
+    dict lappend searches partition [list $instance -from $cells -to $cells]
+  }
+  set boundary_pins [get_pins [lmap instance [dict keys $partitions] {string cat $instance /*}]]
+  dict lappend searches crossing [list "" -through $boundary_pins]
+  dict lappend searches top [list top -from [concat $top_cells [all_inputs]] -to [concat $top_cells [all_outputs]]]
+} else {
+  set classes {partition port}
+  dict lappend searches partition [list "" -from $top_cells -to $top_cells]
+  dict lappend searches port [list "" -from [all_inputs -no_clocks]] [list "" -to [all_outputs]]
+}
 
 proc within {end scope} {
   global partitions
@@ -284,20 +311,43 @@ proc worst_paths {delay scope args} {
   return $found
 }
 
-# Worst paths
+# {endpoint slack} of each endpoint below zero, at its worst path of the search
+proc failing_ends {delay scope args} {
+  set ends [find_timing_paths {*}$args -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max 0]
+  set found {}
+  foreach end $ends {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$slack >= 0} continue
+    if {$scope ne "" && ![within $end $scope]} continue
+    set name [get_full_name [get_property $end endpoint]]
+    if {![dict exists $found $name] || $slack < [dict get $found $name]} {
+      dict set found $name $slack
+    }
+  }
+  return $found
+}
+
+# Worst paths and class totals
 sta::set_report_path_format full_clock_expanded
 sta::set_report_path_digits 1
-set classes {partition crossing top}
 foreach delay {max min} {
-  set found {}
-  dict for {instance level} $partitions {
-    set cells [get_cells $instance/*]
-    lappend found {*}[worst_paths $delay $instance -from $cells -to $cells]
+  foreach class $classes {
+    set found {}
+    set failing {}
+    foreach search [dict get $searches $class] {
+      set options [lassign $search scope]
+      lappend found {*}[worst_paths $delay $scope {*}$options]
+      dict for {name slack} [failing_ends $delay $scope {*}$options] {
+        if {![dict exists $failing $name] || $slack < [dict get $failing $name]} {
+          dict set failing $name $slack
+        }
+      }
+    }
+    set paths($class,$delay) [lrange [lsort -real -index 0 $found] 0 4]
+    set failing_count($class,$delay) [dict size $failing]
+    set class_tns($class,$delay) [tcl::mathop::+ 0.0 {*}[dict values $failing]]
   }
-  set paths(partition,$delay) [lrange [lsort -real -index 0 $found] 0 4]
-  set paths(crossing,$delay) [lrange [lsort -real -index 0 [worst_paths $delay "" -through $boundary_pins]] 0 4]
-  set found [worst_paths $delay top -from [concat $top_cells [all_inputs]] -to [concat $top_cells [all_outputs]]]
-  set paths(top,$delay) [lrange [lsort -real -index 0 $found] 0 4]
 }
 
 # VIEWS SIGN-OFF
@@ -323,8 +373,15 @@ proc picoseconds {value} {
 }
 
 set wires [expr {$use_spef ? "spef" : "none"}]
-set format "%-6s %-6s %-6s %-5s %9s %11s %10s %10s %10s %10s %10s"
-set rows [list [format $format mode corner check wires worst tns partition crossing top views delta]]
+set columns [concat {mode corner check wires worst tns} $classes]
+if {$design eq "bfc_top"} {
+  lappend columns views delta
+}
+set format "%-6s %-6s %-6s %-5s %9s %11s[string repeat { %10s} [expr {[llength $columns] - 6}]]"
+set rows [list [format $format {*}$columns]]
+set class_format "%-6s %-6s %-6s %-9s %9s %11s %8s"
+set class_rows [list [format $class_format mode corner check class worst tns failing]]
+set worst_rows {}
 set channel [open $out_dir/paths.rpt w]
 foreach delay {max min} check {setup hold} {
   set worst [sta::worst_slack -$delay]
@@ -332,17 +389,30 @@ foreach delay {max min} check {setup hold} {
   puts "$check: worst slack [picoseconds $worst] ps, TNS [picoseconds $tns] ps"
   foreach class $classes {
     set class_worst($class) [lindex $paths($class,$delay) 0 0]
-    puts "  worst $check paths, $class"
+    set total [picoseconds $class_tns($class,$delay)]
+    puts "  worst $check paths, $class: TNS $total ps over $failing_count($class,$delay) failing endpoints"
     puts $channel "WORST $check PATHS, [string toupper $class] ($mode, $corner)\n"
     foreach path $paths($class,$delay) {
       lassign $path slack start end report
       puts [format "    %9s  %s -> %s" [picoseconds $slack] $start $end]
       puts $channel $report
+      lappend worst_rows [format "%-6s %-6s %-6s %-9s %9s  %s -> %s" $mode $corner $check $class \
+        [picoseconds $slack] $start $end]
     }
     if {![llength $paths($class,$delay)]} {
       puts "    none"
       puts $channel "none\n"
     }
+    lappend class_rows [format $class_format $mode $corner $check $class [picoseconds $class_worst($class)] \
+      $total $failing_count($class,$delay)]
+  }
+  set row [list $mode $corner $check $wires [picoseconds $worst] [picoseconds $tns]]
+  foreach class $classes {
+    lappend row [picoseconds $class_worst($class)]
+  }
+  if {$design ne "bfc_top"} {
+    lappend rows [format $format {*}$row]
+    continue
   }
 
   # Against the views
@@ -365,8 +435,7 @@ foreach delay {max min} check {setup hold} {
   } else {
     puts "  against the views: flat [picoseconds $boundary] ps, sign-off $figure not available in $views_report"
   }
-  lappend rows [format $format $mode $corner $check $wires [picoseconds $worst] [picoseconds $tns] [picoseconds $class_worst(partition)] \
-    [picoseconds $class_worst(crossing)] [picoseconds $class_worst(top)] [picoseconds $view] [picoseconds $delta]]
+  lappend rows [format $format {*}$row [picoseconds $view] [picoseconds $delta]]
 }
 close $channel
 
@@ -375,6 +444,13 @@ set channel [open $out_dir/summary.txt w]
 puts $channel [join $rows \n]
 close $channel
 puts [join $rows \n]
+
+set channel [open $out_dir/classes.txt w]
+puts $channel [join $class_rows \n]
+close $channel
+set channel [open $out_dir/worst.txt w]
+puts $channel [join $worst_rows \n]
+close $channel
 
 if {!$use_spef} {
   puts "UNANNOTATED: the figures above have no wire parasitics"

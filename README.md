@@ -80,6 +80,7 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
 | `make signoff` | every level to GDS, then a whole sign-off run of each (partitions first) |
 | `make scan-shift` | the shift simulation through every chain of the routed netlists, and its self-test |
 | `make flat-timing` | flat timing across the hierarchy from the routed netlists and SPEF |
+| `make b0-headroom` | each partition alone and the flat top timed with clk at B0's 888.9 ps, by path class |
 | `make check-slvt check-utilization check-channels check-ir-sum` | the project's own layout checks |
 | `make check-self-tests` | shows each own check and the four-state run failing on a bad input |
 
