@@ -102,3 +102,8 @@ $(TOP)/9_final.spef: $(TOP)/8_route.odb flow/scripts/final.tcl
 
 PARTITION_GDS_bfc_top := $(PARTITION_BUILD)/bfc_pipe/8_route.gds $(PARTITION_BUILD)/bfc_rebuild/8_route.gds
 $(TOP)/8_route.gds: $(PARTITION_GDS_bfc_top)
+
+# PICTURE
+# The top is drawn from its merged GDS, so the partitions show as built.
+$(TOP)/8_route.png: $(TOP)/8_route.gds flow/scripts/layout_image.py
+	$${PYTHON_EXE:-python3} flow/scripts/layout_image.py $< $@

@@ -10,36 +10,36 @@ The pipe is hardened once and placed four times; the rebuild engine is a second 
 ![bfc_pipe as routed](runs/bfc_pipe_routed.png)
 
 The pipe as routed (run r09a): key-table banks and the six table SRAMs in the middle band, the input flops,
-hash and spill compare to the north, the compare and result flops to the south. The routed top (top17) is in
+hash and spill compare to the north, the compare and result flops to the south. The routed top (top18, drawn from its merged GDS) is in
 runs/bfc_top_routed.png and the routed engine in runs/bfc_rebuild_routed.png.
 
-**Status: partitions signed off, top not signed off.** bfc_pipe (r09a) and bfc_rebuild (r09b) each show
-SIGNOFF PASS in a whole sign-off run (func and shift), with their figures in runs/signoff.csv; both were
-rebuilt from make on a new machine and passed again with the same figures. The top is routed to GDS from make
-(top17) and has had a whole sign-off run: it fails slack (hold -20.5 ps on 12 scan-input endpoints), clocks
-(one synchronizer clock pin at 91.5 ps against 60), and drc (a 'tool:' row), each listed in
-signoff/pending. The top's timing ECO, which would repair the first two, loses wires and is not used (see
-Open items). The RTL is frozen as of commit acc590c.
+**Status: partitions signed off, top not signed off.** bfc_pipe and bfc_rebuild each show SIGNOFF PASS in
+a whole sign-off run (func and shift) on this machine, with the timing ECO stage in the flow (the pipe's ECO
+added two hold buffers), and their figures are in runs/signoff.csv. The top (top18) was rebuilt from make on
+them and passes every check of its whole sign-off run except drc, which stays open under a 'tool:' row
+(signoff/pending): its markers are the pipe's own shapes at an SRAM nested in the partition, which the top's
+run does not take as the SRAM's abstract. The top is therefore SIGNOFF OPEN, not signed off. Flat timing
+misses func SS setup by -13.5 ps on one scan input. The RTL is frozen as of commit acc590c.
 
 ## Targets against measured results
 
 A0 is 1.08 GHz (0.9259 ns); B0 is 1.125 GHz (0.8889 ns). Partition figures are the sign-off command's on the
 routed, extracted layout (5% derates, 10% on the SRAMs, 25 ps setup and 8 ps hold uncertainty); SRAM timing
-rests on the kit's typical-only fakeram views, so those figures are estimates. The top's are from its whole sign-off run (top17), timed on the partitions' views.
+rests on the kit's typical-only fakeram views, so those figures are estimates. The top's are from its whole sign-off run (top18), timed on the partitions' views.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Setup WNS, A0 | met at sign-off | pipe +113.1 ps, rebuild +55.9 ps, top +23.1 ps (routed, sign-off); flat -41.3 ps (miss) | r09a, r09b, top17 |
-| Hold WNS | met at sign-off | pipe +1.6 ps, rebuild +4.2 ps, top -20.5 ps (miss, SS, 12 scan-input endpoints); flat -20.5 ps | r09a, r09b, top17 |
-| Setup WNS, B0 | met after the timing ECO | not run (ECO is later work) | |
+| Setup WNS, A0 | met at sign-off | pipe +113.3 ps, rebuild +55.9 ps, top +13.7 ps (routed, sign-off); flat -13.5 ps (miss, one scan input) | r10, r09b, top18 |
+| Hold WNS | met at sign-off | pipe +1.7 ps, rebuild +4.2 ps, top +21.7 ps (routed, sign-off); flat +1.9 ps | r10, r09b, top18 |
+| Setup WNS, B0 | met after the timing ECO | not run; headroom at 888.9 ps before any B0 ECO: pipe +76.3 ps, rebuild +18.9 ps, flat top -50.5 ps on two crossing endpoints | r12 |
 | Lookup latency | at most 12 cycles | 8 | bench, workload |
 | Throughput | one lookup a cycle, less one bubble per in-place insert | stall_excess 0 | bench, workload |
 | Rebuild of 1,024 rules | at most 12,000 cycles | 7,210 | bench, workload |
-| SLVT | at most 28% of cells per level | pipe 10.94%, rebuild 17.44%, top 4.24% (routed) | r09a, r09b, top17 |
-| Utilization (routed) | pipe 52%, rebuild 54%, within one point | 51.89%, 53.46% | r09a, r09b |
-| Top channels | at most 10 um | 2.376 um between partitions, south strip 9.72 um (routed) | top17 |
-| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.93%, rebuild 0.57%, top 0.55% alone; sum 1.47% (pipe and top, VDD) | r09a, r09b, top17 |
-| Cells as placed | about 116,000 in all (estimate) | pipe 25,960 x 4, rebuild 18,516, top 15,536 (routed, 137,892 in all) | r09a, r09b, top17 |
+| SLVT | at most 28% of cells per level | pipe 10.94%, rebuild 17.44%, top 4.38% (routed) | r10, r09b, top18 |
+| Utilization (routed) | pipe 52%, rebuild 54%, within one point | 51.89%, 53.46% | r10, r09b |
+| Top channels | at most 10 um | 2.376 um between partitions, south strip 9.72 um (routed) | top18 |
+| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.93%, rebuild 0.57%, top 0.54% alone; sum 1.47% (pipe and top, VDD) | r10, r09b, top18 |
+| Cells as placed | about 116,000 in all (estimate) | pipe 25,962 x 4, rebuild 18,516, top 14,393 (routed, 136,757 in all) | r10, r09b, top18 |
 | SRAMs | 48 | 48 (10 per pipe, 8 in the engine) | |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | every level above 99%; top 27/30 and 20/20, pipe 27/30 and 19/20, rebuild 28/30 and 18/20 | build/tbwork runs |
 
@@ -86,21 +86,23 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
 
 ## Open items
 
-Figures below are from runs r09a, r09b and top17 (runs/top_05_routed.rst).
+Figures below are from runs r10, r11, r12 and top18 (runs/top_06_eco.rst).
 
-- The top is not signed off. Its misses (signoff/pending): hold -20.5 ps at SS on 12 scan inputs (SI) of the
-  top's own flops; the clock pin of u_core_reset_to_ring.meta_q at 91.5 ps against 60 (TT), 87 um from its
-  leaf.
-- The top's timing ECO does not work. Run in the detailed route's session, its second detailed route wrote
-  back only the nets it routed again (the DEF's routing fell from 305,774 to 76,907 lines, 13,631 Min_Area
-  markers on M2 in sign-off), while reporting 0 markers. It now refuses any layout that lost wires, so 8_route
-  is the detailed route. A new-session ECO with guides for every net, or a metal-only ECO variant, is open;
-  it would take the two misses above (the ECO found both and had repaired them before its route).
-- drc at the top: 24 M4.S.2 markers, all at fakeram pins inside pipes 2 and 3. The pipe's own runs take the
-  SRAMs as their LEF pins and pass on three draws; the top's run does not for SRAMs nested in a partition.
-  This stands as a 'tool:' row; scripts/checks/nested_macro_drc.py stands in and passes (24 of 24).
-- Flat timing (own script, runs/signoff/flat_timing_top17.txt) misses: func SS setup -41.3 ps from scan_in[7]
-  through pipe 3's hold buffers to u_update.token_index[2] SI (the func budget of a scan input), func SS hold
-  -20.5 ps and func FF hold -7.9 ps, worse than the views-based sign-off on setup (+23.1 ps).
-- The pipe carries 5,211 hold buffers, mostly on scan-chain SI inputs; they also set the flat setup miss above.
-- The B0 timing ECO has not started.
+- drc at the top: 32 M4.S.2 markers (16 gaps of 37 nm against 40), all at u_key_b3's left pin edge in pipes 2
+  and 3, between a router wire end on a data pin and the pipe grid's VIA45 pad on VSS. Every shape belongs to
+  the pipe (scripts/checks/marker_owners.py), pipes 0 and 1 hold the same shapes where the deck drew no window,
+  and the pipe's own run takes them as inside the SRAM's abstract. This stands as a 'tool:' row, and
+  scripts/checks/nested_macro_drc.py stands in and passes (32 of 32). Moving the pipe's M5 VSS strap off the
+  SRAM's pin column would remove the gaps, with a pipe rebuild.
+- Flat timing (own script, runs/signoff/flat_timing_top18.txt) misses func SS setup by -13.5 ps on scan_in[6]
+  into pipe 3 (seven placement buffers across the top and five of the pipe's hold buffers), which the
+  views-based sign-off passes; the port-delay reference differs between the two (a pipe register at 671.0 ps
+  in flat timing). Hold passes flat everywhere.
+- The pipe carries 5,211 hold buffers, most on SI inputs between flops of different clock gates. Stitching
+  the chains along the tree (SCAN_RESTITCH = 1, r11) takes that to 1,595, but the pipe then routes at 50.75%
+  utilization, so both outlines must be derived again (a pipe core about 3.7 um narrower) before it is on.
+- The top's ECO moved u_core_reset_sync's first stage 103 um from its second stage to mend its clock slew;
+  the tree stage should give a synchronizer a leaf beside it instead.
+- The pipe's register skew (66.7 ps) comes from the tree builder's clustering of clock gates (r11).
+- B0: headroom is measured (r12); the B0 configurations and ECO rounds are not started.
+- CI ran 1,367 s at the last landing; its mutant runs now take more jobs, and its time is measured at landing.
