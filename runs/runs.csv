@@ -37,3 +37,8 @@ top17,bfc_top,uncommitted,routed (8_route = detailed route; ECO refused),func (s
 r12a,bfc_pipe,uncommitted,routed (8_route),B0 headroom (sta alone; clk 888.9 ps),113.3,0.0,1.7,76.3,,,,,,r12_b0_headroom.rst
 r12b,bfc_rebuild,uncommitted,routed (8_route),B0 headroom (sta alone; clk 888.9 ps),55.9,0.0,4.2,18.9,,,,,,r12_b0_headroom.rst
 r12c,bfc_top,uncommitted,routed (8_route),B0 headroom (flat sta; clk 888.9 ps),-13.5,-13.5,1.9,-50.5,,,,,,r12_b0_headroom.rst
+r10a,bfc_rebuild,950deeb,routed + ECO test (copy; hold margin 15),func (sign-off),56.2,,11.9,,0,0,,,,r10_eco_stage.rst
+r10b,bfc_pipe,950deeb,routed + ECO (8_route; 2 hold buffers),func (sign-off),113.3,,1.7,76.3,0,0,25962,51.89,10.94,r10_eco_stage.rst
+r11a,bfc_pipe,uncommitted,routed (8_0_route; chains re-stitched; trial),flow extraction,90.1,,1.0,,0,0,22346,50.75,,r11_scan_restitch.rst
+r11b,bfc_rebuild,uncommitted,routed (8_0_route; chains re-stitched; trial),flow extraction,58.6,,0.7,,0,0,17626,53.14,,r11_scan_restitch.rst
+top18,bfc_top,8cd10af,routed + ECO (8_route),func (sign-off),13.7,,21.7,-50.5 (flat),0,32 (M4.S.2 in pipes; tool),14393,,4.38,top_06_eco.rst
