@@ -96,8 +96,9 @@ Figures below are from runs r10, r11, r12 and top18 (runs/top_06_eco.rst).
   SRAM's pin column would remove the gaps, with a pipe rebuild.
 - Flat timing (own script, runs/signoff/flat_timing_top18.txt) misses func SS setup by -13.5 ps on scan_in[6]
   into pipe 3 (seven placement buffers across the top and five of the pipe's hold buffers), which the
-  views-based sign-off passes; the port-delay reference differs between the two (a pipe register at 671.0 ps
-  in flat timing). Hold passes flat everywhere.
+  views-based sign-off passes. The two count port delays from different registers: sign-off from the top
+  register nearest the mean of the top's own registers, flat timing from the one nearest the mean of every
+  register, most of them inside the partitions (a pipe register at 671.0 ps). Hold passes flat everywhere.
 - The pipe carries 5,211 hold buffers, most on SI inputs between flops of different clock gates. Stitching
   the chains along the tree (SCAN_RESTITCH = 1, r11) takes that to 1,595, but the pipe then routes at 50.75%
   utilization, so both outlines must be derived again (a pipe core about 3.7 um narrower) before it is on.
