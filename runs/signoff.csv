@@ -40,7 +40,7 @@ bfc_top,exceptions,8
 bfc_top,hold_slack_ns,0.02166
 bfc_top,max_delays_ns,0.9259
 bfc_top,period_ns,0.9259
-bfc_top,power_mw,277.246
+bfc_top,power_mw,333.146
 bfc_top,setup_slack_ns,0.01368
 bfc_top,synth_cells,7260
 bfc_top,timed_endpoints,12236

@@ -61,8 +61,9 @@ copy of its input (fixed in the ECO stage, engine run again: SIGNOFF PASS). drc 
 'tool:' row with 32 markers. scripts/checks/marker_owners.py traced every shape at every marker to the
 pipe's own cell (runs/signoff/marker_owners_top18.txt): a router wire end on a u_key_b3 data pin and the M4
 pad of the pipe grid's VIA45 on VSS, 37 nm apart. No shape of the top lies within 40 nm, and pipes 0 and 1
-hold the same shapes at the same offsets, where the deck drew no window. The whole run after the pending
-rows were brought up to date is in runs/signoff/bfc_top_summary.txt.
+hold the same shapes at the same offsets, where the deck drew no window. With the pending rows brought up to date,
+the second whole run (--record) gave SIGNOFF OPEN: 29 checks pass, drc is open under its 'tool:' row and
+nothing else fails (runs/signoff/bfc_top_summary.txt).
 
 Own checks on top18: scan shift passes through every chain of the three levels; SLVT, utilization,
 channels, the four-state run and the nested-memory drc check (32 of 32) pass; IR sum passes on A0 (pipe and
