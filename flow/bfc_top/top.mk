@@ -51,7 +51,7 @@ floorplan-bfc_top: $(TOP)/3_pdn.odb
 $(TOP)/outline.env: $(TOP)/synth/1_synth.odb flow/bfc_top/outline.tcl flow/bfc_top/config.mk
 	OUTLINE_FILE=$(CURDIR)/$@ $(TOP_OPENROAD) flow/bfc_top/outline.tcl
 
-$(TOP)/2_floorplan.odb: $(TOP)/outline.env flow/scripts/floorplan.tcl flow/scripts/open.tcl flow/scripts/pins.tcl \
+$(TOP)/2_floorplan.odb: $(TOP)/outline.env flow/scripts/floorplan.tcl flow/scripts/open.tcl flow/scripts/pins.tcl flow/scripts/straps.tcl \
 		flow/bfc_top/floorplan.tcl
 	set -a && . $(TOP)/outline.env && set +a && $(call top_stage,flow/scripts/floorplan.tcl,floorplan)
 

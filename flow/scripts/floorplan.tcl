@@ -16,6 +16,13 @@ foreach {variable spacing} {TIELO_CELL_AND_PORT 10 TIEHI_CELL_AND_PORT 10} {
 # MACROS AND PINS
 source $::env(PROJECT_ROOT)/flow/$::env(DESIGN_NAME)/floorplan.tcl
 
+# MEMORY PIN EDGES CLEAR OF THE M5 STRAPS
+# Each group of abutting memories moves by whole sites, the least distance first, until no M5 strap of
+# the grid to come crosses the supply bars beside its pin edges (flow/scripts/straps.tcl).
+source $::env(PROJECT_ROOT)/flow/scripts/straps.tcl
+set site_width [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+clear_memory_pin_edges $site_width 5.0 5.4
+
 # MACRO AND PIN LEGALITY
 set block [ord::get_db_block]
 foreach port [$block getBTerms] {

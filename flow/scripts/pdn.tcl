@@ -13,7 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+source $::env(PROJECT_ROOT)/flow/scripts/straps.tcl
+add_pdn_stripe -grid core -layer M5 -width $::m5_strap_width -spacing $::m5_strap_spacing -pitch $::m5_strap_pitch \
+  -offset $::m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -27,6 +29,14 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2.16 2.1
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# M5 STRAPS CLEAR OF MEMORY PIN EDGES
+# The floor plan moved the memories so that no strap crosses their supply bars beside the pin edges;
+# the straps as drawn are checked here (flow/scripts/straps.tcl).
+set strap_misses [check_m5_strap_clearance]
+if {$strap_misses} {
+  utl::error FLW 21 "$strap_misses M5 straps stand beside a memory's pin edge"
+}
 
 # SUPPLY CHECK
 foreach inst [[ord::get_db_block] getInsts] {
