@@ -11,12 +11,12 @@ Outlines
 ==============  ===================  ===================  ==============  ==============  ==========
 Partition       Die (um)             Core (um)            Core area       SRAM area       Target
 ==============  ===================  ===================  ==============  ==============  ==========
-bfc_pipe        156.60 x 152.28      154.44 x 150.12      23,185 um2      7,725 um2       52%
-bfc_rebuild     139.32 x 152.28      137.16 x 150.12      20,591 um2      8,427 um2       54%
+bfc_pipe        152.874 x 152.28     150.714 x 150.12     22,625 um2      7,725 um2       52%
+bfc_rebuild     137.16 x 152.28      135.00 x 150.12      20,266 um2      8,427 um2       54%
 ==============  ===================  ===================  ==============  ==============  ==========
 
-The core sits 1.08 um (four rows) inside the die on every side. Sizes are multiples of 0.54 um, two rows and
-ten sites. Utilization counts cells, taps and SRAMs over the core, on the routed A0 design, and must be
+The core sits 1.08 um (four rows) inside the die on every side. Widths are whole sites (0.054 um) and
+heights whole rows (0.27 um). Utilization counts cells, taps and SRAMs over the core, on the routed A0 design, and must be
 within one point of the target (Requirements, Targets).
 
 The pipe was first laid out at 152.28 um square. Routed (run r08a), it carried 12,068 um2 of cells, taps and
@@ -24,7 +24,13 @@ SRAMs, 53.55% of that core, because the tree, the SRAM clock buffers and about 1
 7,181 cells to the placed 19,330. The height is shared with the rebuild engine and the top, so the pipe grew
 in width alone, to the core area that puts the same content at 52%: 12,068 / 0.52 = 23,208 um2, or a core
 154.6 um wide, rounded down to 154.44 um on the 0.54 um grid. The rebuild engine routed at 53.5% (r08c) and
-keeps its outline.
+kept its outline.
+
+Both outlines were derived again once the scan chains were stitched along the clock tree (run r11). The
+re-stitched pipe lost 3,616 hold buffers and routed at 50.75% of the old core, with 11,765 um2 of cells,
+taps and SRAMs. At 52% that is 22,626 um2, a core 150.714 um wide (2,791 sites). The re-stitched engine
+carried 10,942 um2 at 53.14%, so its core went to 135.00 um for 54%. Routed in run r13, the pipe reads
+52.04% before routing and the engine 53.98% routed. The top's die follows from the partitions' abstracts.
 
 Sizing from the first synthesis
 -------------------------------

@@ -38,8 +38,8 @@ export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # FLOOR PLAN
-export DIE_AREA = 0 0 156.60 152.28
-export CORE_AREA = 1.08 1.08 155.52 151.20
+export DIE_AREA = 0 0 152.874 152.28
+export CORE_AREA = 1.08 1.08 151.794 151.20
 export MAX_ROUTING_LAYER = M6
 export MACRO_KEEPOUT = 2.16
 export PIN_SIDES = key_*:north res_*:south upd_*:south clk:south rst_n:south scan_*:south

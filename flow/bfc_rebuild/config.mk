@@ -37,8 +37,8 @@ export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # FLOOR PLAN
-export DIE_AREA = 0 0 139.32 152.28
-export CORE_AREA = 1.08 1.08 138.24 151.20
+export DIE_AREA = 0 0 137.16 152.28
+export CORE_AREA = 1.08 1.08 136.08 151.20
 export MAX_ROUTING_LAYER = M6
 export MACRO_KEEPOUT = 2.16
 export PIN_SIDES = cmd_*:west rsp_*:west epoch:west flip_*:west stat_*:west upd_*:south clk:south rst_n:south scan_*:south

@@ -134,10 +134,10 @@ detailed_placement
 
 # SCAN CHAINS BY CLOCK LEAF
 # The chains were stitched by position before the tree existed, and links between flops under
-# different clock gates took 3,674 of the pipe's 4,935 hold buffers. With SCAN_RESTITCH = 1 they are
-# stitched again along the tree before repair. It stays off until the outlines are derived again: the
-# re-stitched pipe routed at 50.75% utilization, outside its outline's point (run r11).
-if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+# different clock gates took 3,674 of the pipe's 4,935 hold buffers. They are stitched again along the
+# tree before repair (run r11: 1,595 hold buffers routed), and the partitions' outlines are derived from
+# re-stitched runs (run r13). SCAN_RESTITCH = 0 keeps the chains of placement, for comparison only.
+if {![info exists ::env(SCAN_RESTITCH)] || $::env(SCAN_RESTITCH)} {
   estimate_parasitics -placement
   source [file join [file dirname [info script]] restitch.tcl]
 }
