@@ -19,11 +19,19 @@ write_db $::env(BUILD_DIR)/logs/eco_kept.odb
 odb::dbProperty_destroy $kept
 
 # SETTINGS
+# A B0 round names its settings file in ECO_ROUND. It is read here, after the level's variables, so
+# that its values stand over them.
+if {[info exists ::env(ECO_ROUND)]} {
+  source $::env(ECO_ROUND)
+}
 # ECO_MAX_SLEW_PS: drivers with a pin over this transition are sized up; 10 ps under the top's limit.
 # ECO_MAX_CLOCK_SLEW_PS: the same for register clock pins, at the slow corner.
 # ECO_SETUP_MARGIN, ECO_HOLD_MARGIN: repair targets (ps). With none set, as in the partitions, only
 # endpoints that miss are repaired, so a block that passes stays as routed.
-foreach {name value} {ECO_MAX_SLEW_PS 310 ECO_MAX_CLOCK_SLEW_PS 60 ECO_SETUP_MARGIN 0 ECO_HOLD_MARGIN 0} {
+# ECO_SETUP_OPTIONS: further flags of the setup repair. ECO_HOLD_BUFFER_PERCENT: the hold repair's cap
+# on new buffers, in percent of the instances.
+foreach {name value} {ECO_MAX_SLEW_PS 310 ECO_MAX_CLOCK_SLEW_PS 60 ECO_SETUP_MARGIN 0 ECO_HOLD_MARGIN 0
+    ECO_SETUP_OPTIONS {} ECO_HOLD_BUFFER_PERCENT 10} {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
   }
@@ -389,6 +397,20 @@ proc leaf_distance {inst} {
   lassign [$leaf getLocation] lx ly
   return [expr {(abs($lx - $sx) + abs($ly - $sy)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+# The registers whose D a net reaches through buffers and inverters only: a synchronizer's second stage.
+proc synchronizer_seconds {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    set master [[$other getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $other
+    } elseif {[regexp {^(BUF|INV|HB)} $master] && [$iterm isInputSignal]} {
+      lappend found {*}[synchronizer_seconds [[$other findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
 proc move_clock_pin {inst tap distance why} {
   set iterm [$inst findITerm CLK]
   set old [[[$iterm getNet] getFirstOutput] getInst]
@@ -410,6 +432,30 @@ foreach sink $clock_sinks_before {
     incr moved
     continue
   }
+  # A synchronizer's first stage stays with its second: it moves beside the second stage and takes
+  # that stage's leaf, if the leaf hangs under the same clock gate or port. In top18 the move below
+  # took u_core_reset_sync.meta_q 103 um from its second stage.
+  if {[string match *meta_q* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set seconds [synchronizer_seconds [[$inst findITerm QN] getNet]]
+    if {[llength $seconds] != 1} {
+      utl::error FLW 86 "synchronizer stage [$inst getName] drives [llength $seconds] second stages"
+    }
+    set second [lindex $seconds 0]
+    set second_leaf [[[[$second findITerm CLK] getNet] getFirstOutput] getInst]
+    if {[clock_root $second_leaf] eq [clock_root $leaf]} {
+      set from [$inst getLocation]
+      lassign [$second getLocation] x y
+      $inst setLocation $x $y
+      lappend moved_insts $inst
+      if {$second_leaf ne $leaf} {
+        move_clock_pin $inst $second_leaf [leaf_distance $second] "clock slew, beside its second stage"
+      }
+      puts "eco: [$inst getName] moves from $from to beside its second stage [$second getName] (clock slew)"
+      incr moved
+      continue
+    }
+    puts "eco: [$second getName] hangs under another clock gate than [$inst getName], which moves beside its leaf's registers"
+  }
   # Beside the other registers of its leaf.
   set sum_x 0
   set sum_y 0
@@ -422,8 +468,18 @@ foreach sink $clock_sinks_before {
     incr sum_y $y
     incr count
   }
+  # A register alone on a trunk net takes the nearest tree buffer under the same gate whose arrival lies
+  # within 30 ps of its clock's mean register arrival. In r13 the tree builder hung the engine's
+  # u_rule_pipe.u_hash.stage1_q[5] on a trunk buffer 68 um away, and its clock pin read 97.2 ps at TT.
   if {$count == 0} {
-    puts "eco: $sink has no other register on its leaf and no leaf buffer near it, left as it is"
+    lassign [::clock_arrival::measure [lindex $own 0]] clock_name clock_pins clock_means
+    lassign [nearest_tap $inst $clock_means 30e-12 [leaf_distance $inst]] best distance
+    if {$best ne ""} {
+      move_clock_pin $inst $best $distance "clock slew, alone on a trunk net"
+      incr moved
+      continue
+    }
+    puts "eco: $sink has no other register on its leaf and no tree buffer near it, left as it is"
     continue
   }
   set from [$inst getLocation]
@@ -445,14 +501,24 @@ dict for {sink clock_means} $port_sinks_before {
 }
 puts "eco: $moved registers moved to another leaf or beside their leaf"
 
+# PARASITICS AFTER THE EDITS
+# A clock pin moved to another net leaves the estimator with pending nets, and the repair below then
+# stops with EST-0104 (r13, in both partitions). The estimates are made again and the extraction read
+# over them, so only the nets changed so far keep estimated or partly extracted values.
+estimate_parasitics -placement
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
 if {$::env(SETUP_SCAN_EN_LOW)} {
   set_case_analysis 0 [get_ports scan_en]
 }
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION) -repair_tns 100 \
+  {*}$::env(ECO_SETUP_OPTIONS)
 if {$::env(SETUP_SCAN_EN_LOW)} {
   unset_case_analysis [get_ports scan_en]
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION) -max_buffer_percent 10
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION) \
+  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
 
 # LEGALIZATION OF NEW AND RESIZED CELLS
 # Cells that kept their master and place are locked, so only new, resized and moved cells move.
