@@ -37,8 +37,24 @@ set_load 4 [all_outputs]
 set_load 10 [get_ports {ring_out_valid ring_out_data[*]}]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+# PORT REFERENCE
+# Port budgets count from the register nearest the mean clock arrival. Sign-off times the top on its
+# partitions' views, so that register is one of the top's own. Flat timing (scripts/flat_timing.tcl)
+# sees the partitions' registers too: it reads this file once with ::port_reference_probe set, which
+# stops here with an error that it expects, picks the top's own register nearest the mean of the top's
+# own registers by the same rule, and reads the file again with that register's clock pin in
+# ::port_reference_pins.
+if {[info exists ::port_reference_probe]} {
+  error "port reference probe: clocks defined"
+}
+if {[info exists ::port_reference_pins]} {
+  set_propagated_clock [all_clocks]
+  set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference_pins clk]]]
+  set ring [list -clock ring_clk -reference_pin [get_pins [dict get $::port_reference_pins ring_clk]]]
+} else {
+  set core [at_mean_arrival clk]
+  set ring [at_mean_arrival ring_clk]
+}
 
 # KEY INTERFACE, NORTH EDGE
 set key_inputs [get_ports {key?_valid key?_data[*] key?_tag[*]}]
@@ -90,7 +106,9 @@ set reset_inputs [get_ports {rst_n rst_ring_n}]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports rst_ring_n]
 # The reset wires are bounded to one core period, so both domains see an edge within a cycle of each other.
-set_max_delay 925.9 -ignore_clock_latency -from $reset_inputs
+# In func the bound follows the core period (CORE_PERIOD_PS); in shift it stays at A0's 925.9 ps.
+set func_core_period [expr {$mode eq "func" ? $core_period : 925.9}]
+set_max_delay $func_core_period -ignore_clock_latency -from $reset_inputs
 # The synchronizers take a reset edge at any time, so the reset inputs have no hold check.
 set_false_path -hold -from $reset_inputs
 
@@ -98,11 +116,11 @@ set_false_path -hold -from $reset_inputs
 # Every path between the two clocks belongs to the command or the response crossing. Each holds its
 # data stable in a register and passes a toggle through a two-flop synchronizer.
 # Ring to core is bounded to one core period, so the held command settles before the toggle is seen.
-set_max_delay 925.9 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The command register and its toggle are sampled only after synchronization, so ring to core has no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Core to ring is bounded to one core period, so the held response settles before the toggle is seen.
-set_max_delay 925.9 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The response register and its toggle are sampled only after synchronization, so core to ring has no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 

@@ -220,8 +220,79 @@ if {$use_spef} {
 # A warning while the SDC is read means a name that matches nothing, so it stops the run. Nothing
 # has been timed yet, so the SDC's port loads are seen without reading a SPEF again.
 set ::clock_tree_built 1
+# Shift mode: with scan_en held at 1, OpenSTA passes no clock edge through an ICG whose SE is then
+# constant, and every register behind a clock gate goes untimed (1,134 of the top's 1,674 clk
+# registers). The SDC's case analysis on scan_en is therefore taken off again in shift, so that the
+# session times the shift paths and the functional paths together at the shift clock, a superset.
+proc free_scan_enable {} {
+  if {$::mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+# Port reference: at the top, the register that the views-based sign-off counts port budgets from is
+# one of the top's own, the nearest to the mean arrival of the top's own registers (at_mean_arrival's
+# rule, with the partitions' registers left out). A first reading of the SDC stops before the port
+# delays; the reference is picked from the clock arrivals it gives, and the SDC is read again.
+if {$design eq "bfc_top"} {
+  set ::port_reference_probe 1
+  sta::redirect_string_begin
+  set probe_failed [catch {read_sdc $sdc_file} probe_message]
+  set messages [sta::redirect_string_end]
+  unset ::port_reference_probe
+  free_scan_enable
+  if {!$probe_failed || ![string match "*port reference probe: clocks defined*" $probe_message]} {
+    puts -nonewline $messages
+    fail "constraints (port reference probe): the SDC did not stop at its probe point ($probe_message)"
+  }
+  if {[regexp -line {^Warning.*$} $messages warning]} {
+    fail "constraints (port reference probe): $warning"
+  }
+  set_propagated_clock [all_clocks]
+  set latencies [::clock_arrival::latencies]
+  set ::port_reference_pins {}
+  foreach clock {clk ring_clk} {
+    if {![dict exists $latencies $clock]} {
+      fail "port reference: no register of $clock has a clock arrival"
+    }
+    set own {}
+    dict for {pin corners} [dict get $latencies $clock] {
+      set owner [lindex [split [get_full_name $pin] /] 0]
+      if {[dict exists $partitions $owner]} continue
+      dict set own $pin $corners
+    }
+    if {![dict size $own]} {
+      fail "port reference: no top register of $clock"
+    }
+    set sums {}
+    dict for {pin corners} $own {
+      dict for {name time} $corners {
+        set previous [expr {[dict exists $sums $name] ? [dict get $sums $name] : 0.0}]
+        dict set sums $name [expr {$previous + $time}]
+      }
+    }
+    set means [dict map {name sum} $sums {expr {$sum / [dict size $own]}}]
+    set ranked {}
+    dict for {pin corners} $own {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $clock]} continue
+      set off 0
+      dict for {name time} [dict get $rising $clock] {
+        set off [expr {max($off, abs($time - [dict get $means $name]))}]
+      }
+      lappend ranked [list $off [get_full_name $pin]]
+    }
+    if {![llength $ranked]} {
+      fail "port reference: every top register of $clock is clocked inverted"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name
+    dict set ::port_reference_pins $clock $name
+    puts [format "port reference of %s: %s, %.1f ps from the mean of %d top registers (%s)" $clock $name \
+      [expr {$off * 1e12}] [dict size $own] [join [dict values [dict map {name mean} $means {format "%s %.1f ps" $name [expr {$mean * 1e12}]}]] ", "]]
+  }
+}
 set messages [output_of {
   read_sdc $sdc_file
+  free_scan_enable
 }]
 puts -nonewline $messages
 if {[regexp -line {^Warning.*$} $messages warning]} {
@@ -230,6 +301,11 @@ if {[regexp -line {^Warning.*$} $messages warning]} {
 foreach clock [all_clocks] {
   if {![$clock is_propagated]} {
     fail "clock [get_name $clock] is not propagated"
+  }
+}
+if {[info exists ::port_reference_pins]} {
+  dict for {clock pin} $::port_reference_pins {
+    puts "port delays of $clock count from $pin (the top's own register nearest their mean)"
   }
 }
 foreach key [lsort [array names ::clock_arrival::chosen]] {
