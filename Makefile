@@ -61,10 +61,10 @@ $(BUILD)/%/synth/1_2_yosys.v: flow/%/config.mk constraints/%.sdc $(wildcard rtl/
 $(addprefix floorplan-,$(PARTITIONS)): floorplan-%: $(BUILD)/%/3_pdn.odb
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/synth/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/open.tcl \
-  flow/scripts/pins.tcl flow/%/floorplan.tcl
+  flow/scripts/pins.tcl flow/scripts/straps.tcl flow/%/floorplan.tcl
 	$(call stage,floorplan)
 
-$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/scripts/pdn.tcl
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/scripts/pdn.tcl flow/scripts/straps.tcl
 	$(call stage,pdn)
 
 # SCAN AND PLACEMENT
@@ -135,6 +135,9 @@ $(BUILD)/%/8_route.png: $(BUILD)/%/8_route.odb flow/scripts/layout_image.py
 
 # TOP LEVEL
 include flow/bfc_top/top.mk
+include flow/b0/b0.mk
+include flow/checks_b0.mk
+include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # CI builds the top's abstracts from the partitions' global placement, so it need not place them fully.
@@ -205,18 +208,31 @@ fourstate:
 	scripts/fourstate.sh
 
 # SIGN-OFF
+SIGNOFF_FLAGS ?= --record
 # A whole run of each level, partitions first: the top's run reads their verdicts. Each level's
 # report goes to build/signoff/LEVEL.
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff-bfc_pipe signoff-bfc_rebuild: signoff-%: $(BUILD)/%/8_route.gds $(BUILD)/%/9_final.spef
-	signoff run signoff/$*.toml -j $(NUM_CORES) --out $(BUILD)/signoff/$* || true
+	signoff run signoff/$*.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* || true
 	grep -q '"verdict"' $(BUILD)/signoff/$*/report.json
 
 signoff-bfc_top: $(TOP)/8_route.gds $(TOP)/9_final.spef signoff-bfc_pipe signoff-bfc_rebuild
-	signoff run signoff/bfc_top.toml -j $(NUM_CORES) --out $(BUILD)/signoff/bfc_top || true
+	signoff run signoff/bfc_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bfc_top || true
 	grep -q '"verdict"' $(BUILD)/signoff/bfc_top/report.json
 
-signoff: signoff-bfc_top
+# B0's runs read B0's databases, which its ECO flow makes from A0's (flow/b0/b0.mk).
+.PHONY: signoff-b0 $(addprefix signoff-b0-,$(LEVELS))
+signoff-b0-bfc_pipe signoff-b0-bfc_rebuild: signoff-b0-%: b0-%
+	signoff run signoff/$*_b0.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*_b0 || true
+	grep -q '"verdict"' $(BUILD)/signoff/$*_b0/report.json
+
+signoff-b0-bfc_top: b0-bfc_top signoff-b0-bfc_pipe signoff-b0-bfc_rebuild
+	signoff run signoff/bfc_top_b0.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bfc_top_b0 || true
+	grep -q '"verdict"' $(BUILD)/signoff/bfc_top_b0/report.json
+
+signoff-b0: signoff-b0-bfc_top
+
+signoff: signoff-bfc_top signoff-b0
 
 .PHONY: $(addprefix signoff-early-,$(LEVELS))
 signoff-early-bfc_pipe signoff-early-bfc_rebuild: signoff-early-%: $(BUILD)/%/5_1_global.odb

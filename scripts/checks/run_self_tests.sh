@@ -25,6 +25,18 @@ size=$(stat -c %s "$work/slvt_within.odb")
 head -c $((size / 2)) "$work/slvt_within.odb" > "$work/truncated.odb"
 head -c 200 "$fixtures/ir_top.json" > "$work/truncated.json"
 
+# GRID EDITS
+# Each edited grid is written from the fixture at test time, so no database is kept in the repository.
+cp "$work/grid.odb" "$work/grid_copy.odb"
+for edit in move remove strip; do
+  GRID_IN=$work/grid.odb GRID_OUT=$work/grid_$edit.odb GRID_EDIT=$edit \
+    openroad -no_splash -no_init -threads 1 -exit "$fixtures/grid_edit.tcl" > "$work/grid_$edit.log" 2>&1
+  if [ $? -ne 0 ] || [ ! -s "$work/grid_$edit.odb" ]; then
+    echo "SELF-TESTS FAIL: the $edit edit gave no database, see $work/grid_$edit.log"
+    exit 2
+  fi
+done
+
 # CASES
 # A case names the outcome it needs and a pattern that its output must contain, so that a failure for
 # another reason (a crash instead of a miss, say) does not count.
@@ -88,6 +100,24 @@ run_case nested_other_item fail 'no nested memory explains: gds/wires' $nested -
 run_case nested_short_line fail 'cannot parse' $nested --report "$fixtures/nested/nested_report.json" --violations "$fixtures/nested/nested_markers_short.txt" $nested_in
 run_case nested_missing fail 'missing or cannot be read' $nested --report "$fixtures/nested/nested_report.json" --violations "$work/missing.txt" $nested_in
 run_case nested_no_drc fail 'has no drc check' $nested --report "$fixtures/ir_top.json" --violations "$fixtures/nested/nested_markers.txt" $nested_in
+
+eco="python3 scripts/checks/eco_budget.py --level bfc_pipe --a0-report $fixtures/eco_a0.json"
+run_case eco_within pass '^bfc_pipe +25962 +412 +626 +1038 +3\.998 +pass$' $eco --b0-report "$fixtures/eco_b0_within.json"
+run_case eco_over fail '^bfc_pipe +25962 +412 +627 +1039 +4\.002 +MISS$' $eco --b0-report "$fixtures/eco_b0_over.json"
+run_case eco_no_moved fail 'gives no count cells_moved' $eco --b0-report "$fixtures/eco_b0_no_moved.json"
+run_case eco_other_start fail 'the A0 count is not of B0.s start' $eco --b0-report "$fixtures/eco_b0_other_start.json"
+run_case eco_wrong_level fail 'is not a report of bfc_pipe' $eco --b0-report "$fixtures/ir_top.json"
+run_case eco_truncated fail 'is not JSON' $eco --b0-report "$work/truncated.json"
+run_case eco_missing fail 'missing or cannot be read' $eco --b0-report "$work/missing.json"
+
+grid_check() {
+  GRID_A0_DATABASE=$1 GRID_B0_DATABASE=$2 openroad -no_splash -no_init -threads 1 -exit scripts/checks/grid_unchanged.tcl
+}
+run_case grid_same pass '^CHECK grid_unchanged PASS: 14 shapes' grid_check "$work/grid.odb" "$work/grid_copy.odb"
+run_case grid_moved fail '^  VDD +wire +ROUTED +M1 +1\.116 ' grid_check "$work/grid.odb" "$work/grid_move.odb"
+run_case grid_removed fail '1 shapes only in A0, 0 only in B0' grid_check "$work/grid.odb" "$work/grid_remove.odb"
+run_case grid_no_wires fail 'B0 has no special wires on VSS' grid_check "$work/grid.odb" "$work/grid_strip.odb"
+run_case grid_missing fail 'missing or cannot be read' grid_check "$work/grid.odb" "$work/missing.odb"
 
 # The four-state run plants its own fault and passes only when the bench finds it.
 run_case fourstate_self_test pass '^FOURSTATE SELF-TEST PASS' env FOURSTATE_OUT="$work/fourstate" scripts/fourstate.sh --self-test
