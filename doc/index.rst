@@ -17,5 +17,6 @@ reaches 1.125 GHz by timing ECO.
    constraints
    floorplan
    flat_timing
+   integration
    protocol_models
    design_review
