@@ -30,7 +30,7 @@ Both outlines were derived again once the scan chains were stitched along the cl
 re-stitched pipe lost 3,616 hold buffers and routed at 50.75% of the old core, with 11,765 um2 of cells,
 taps and SRAMs. At 52% that is 22,626 um2, a core 150.714 um wide (2,791 sites). The re-stitched engine
 carried 10,942 um2 at 53.14%, so its core went to 135.00 um for 54%. Routed in run r13, the pipe reads
-52.04% before routing and the engine 53.98% routed. The top's die follows from the partitions' abstracts.
+52.04% and the engine 53.98% routed. The top's die follows from the partitions' abstracts.
 
 Sizing from the first synthesis
 -------------------------------

@@ -42,3 +42,6 @@ r10b,bfc_pipe,950deeb,routed + ECO (8_route; 2 hold buffers),func (sign-off),113
 r11a,bfc_pipe,uncommitted,routed (8_0_route; chains re-stitched; trial),flow extraction,90.1,,1.0,,0,0,22346,50.75,,r11_scan_restitch.rst
 r11b,bfc_rebuild,uncommitted,routed (8_0_route; chains re-stitched; trial),flow extraction,58.6,,0.7,,0,0,17626,53.14,,r11_scan_restitch.rst
 top18,bfc_top,8cd10af,routed + ECO (8_route),func (sign-off),13.7,,21.7,-50.5 (flat),0,32 (M4.S.2 in pipes; tool),14393,,4.38,top_06_eco.rst
+r13a,bfc_pipe,f17f077,routed (8_route; ECO kept its input),func (sign-off),96.4,,1.0,,0,0,22465,52.04,12.33,r13_outlines_restitched.rst
+r13b,bfc_rebuild,f17f077,routed + ECO (8_route; 1 clock pin),func (sign-off),54.0,,4.0,13.5 (ECO stage),0,0,17590,53.98,17.77,r13_outlines_restitched.rst
+top19,bfc_top,b6c5bf9,routed + ECO (8_route),func (sign-off),26.0,,9.8,,0,0,13925,,4.70,top_07_rebuilt.rst

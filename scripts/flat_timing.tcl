@@ -224,9 +224,11 @@ set ::clock_tree_built 1
 # constant, and every register behind a clock gate goes untimed (1,134 of the top's 1,674 clk
 # registers). The SDC's case analysis on scan_en is therefore taken off again in shift, so that the
 # session times the shift paths and the functional paths together at the shift clock, a superset.
+# scan_en itself is static within a mode, as sign-off's case analysis holds it, so no path starts there.
 proc free_scan_enable {} {
   if {$::mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
   }
 }
 # Port reference: at the top, the register that the views-based sign-off counts port budgets from is

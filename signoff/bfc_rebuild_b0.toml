@@ -1,5 +1,7 @@
 include = "signoff/bfc_rebuild.limits.toml"
 design = "designs/bfc_rebuild.json"
+# The workload runs clk at B0's period, so that power and IR drop are judged at 1.125 GHz.
+power.workload = "test=workload +period_ns=0.8889"
 
 [files]
 synth = "build/b0/bfc_rebuild/synth/1_2_yosys.v"
