@@ -39,6 +39,7 @@ bfc_rebuild_b0,excepted_endpoints,0
 bfc_rebuild_b0,exceptions,1
 bfc_rebuild_b0,hold_slack_ns,0.003955
 bfc_rebuild_b0,period_ns,0.8889
+bfc_rebuild_b0,power_mw,56.9744
 bfc_rebuild_b0,setup_slack_ns,0.016961
 bfc_rebuild_b0,synth_cells,16991
 bfc_rebuild_b0,timed_endpoints,11434
@@ -46,16 +47,16 @@ bfc_rebuild_b0,wire_length_um,173088
 bfc_top,bench_lookup_latency,8
 bfc_top,bench_rebuild_cycles,7210
 bfc_top,bench_stall_excess,0
-bfc_top,cell_area_um2,1845.76
-bfc_top,core_area_um2,130275
-bfc_top,die_area_um2,132348
+bfc_top,cell_area_um2,1816.38
+bfc_top,core_area_um2,127394
+bfc_top,die_area_um2,129429
 bfc_top,excepted_endpoints,852
 bfc_top,exceptions,8
-bfc_top,hold_slack_ns,0.02166
+bfc_top,hold_slack_ns,0.009755
 bfc_top,max_delays_ns,0.9259
 bfc_top,period_ns,0.9259
-bfc_top,power_mw,333.146
-bfc_top,setup_slack_ns,0.01368
+bfc_top,power_mw,3.30532
+bfc_top,setup_slack_ns,0.025961
 bfc_top,synth_cells,7260
 bfc_top,timed_endpoints,12236
-bfc_top,wire_length_um,246666
+bfc_top,wire_length_um,235718
