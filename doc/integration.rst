@@ -24,18 +24,18 @@ routed databases. Outlines, pins, macros, the power grid and the port budgets ar
      - SRAMs
    * - bfc_top
      - the block
-     - 795.744 x 166.320 (top18)
-     - 14,393 of its own (top18)
+     - 778.194 x 166.320 (top19)
+     - 13,925 of its own (top19)
      - none of its own
    * - bfc_pipe
      - u_pipe0 to u_pipe3
      - 152.874 x 152.280 (r13)
-     - 25,962 (r10b)
+     - 22,465 (r13a)
      - 10 each
    * - bfc_rebuild
      - u_rebuild
      - 137.160 x 152.280 (r13)
-     - 18,516 (r09b)
+     - 17,590 (r13b)
      - 8
 
 Ports and budgets
@@ -405,7 +405,7 @@ shift. No chain mixes the two clock domains, and the chains need no lockup latch
 only, and each link of a chain inverts. A bit that has passed n flops leaves scan_out inverted if n is odd,
 and the test patterns must allow for it.
 
-.. list-table:: Chains, as counted by the scan shift run on top18 (pipe r10b, engine r09b)
+.. list-table:: Chains, as counted by the scan shift run on top19 (pipe r13a, engine r13b)
    :header-rows: 1
    :widths: 22 22 16 40
 
@@ -416,11 +416,11 @@ and the test patterns must allow for it.
    * - [1:0], [3:2], [5:4], [7:6]
      - u_pipe0 to u_pipe3
      - clk
-     - 2,777 and 2,778 in each pipe
+     - 2,754 and 2,801 in each pipe
    * - [9:8]
      - u_rebuild
      - clk
-     - 1,164 and 1,165
+     - 1,168 and 1,161
    * - [10]
      - bfc_top
      - clk
@@ -548,31 +548,26 @@ The SRAM models have one Liberty view, typical, which we use at every corner wit
 that rest on it are estimates:
 
 * Timing paths that start or end at an SRAM pin inside a partition. The worst setup paths of both
-  partitions end at SRAM write-data pins, which makes their setup slack (pipe +113.3 ps in r10b, engine
-  +55.9 ps in r09b) an estimate, as is the hold margin at the SRAM inputs.
+  partitions end at SRAM write-data pins, which makes their setup slack (pipe +96.4 ps in r13a, engine
+  +54.0 ps in r13b) an estimate, as is the hold margin at the SRAM inputs.
 * The power of the SRAMs, which is the Requirements' estimate at full rate, and with it all power and IR
   drop figures above.
 
 The partitions' views hold only port arcs and clock-tree arcs, and each partition port meets a flop. The
-top's timing on the views (setup +13.7 ps and hold +21.7 ps in top18) therefore passes through no SRAM.
+top's timing on the views (setup +26.0 ps and hold +9.8 ps in top19) therefore passes through no SRAM.
 
 Open items
 ----------
 
-The partitions pass their whole sign-off runs (pipe r10b, engine r09b). The top (top18) passes all checks
-except drc, and the block is not signed off. These items stay open:
+The engine passes its whole sign-off run at A0 and at B0 (r13b). The pipe is open on one slew pin, and the
+top follows it, so the block is not signed off. These items stay open:
 
-* drc at the top shows 32 M4.S.2 markers in top18, all in pipes 2 and 3 at u_key_b3's pin edge, between a
-  router wire end and the pipe grid's VIA45 pad on VSS. All of the shapes belong to the pipe, and the item
-  stands as a tool row in signoff/pending, with scripts/checks/nested_macro_drc.py passing in its place.
-  The partitions' floor plan now keeps the M5 straps clear of the memories' pin edges (r13).
-* Flat timing misses func SS setup by -13.5 ps on scan_in[6] into pipe 3 (top18), which the top's sign-off on
-  the views passes. The two count port delays from different reference registers.
-* The top's ECO moved the first stage of u_core_reset_sync 103 um from its second stage (top18).
-* The flow's final report of the top shows -814.5 ps from scan_en to a ring-domain clock gate in
-  u_cmd_crossing (r12). Sign-off holds scan_en per mode and does not time the path, and it has not been
-  examined.
-* B0 is measured only. At 888.9 ps flat timing fails on two crossing endpoints of pipe 3 (-50.5 ps on
-  scan_in[6], -28.2 ps on upd_credit, r12). B0's ECO rounds have not run, and B0 has no sign-off run and
-  no views yet.
-* The hand-off folders have not been built yet.
+* The pipe's l3_key_q[74]/D reads 327.2 ps of slew against 320 (r13a). The ECO stage that sizes its driver
+  could not finish its detailed route and kept the routed input.
+* Flat timing misses func FF hold by -1.5 ps on three key inputs of pipe 3 (top19), which the top's sign-off
+  on the views passes by +9.8 ps. Func SS setup agrees (+26.0 ps both).
+* The flow's final report of the top shows a long path from scan_en to a ring-domain clock gate in
+  u_cmd_crossing (r12). Sign-off holds scan_en per mode and does not time it, and flat timing leaves scan_en
+  static too.
+* B0 is signed off for the engine only. The pipe's and the top's B0 rounds have not run, and the hand-off
+  folders have not been built.
