@@ -55,7 +55,7 @@ bfc_top,exceptions,8
 bfc_top,hold_slack_ns,0.009755
 bfc_top,max_delays_ns,0.9259
 bfc_top,period_ns,0.9259
-bfc_top,power_mw,3.30532
+bfc_top,power_mw,332.508
 bfc_top,setup_slack_ns,0.025961
 bfc_top,synth_cells,7260
 bfc_top,timed_endpoints,12236

@@ -16,7 +16,7 @@ Detailed route                      0 markers       0 markers
 ECO stage                           kept            kept
 Setup / hold (sign-off)             +13.7 / +21.7   +26.0 / +9.8 ps
 SLVT                                4.38%           4.70%
-Power (sign-off)                    333.1 mW        276.7 mW
+Power (sign-off)                    333.1 mW        332.5 mW
 drc                                 32 M4.S.2       pass
 ==================================  ==============  ==============
 
@@ -35,6 +35,8 @@ Synchronizers were placed together by the placement step::
 
 A first whole sign-off run without --record failed only levels (the pipe's run said FAIL, on one slew pin,
 see signoff/pending, and the engine's GDS had been streamed again with a new time stamp after its run) and
-record (the new outline). The run of record is in runs/signoff and runs/signoff.csv.
+record (the new outline). The run of record, started after the partitions' runs, gives SIGNOFF OPEN: 29 checks
+pass and levels is open because the pipe's run is open (runs/signoff/bfc_top_summary.txt). The IR sum of the
+runs of record passes (worst 1.67% on VSS, engine and top).
 
 Not run here: B0 at the top (the B0 pipe needs the pipe's ECO first), and flat timing is in its own excerpt.

@@ -13,7 +13,7 @@ The pipe as routed (run r13a): key-table banks and the six table SRAMs in the mi
 hash and spill compare to the north, the compare and result flops to the south. The routed top (top19, drawn
 from its merged GDS) is in runs/bfc_top_routed.png and the routed engine in runs/bfc_rebuild_routed.png.
 
-**Status: A0 not signed off. B0 is not signed off.** bfc_rebuild shows SIGNOFF PASS in a whole sign-off run (r13b). bfc_pipe is SIGNOFF OPEN (r13a): every check passes except one slew pin (327.2 ps at l3_key_q[74]/D against 320), listed in signoff/pending, because the timing ECO that sizes its driver could not finish its detailed route and kept the routed input. The top (top19) passes drc now that the pipe's M5 straps stand clear of the SRAM pin edges, and its own checks pass; its verdict follows the pipe's (top19: its first whole run passed the 29 other checks, drc among them, and failed levels only because it ran alongside the partitions' runs of record; its run of record was still running at this commit). Flat timing agrees with the sign-off on func setup (+26.0 ps both) and misses func FF hold by -1.5 ps on three key inputs of pipe 3 (signoff/pending). B0 is reached only for the engine, whose routed A0 layout meets 888.9 ps unchanged (SIGNOFF PASS at 888.9 ps, with 0 cells added or moved and the grid unchanged). The RTL is frozen as of commit acc590c.
+**Status: A0 not signed off. B0 is not signed off.** bfc_rebuild shows SIGNOFF PASS in a whole sign-off run (r13b). bfc_pipe is SIGNOFF OPEN (r13a): every check passes except one slew pin (327.2 ps at l3_key_q[74]/D against 320), listed in signoff/pending, because the timing ECO that sizes its driver could not finish its detailed route and kept the routed input. The top (top19) passes drc now that the pipe's M5 straps stand clear of the SRAM pin edges, and its own checks pass; its verdict follows the pipe's (top19: SIGNOFF OPEN, 29 checks pass, drc among them, and only levels is open because the pipe's run is). Flat timing agrees with the sign-off on func setup (+26.0 ps both) and misses func FF hold by -1.5 ps on three key inputs of pipe 3 (signoff/pending). B0 is reached only for the engine, whose routed A0 layout meets 888.9 ps unchanged (SIGNOFF PASS at 888.9 ps, with 0 cells added or moved and the grid unchanged). The RTL is frozen as of commit acc590c.
 
 ## Targets against measured results
 
@@ -32,7 +32,7 @@ views. Runs r13a (pipe), r13b (engine) and top19 were built by make at commit f1
 | SLVT | at most 28% of cells per level | pipe 12.33%, rebuild 17.77%, top 4.70% | not run | r13a, r13b, top19 |
 | Utilization (routed) | pipe 52%, rebuild 54%, within one point | 52.04%, 53.98% | outlines frozen | r13a, r13b |
 | Top channels | at most 10 um | 2.214 um between partitions, south strip 9.72 um (routed) | outlines frozen | top19 |
-| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.44%, rebuild 0.97%, top 0.37% alone (first top19 run); the sum is checked by make check-ir-sum on the runs of record | not run | r13a, r13b, top19 |
+| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.44%, rebuild 0.97%, top 0.73% alone; worst sum 1.67% (VSS, engine and top), check-ir-sum passes | not run | r13a, r13b, top19 |
 | Cells as placed | about 116,000 in all (estimate) | pipe 22,465 x 4, rebuild 17,590, top 13,925 (routed, 121,375 in all) | not run | r13a, r13b, top19 |
 | SRAMs | 48 | 48 (10 per pipe, 8 in the engine) | 48 | |
 | Added or moved cells, B0 | at most 4% per level | | rebuild 0.000% (0 of 17,590); pipe and top not run | r13b B0 |
