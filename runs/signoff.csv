@@ -14,6 +14,21 @@ bfc_pipe,setup_slack_ns,0.096359
 bfc_pipe,synth_cells,18608
 bfc_pipe,timed_endpoints,23890
 bfc_pipe,wire_length_um,227775
+bfc_pipe_b0,bench_lookup_latency,8
+bfc_pipe_b0,bench_rebuild_cycles,7210
+bfc_pipe_b0,bench_stall_excess,0
+bfc_pipe_b0,cell_area_um2,3940.03
+bfc_pipe_b0,core_area_um2,22625.2
+bfc_pipe_b0,die_area_um2,23279.7
+bfc_pipe_b0,excepted_endpoints,0
+bfc_pipe_b0,exceptions,1
+bfc_pipe_b0,hold_slack_ns,0.001016
+bfc_pipe_b0,period_ns,0.8889
+bfc_pipe_b0,power_mw,70.0458
+bfc_pipe_b0,setup_slack_ns,0.059359
+bfc_pipe_b0,synth_cells,18608
+bfc_pipe_b0,timed_endpoints,23890
+bfc_pipe_b0,wire_length_um,227775
 bfc_rebuild,bench_lookup_latency,8
 bfc_rebuild,bench_rebuild_cycles,7210
 bfc_rebuild,bench_stall_excess,0
