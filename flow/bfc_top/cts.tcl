@@ -49,6 +49,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+source $::env(PROJECT_ROOT)/flow/bfc_top/leaf_groups.tcl
 
 proc slow_arrival {name} {
   sta::worst_slack_cmd max

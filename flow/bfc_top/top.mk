@@ -83,7 +83,8 @@ route-bfc_top: $(TOP)/8_route.odb
 final-bfc_top: $(TOP)/9_final.spef
 gds-bfc_top: $(TOP)/8_route.gds
 
-$(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/bfc_top/cts.tcl flow/bfc_top/balance.tcl flow/scripts/restitch.tcl
+$(TOP)/6_cts.odb: $(TOP)/5_place.odb flow/bfc_top/cts.tcl flow/bfc_top/leaf_groups.tcl flow/bfc_top/balance.tcl \
+  flow/scripts/restitch.tcl
 	$(call top_stage,flow/bfc_top/cts.tcl,cts)
 
 $(TOP)/7_grt.odb: $(TOP)/6_cts.odb flow/scripts/global_route.tcl
