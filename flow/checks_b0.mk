@@ -21,3 +21,28 @@ $(addprefix check-eco-budget-,$(LEVELS)): check-eco-budget-%:
 $(addprefix check-grid-unchanged-,$(LEVELS)): check-grid-unchanged-%:
 	GRID_A0_DATABASE=$(A0_BUILD)/$*/8_route.odb GRID_B0_DATABASE=$(B0_BUILD)/$*/8_route.odb \
 	  nice openroad -no_splash -no_init -threads 1 -exit scripts/checks/grid_unchanged.tcl
+
+# B0 PROJECT CHECKS
+# The same scripts as A0's, on B0's databases, netlists, SPEF and sign-off reports, with clk at B0's
+# period where timing is read. No prerequisites, as above.
+B0_CHECK_BUILD ?= $(B0_BUILD)
+.PHONY: flat-timing-b0 scan-shift-b0 check-slvt-b0 check-ir-sum-b0 project-checks-b0
+flat-timing-b0:
+	CORE_PERIOD_PS=888.9 FLAT_OUT=$(BUILD)/flat_b0 FLAT_SIGNOFF_REPORT=$(SIGNOFF_REPORTS)/bfc_top_b0/report.json \
+	  BFC_PIPE_NETLIST=$(B0_CHECK_BUILD)/bfc_pipe/8_route.v BFC_PIPE_SPEF=$(B0_CHECK_BUILD)/bfc_pipe/9_final.spef \
+	  BFC_REBUILD_NETLIST=$(B0_CHECK_BUILD)/bfc_rebuild/8_route.v BFC_REBUILD_SPEF=$(B0_CHECK_BUILD)/bfc_rebuild/9_final.spef \
+	  BFC_TOP_NETLIST=$(B0_CHECK_BUILD)/bfc_top/8_route.v BFC_TOP_SPEF=$(B0_CHECK_BUILD)/bfc_top/9_final.spef \
+	  scripts/flat_timing.sh
+
+scan-shift-b0:
+	scripts/scan_shift.sh $(B0_CHECK_BUILD)/bfc_pipe/8_route.v $(B0_CHECK_BUILD)/bfc_rebuild/8_route.v $(B0_CHECK_BUILD)/bfc_top/8_route.v
+
+check-slvt-b0:
+	scripts/checks/layout_check.sh slvt $(B0_CHECK_BUILD)/bfc_pipe/8_route.odb $(B0_CHECK_BUILD)/bfc_rebuild/8_route.odb \
+	  $(B0_CHECK_BUILD)/bfc_top/8_route.odb
+
+check-ir-sum-b0:
+	tclsh scripts/checks/ir_sum.tcl --stepping B0 --top $(SIGNOFF_REPORTS)/bfc_top_b0/report.json \
+	  --pipe $(SIGNOFF_REPORTS)/bfc_pipe_b0/report.json --rebuild $(SIGNOFF_REPORTS)/bfc_rebuild_b0/report.json
+
+project-checks-b0: check-eco-budget check-grid-unchanged flat-timing-b0 scan-shift-b0 check-slvt-b0 check-ir-sum-b0

@@ -363,6 +363,27 @@ dict for {driver pin} $slew_left {
   set inst [sta::sta_to_db_inst $cell]
   set inst_name [$inst getName]
   set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    # A partition's output pin cannot be sized: its net gets a buffer beside the pin (top20: the
+    # engine's rsp_data[12] pin read 341 ps at a top register 0.32 ns away in sign-off).
+    set iterm [$inst findITerm [file tail $driver]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "eco: no net found on the partition pin $driver, left as it is"
+      continue
+    }
+    set box [$iterm getBBox]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+    set net_name [[$iterm getNet] getName]
+    if {[catch {insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net_name -location $location \
+        -buffer_name eco_slew_buffer_$resized -net_name eco_slew_net_$resized} message]} {
+      puts "eco: no buffer could be inserted on $net_name ($message)"
+      continue
+    }
+    puts "eco: $net_name buffered beside the partition pin $driver for $pin"
+    incr resized
+    continue
+  }
   if {![regexp {^(.*x)(\d+)(\w*_ASAP7_75t_\w+)$} $master -> head drive tail]} {
     puts "eco: $inst_name ($master) has no drive strength in its name, left as it is"
     continue
@@ -383,7 +404,7 @@ dict for {driver pin} $slew_left {
   puts "eco: $inst_name $master -> [$bigger getName] for $pin"
   incr resized
 }
-puts "eco: $resized drivers sized up for slew"
+puts "eco: $resized drivers sized up or buffered for slew"
 
 # REGISTER CLOCK PINS
 # A register whose clock pin is over the slew limit lies far from the rest of its leaf (top14: 82 um),
@@ -886,6 +907,30 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $touched_insts] new, resized or moved cells, $vt_only_insts cells swapped to another Vt in place, [dict size $touched_nets] nets touched"
 
+# Router markers in a detailed_route -output_drc report: their number and the signal nets they name.
+# The names keep the report's escapes, as the database's do, so the sources are split on blanks.
+proc router_markers {report} {
+  set count 0
+  set nets {}
+  if {![file readable $report]} {
+    return [list 0 {}]
+  }
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    } elseif {[regexp {srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources] " "] {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $channel
+  return [list $count [lsort -unique $nets]]
+}
+
 proc keep_input {why} {
   puts "eco: $why, so the routed input stands"
   file copy -force $::env(BUILD_DIR)/logs/eco_kept.odb $::env(BUILD_DIR)/$::env(ECO_OUTPUT).odb
@@ -917,12 +962,20 @@ if {$route_needed} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+  # The router's own report can keep markers at its work tiles' edges that sign-off's fresh check of
+  # the same wires does not find: on top20 it ended with 48 (36 shorts, on a 4 um pitch in the ring
+  # column and the south strip), the same 48 after their nets were routed again twice, and sign-off's
+  # routing check passed that layout. They are counted here and left to sign-off.
   set_thread_count $::env(NUM_CORES)
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(BUILD_DIR)/logs/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
     set log [utl::teeStringEnd]
-    if {!$failed} break
+    if {!$failed} {
+      lassign [router_markers $::env(BUILD_DIR)/logs/eco_drc.rpt] markers nets
+      puts "eco: the detailed route ended with $markers markers in its own report, on [llength $nets] nets"
+      break
+    }
     set nets {}
     foreach line [split "$log\n$message" "\n"] {
       if {![string match *DRT-1231* $line]} continue
@@ -1023,6 +1076,8 @@ if {$lost > 0 || $routed_after < $routed_before} {
   foreach extension {odb def v} {
     file copy -force $::env(BUILD_DIR)/8_1_eco.$extension $::env(BUILD_DIR)/$::env(ECO_OUTPUT).$extension
   }
+} elseif {[dict size $slew_after] > [dict size $slew_before]} {
+  keep_input "the ECO's layout has more drivers or clock pins over their limits ([dict size $slew_after] against [dict size $slew_before])"
 } else {
   keep_input "the ECO made the worst slack no better"
 }
