@@ -62,16 +62,16 @@ bfc_rebuild_b0,wire_length_um,173088
 bfc_top,bench_lookup_latency,8
 bfc_top,bench_rebuild_cycles,7210
 bfc_top,bench_stall_excess,0
-bfc_top,cell_area_um2,1816.38
+bfc_top,cell_area_um2,1936.68
 bfc_top,core_area_um2,127394
 bfc_top,die_area_um2,129429
 bfc_top,excepted_endpoints,852
 bfc_top,exceptions,8
-bfc_top,hold_slack_ns,0.009755
+bfc_top,hold_slack_ns,0.018226
 bfc_top,max_delays_ns,0.9259
 bfc_top,period_ns,0.9259
-bfc_top,power_mw,332.508
-bfc_top,setup_slack_ns,0.025961
+bfc_top,power_mw,332.699
+bfc_top,setup_slack_ns,0.031098
 bfc_top,synth_cells,7260
 bfc_top,timed_endpoints,12236
-bfc_top,wire_length_um,235718
+bfc_top,wire_length_um,245562
