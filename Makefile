@@ -194,6 +194,7 @@ check-nested-drc:
 check-self-tests:
 	scripts/checks/run_self_tests.sh
 	scripts/fourstate.sh --self-test
+	scripts/flat_timing.sh --self-test
 
 project-checks: check-slvt check-utilization check-channels check-ir-sum check-nested-drc scan-shift flat-timing fourstate
 

@@ -75,3 +75,19 @@ bfc_top,setup_slack_ns,0.031098
 bfc_top,synth_cells,7260
 bfc_top,timed_endpoints,12236
 bfc_top,wire_length_um,245562
+bfc_top_b0,bench_lookup_latency,8
+bfc_top_b0,bench_rebuild_cycles,7210
+bfc_top_b0,bench_stall_excess,0
+bfc_top_b0,cell_area_um2,1937.92
+bfc_top_b0,core_area_um2,127394
+bfc_top_b0,die_area_um2,129429
+bfc_top_b0,excepted_endpoints,852
+bfc_top_b0,exceptions,8
+bfc_top_b0,hold_slack_ns,0.020064
+bfc_top_b0,max_delays_ns,1.8148
+bfc_top_b0,period_ns,0.8889
+bfc_top_b0,power_mw,340.794
+bfc_top_b0,setup_slack_ns,0.017767
+bfc_top_b0,synth_cells,7260
+bfc_top_b0,timed_endpoints,12236
+bfc_top_b0,wire_length_um,245574

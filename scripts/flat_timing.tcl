@@ -501,7 +501,8 @@ foreach delay {max min} check {setup hold} {
     }
   }
   set boundary [expr {[llength $boundary] ? [tcl::mathfunc::min {*}$boundary] : ""}]
-  set figure ${check}_slack_${mode}_${corner}_ns
+  # Sign-off names its corners SS, TT and FF.
+  set figure ${check}_slack_${mode}_[dict get {slow SS fast FF} $corner]_ns
   set view ""
   set delta ""
   if {[dict exists $views $figure]} {
