@@ -24,18 +24,18 @@ routed databases. Outlines, pins, macros, the power grid and the port budgets ar
      - SRAMs
    * - bfc_top
      - the block
-     - 778.194 x 166.320 (top19)
-     - 13,925 of its own (top19)
+     - 778.194 x 166.320 (top20b)
+     - 15,490 of its own (top20b)
      - none of its own
    * - bfc_pipe
      - u_pipe0 to u_pipe3
      - 152.874 x 152.280 (r13)
-     - 22,465 (r13a)
+     - 22,465 (r15a)
      - 10 each
    * - bfc_rebuild
      - u_rebuild
      - 137.160 x 152.280 (r13)
-     - 17,590 (r13b)
+     - 17,590 (r15b)
      - 8
 
 Ports and budgets
@@ -405,7 +405,7 @@ shift. No chain mixes the two clock domains, and the chains need no lockup latch
 only, and each link of a chain inverts. A bit that has passed n flops leaves scan_out inverted if n is odd,
 and the test patterns must allow for it.
 
-.. list-table:: Chains, as counted by the scan shift run on top19 (pipe r13a, engine r13b)
+.. list-table:: Chains, as counted by the scan shift run on top20b (pipe r15a, engine r15b)
    :header-rows: 1
    :widths: 22 22 16 40
 
@@ -548,26 +548,27 @@ The SRAM models have one Liberty view, typical, which we use at every corner wit
 that rest on it are estimates:
 
 * Timing paths that start or end at an SRAM pin inside a partition. The worst setup paths of both
-  partitions end at SRAM write-data pins, which makes their setup slack (pipe +96.4 ps in r13a, engine
-  +54.0 ps in r13b) an estimate, as is the hold margin at the SRAM inputs.
+  partitions end at SRAM write-data pins, which makes their setup slack (pipe +96.4 ps in r15a, engine
+  +54.0 ps in r15b at A0) an estimate, as is the hold margin at the SRAM inputs.
 * The power of the SRAMs, which is the Requirements' estimate at full rate, and with it all power and IR
   drop figures above.
 
 The partitions' views hold only port arcs and clock-tree arcs, and each partition port meets a flop. The
-top's timing on the views (setup +26.0 ps and hold +9.8 ps in top19) therefore passes through no SRAM.
+top's timing on the views (setup +31.1 ps and hold +18.2 ps in top20b at A0) therefore passes through no SRAM.
 
 Open items
 ----------
 
-The engine passes its whole sign-off run at A0 and at B0 (r13b). The pipe is open on one slew pin, and the
-top follows it, so the block is not signed off. These items stay open:
+Every level passes its whole sign-off run at A0 and at B0 (r15a, r15b, top20b), and flat timing passes in
+func and shift at SS and FF for both revisions (A0: setup +25.8 ps, hold +1.0 ps; B0: setup +12.5 ps, hold
++1.0 ps). These items stay open:
 
-* The pipe's l3_key_q[74]/D reads 327.2 ps of slew against 320 (r13a). The ECO stage that sizes its driver
-  could not finish its detailed route and kept the routed input.
-* Flat timing misses func FF hold by -1.5 ps on three key inputs of pipe 3 (top19), which the top's sign-off
-  on the views passes by +9.8 ps. Func SS setup agrees (+26.0 ps both).
+* The top's key inputs run straight from the ports to the pipes' pins. Their hold rests on the pipes' clock
+  arrival against the top's reference register, and the top carries 918 hold buffers on them (top20b). A
+  chip that drives these ports from registers clocked earlier than the block's reference register must
+  allow for the minimum input delay of 0.
 * The flow's final report of the top shows a long path from scan_en to a ring-domain clock gate in
   u_cmd_crossing (r12). Sign-off holds scan_en per mode and does not time it, and flat timing leaves scan_en
   static too.
-* B0 is signed off for the engine only. The pipe's and the top's B0 rounds have not run, and the hand-off
-  folders have not been built.
+* The hand-off folders (build/handoff/A0, build/handoff/B0) are built from make; their Liberty views
+  carry the same typical-only SRAM estimate as above.

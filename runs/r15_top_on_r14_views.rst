@@ -68,3 +68,43 @@ endpoints and swapped 494 cells to a slower Vt; hold 18.2 ps, setup 31.1 ps.
 - Second ECO (commit 0e92b1e): the engine's pin net got a BUFx4 beside the pin; 0 drivers or clock pins
   over their limits after the ECO; 73 markers in the router's own report; 14,534 untouched nets kept their
   wires exactly and 11 were routed again beside the changes. Routed standard cells 15,490 (SLVT 4.27%).
+
+Sign-off of top20b
+------------------
+
+Whole runs with --record, the top's after the partitions' (runs/signoff/bfc_top_summary.txt,
+bfc_top_b0_summary.txt)::
+
+  SIGNOFF PASS bfc_top: 30 passed       setup +31.1 ps, hold +18.2 ps (0.9259 ns)
+  SIGNOFF PASS bfc_top_b0: 30 passed    setup +17.8 ps, hold +20.1 ps (0.8889 ns)
+
+The top's B0 round (eco/bfc_top.tcl on a copy of top20b): setup -5.9 ps at 888.9 ps before it; two cells to a
+faster Vt and 17 new, resized or moved cells, 39 nets touched, 16,281 untouched nets kept their wires exactly;
+setup 17.8 ps and hold 20.0 ps in the ECO's view. [frozen]: 17 cells added, 0 moved (0.110% of 15,490).
+
+Project checks
+--------------
+
+==========================  ======================================  ======================================
+Check                       A0                                      B0
+==========================  ======================================  ======================================
+flat timing (make target)   FLAT PASS: func SS setup +25.8, func    FLAT PASS: func SS setup +12.5, func
+                            FF hold +1.0 (inside the pipe), across  FF hold +1.0, across boundaries +15.0
+                            boundaries +11.7 ps                     ps; views to flat -5.3 ps setup, -5.0
+                                                                    ps hold at FF
+scan shift                  every chain of the three levels         the same on B0's netlists
+four-state run              FOURSTATE PASS                          same RTL
+SLVT                        12.33%, 17.77%, 4.27%                   12.33%, 17.77%, 4.27%
+utilization, channels       52.04%, 53.98%; channels pass           outlines frozen
+IR sum                      worst 1.665% (VSS, engine and top),     worst 1.724% (VSS), at most 2.0%
+                            at most 1.85%
+nested drc stand-in         nothing stands in (drc fails no item)
+ECO budget, grid            -                                       0.000%, 0.000%, 0.110%; grids the same
+                                                                    (46,228, 37,294 and 50,727 shapes)
+hand-off                    build/handoff/A0 (MANIFEST.txt)         build/handoff/B0 (MANIFEST.txt)
+==========================  ======================================  ======================================
+
+Flat timing now gives its own verdict (FLAT PASS or FLAT FAIL, every one of the eight rows present and at
+or above zero); its self-test shows a hold miss and a missing row failing, and top19's summary
+(runs/signoff/flat_timing_top19.txt, -1.5 ps) fails under it. The views column had read "not available"
+since sign-off names its corners SS and FF; it now reads them.

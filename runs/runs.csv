@@ -47,3 +47,7 @@ r13b,bfc_rebuild,f17f077,routed + ECO (8_route; 1 clock pin),func (sign-off),54.
 top19,bfc_top,b6c5bf9,routed + ECO (8_route),func (sign-off),26.0,,9.8,,0,0,13925,,4.70,top_07_rebuilt.rst
 r14a,bfc_pipe,bc17178,routed + ECO (8_route; 3 Vt swaps in place; no route),func (sign-off; SIGNOFF PASS),96.4,,1.0,,0,0,22465,,,r14_eco_vt_first.rst
 r14b,bfc_rebuild,bc17178,routed + ECO (8_route; 1 clock pin; 1 hold buffer),ECO stage view,50.5,,4.0,,0,0,,,,r14_eco_vt_first.rst
+r15a,bfc_pipe,c7e8f58,routed + ECO (8_route; 3 Vt swaps; no route),func (sign-off; SIGNOFF PASS; B0 PASS),96.4,,1.0,59.4,0,0,22465,52.04,12.33,r15_top_on_r14_views.rst
+r15b,bfc_rebuild,c7e8f58,routed + ECO (8_route; 1 clock pin; 1 hold buffer),func (sign-off; SIGNOFF PASS; B0 PASS),54.0,,4.0,17.0,0,0,17590,53.98,17.77,r15_top_on_r14_views.rst
+top20a,bfc_top,8ab370d,routed (ECO rejected; clock pin slew 199.5 ps),ECO stage view,22.2,,-14.4,,0,,,,,r15_top_on_r14_views.rst
+top20b,bfc_top,0e92b1e,routed + ECO (8_route; 918 hold buffers; 1 slew buffer),func (sign-off; SIGNOFF PASS; B0 PASS),31.1,,18.2,17.8,0,0,15490,,4.27,r15_top_on_r14_views.rst
