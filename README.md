@@ -13,7 +13,7 @@ The pipe as routed (run r13a): key-table banks and the six table SRAMs in the mi
 hash and spill compare to the north, the compare and result flops to the south. The routed top (top20b, drawn
 from its merged GDS) is in runs/bfc_top_routed.png and the routed engine in runs/bfc_rebuild_routed.png.
 
-**Status: A0 and B0 signed off on this machine, from builds by make at commits 0e92b1e (top) and c7e8f58 (partitions).** Every level's whole sign-off run gives **SIGNOFF PASS**: bfc_pipe (29 checks), bfc_rebuild (29) and bfc_top (30) at A0, 1.08 GHz, and the same three B0 configurations at 1.125 GHz (runs/signoff/*_summary.txt, run record runs/r15_top_on_r14_views.rst). The project's own checks pass on both revisions: flat timing in func and shift at SS and FF, scan shift through every chain, the four-state run, SLVT, utilization, channels, the IR sum, and for B0 the 4% ECO budget and the unchanged power grid. The hand-off views of both revisions are built by `make handoff`. Release runs (`signoff run --release`) are listed under Open items. The RTL is frozen as of commit acc590c.
+**Status: A0 and B0 signed off on this machine, from builds by make at commits 0e92b1e (top) and c7e8f58 (partitions).** Every level's whole sign-off run gives **SIGNOFF PASS**: bfc_pipe (29 checks), bfc_rebuild (29) and bfc_top (30) at A0, 1.08 GHz, and the same three B0 configurations at 1.125 GHz (runs/signoff/*_summary.txt, run record runs/r15_top_on_r14_views.rst). The project's own checks pass on both revisions: flat timing in func and shift at SS and FF, scan shift through every chain, the four-state run, SLVT, utilization, channels, the IR sum, and for B0 the 4% ECO budget and the unchanged power grid. The hand-off views of both revisions are built by `make handoff`. Release runs (`signoff run --release`) of the three A0 levels on the same databases give SIGNOFF PASS at each (runs/signoff/*_release.txt, from commit 24c5971); B0's release runs were not made (Open items). The RTL is frozen as of commit acc590c.
 
 ## Targets against measured results
 
@@ -95,8 +95,9 @@ Figures below are from runs r15a, r15b, top20b (runs/r15_top_on_r14_views.rst) a
 - The A0 and B0 results above come from partition outputs that were marked current (make -t) after two
   eco.tcl changes that their runs do not reach (the record says why); a clean `make signoff` builds them
   again, and that whole clean run has not been made on this machine in one go.
-- Release runs (`signoff run --release`) were started on the A0 levels at the end of the session; their
-  verdicts are in runs/signoff/*_release.txt where a run finished, and B0's were not made.
+- Release runs: A0's three levels pass under --release (runs/signoff/*_release.txt); B0's three
+  configurations were not run with --release, and no release commit has been named from a single clean
+  `make signoff`.
 - bfc_pipe: a pipe ECO that needs a route still does not converge (r14: about 373 M1 and M2 spacing markers
   from the first iteration, DRT-1231 on an untouched scan-enable pin). The pipe's A0 and B0 rounds need no
   route, so this does not bind now; the cause is not known.
@@ -109,4 +110,4 @@ Figures below are from runs r15a, r15b, top20b (runs/r15_top_on_r14_views.rst) a
   routing and drc checks do not find (both pass).
 - About 1,170 of the pipe's hold buffers sit on input ports (r11), which the order of the chains cannot reach.
 - The pipe's register skew (66.7 ps in r11) comes from the tree builder's clustering of clock gates.
-- CI ran 969 s at the last landing.
+- CI ran 969 s at the last landing; a local run of .ci/run on a clean clone took 21 min beside sign-off runs.
