@@ -12,6 +12,17 @@ PARTITIONS := bfc_pipe bfc_rebuild
 
 export FLOW_HOME NUM_CORES
 
+# THREADS
+# A run repeats exactly only at the thread count that made it, so each level's OpenROAD stages are
+# pinned here, whatever NUM_CORES says: the stages get it as -threads and as NUM_CORES, which the
+# detailed router's set_thread_count reads. NUM_CORES sets synthesis; SIGNOFF_CORES the sign-off runs.
+FLOW_THREADS_bfc_pipe := 4
+FLOW_THREADS_bfc_rebuild := 4
+FLOW_THREADS_bfc_top := 8
+B0_THREADS := 4
+VIEW_THREADS := 4
+SIGNOFF_CORES ?= $(NUM_CORES)
+
 # The platform resets DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 is barred
 # because it has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -24,8 +35,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(CURDIR)/$(BUILD)/$*/synth/objects \
 	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
-OPENROAD = BUILD_DIR=$(CURDIR)/$(BUILD)/$* PROJECT_ROOT=$(CURDIR) \
-	nice openroad -threads $(NUM_CORES) -no_init -exit
+OPENROAD = BUILD_DIR=$(CURDIR)/$(BUILD)/$* PROJECT_ROOT=$(CURDIR) NUM_CORES=$(FLOW_THREADS_$*) \
+	nice openroad -threads $(FLOW_THREADS_$*) -no_init -exit
 
 stage = mkdir -p $(BUILD)/$*/logs && $(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(BUILD)/$*/logs/$(1).log
 
@@ -212,28 +223,60 @@ fourstate:
 SIGNOFF_FLAGS ?= --record
 # A whole run of each level, partitions first: the top's run reads their verdicts. Each level's
 # report goes to build/signoff/LEVEL.
-.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff signoff-runs $(addprefix signoff-,$(LEVELS))
 signoff-bfc_pipe signoff-bfc_rebuild: signoff-%: $(BUILD)/%/8_route.gds $(BUILD)/%/9_final.spef
-	signoff run signoff/$*.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* || true
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* || true
 	grep -q '"verdict"' $(BUILD)/signoff/$*/report.json
 
 signoff-bfc_top: $(TOP)/8_route.gds $(TOP)/9_final.spef signoff-bfc_pipe signoff-bfc_rebuild
-	signoff run signoff/bfc_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bfc_top || true
+	signoff run signoff/bfc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bfc_top || true
 	grep -q '"verdict"' $(BUILD)/signoff/bfc_top/report.json
 
 # B0's runs read B0's databases, which its ECO flow makes from A0's (flow/b0/b0.mk).
 .PHONY: signoff-b0 $(addprefix signoff-b0-,$(LEVELS))
 signoff-b0-bfc_pipe signoff-b0-bfc_rebuild: signoff-b0-%: b0-%
-	signoff run signoff/$*_b0.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*_b0 || true
+	signoff run signoff/$*_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$*_b0 || true
 	grep -q '"verdict"' $(BUILD)/signoff/$*_b0/report.json
 
 signoff-b0-bfc_top: b0-bfc_top signoff-b0-bfc_pipe signoff-b0-bfc_rebuild
-	signoff run signoff/bfc_top_b0.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bfc_top_b0 || true
+	signoff run signoff/bfc_top_b0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bfc_top_b0 || true
 	grep -q '"verdict"' $(BUILD)/signoff/bfc_top_b0/report.json
 
 signoff-b0: signoff-b0-bfc_top
+signoff-runs: signoff-bfc_top signoff-b0
 
-signoff: signoff-bfc_top signoff-b0
+# RELEASE RUNS
+# The command refuses --release beside --record, and a release compares its figures with the record,
+# so each configuration's release run follows its own recorded run, into build/release/NAME.
+SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix _b0,$(LEVELS))
+RELEASE_RUNS := $(addprefix release-,$(SIGNOFF_CONFIGS))
+.PHONY: release-runs $(RELEASE_RUNS)
+$(addprefix release-,$(LEVELS)): release-%: signoff-%
+$(addprefix release-,$(addsuffix _b0,$(LEVELS))): release-%_b0: signoff-b0-%
+$(RELEASE_RUNS):
+	signoff run signoff/$(@:release-%=%).toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/release/$(@:release-%=%) || true
+	grep -q '"verdict"' $(BUILD)/release/$(@:release-%=%)/report.json
+release-runs: $(RELEASE_RUNS)
+
+# THE WHOLE SIGN-OFF
+# Every level of A0 from make and of B0 through its ECO scripts, a recorded whole run of each
+# configuration, then its release run, the project's own checks of both revisions once their runs
+# are in, and the hand-off views. The last step lists every verdict and fails unless all are PASS.
+.PHONY: signoff-checks-a0 signoff-checks-b0 signoff-handoff signoff-verdicts
+signoff-checks-a0: signoff-bfc_top
+	$(MAKE) --no-print-directory project-checks
+
+signoff-checks-b0: signoff-bfc_top signoff-b0-bfc_top
+	$(MAKE) --no-print-directory project-checks-b0
+
+signoff-handoff: signoff-bfc_top signoff-b0-bfc_top
+	$(MAKE) --no-print-directory handoff
+
+signoff-verdicts: release-runs signoff-checks-a0 signoff-checks-b0 signoff-handoff
+	python3 scripts/signoff_verdicts.py $(addprefix $(BUILD)/signoff/,$(SIGNOFF_CONFIGS)) \
+	  $(addprefix $(BUILD)/release/,$(SIGNOFF_CONFIGS))
+
+signoff: signoff-verdicts
 
 .PHONY: $(addprefix signoff-early-,$(LEVELS))
 signoff-early-bfc_pipe signoff-early-bfc_rebuild: signoff-early-%: $(BUILD)/%/5_1_global.odb

@@ -8,7 +8,7 @@ B0_DIR := $(abspath $(B0_BUILD))
 B0_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(B0_DIR)/abstracts/$(level)/$(level),.lef _slow.lib _typical.lib _fast.lib))
 
 B0_OPENROAD = BUILD_DIR=$(B0_DIR)/$(1) PROJECT_ROOT=$(CURDIR) CORE_PERIOD_PS=$(B0_CORE_PERIOD_PS) \
-	ECO_ROUND=$(CURDIR)/eco/$(1).tcl nice openroad -threads $(NUM_CORES) -no_init -exit
+	ECO_ROUND=$(CURDIR)/eco/$(1).tcl NUM_CORES=$(B0_THREADS) nice openroad -threads $(B0_THREADS) -no_init -exit
 
 b0_stage = mkdir -p $(B0_DIR)/$(1)/logs && $(call B0_OPENROAD,$(1)) flow/scripts/$(2).tcl 2>&1 | tee $(B0_DIR)/$(1)/logs/$(2).log
 
@@ -78,6 +78,6 @@ $(B0_DIR)/abstracts/%.lef $(B0_DIR)/abstracts/%_slow.lib $(B0_DIR)/abstracts/%_t
 	  BUILD_DIR=$(B0_DIR)/$(notdir $*) PROJECT_ROOT=$(CURDIR) CORE_PERIOD_PS=$(B0_CORE_PERIOD_PS) \
 	  ABSTRACT_DATABASE=$< ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(dir $@) \
 	  ABSTRACT_SPEF=$(B0_DIR)/$(notdir $*)/9_final.spef \
-	  nice openroad -threads $(NUM_CORES) -no_init -exit flow/bfc_top/abstract.tcl \
+	  nice openroad -threads $(VIEW_THREADS) -no_init -exit flow/bfc_top/abstract.tcl \
 	    2>&1 | tee $(dir $@)abstract_$$corner.log || exit 1; \
 	done

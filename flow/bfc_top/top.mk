@@ -13,8 +13,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(CURDIR)/$(TOP)/synth/objects \
 	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
-TOP_OPENROAD = BUILD_DIR=$(CURDIR)/$(TOP) PROJECT_ROOT=$(CURDIR) \
-	nice openroad -threads $(NUM_CORES) -no_init -exit
+TOP_OPENROAD = BUILD_DIR=$(CURDIR)/$(TOP) PROJECT_ROOT=$(CURDIR) NUM_CORES=$(FLOW_THREADS_bfc_top) \
+	nice openroad -threads $(FLOW_THREADS_bfc_top) -no_init -exit
 
 top_stage = mkdir -p $(TOP)/logs && $(TOP_OPENROAD) $(1) 2>&1 | tee $(TOP)/logs/$(2).log
 
@@ -32,7 +32,7 @@ $(BUILD)/abstracts/%.lef $(BUILD)/abstracts/%_slow.lib $(BUILD)/abstracts/%_typi
 	  BUILD_DIR=$(CURDIR)/$(PARTITION_BUILD)/$(notdir $*) PROJECT_ROOT=$(CURDIR) \
 	  ABSTRACT_DATABASE=$(CURDIR)/$< ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(CURDIR)/$(dir $@) \
 	  ABSTRACT_SPEF=$(if $(call ABSTRACT_SPEF,$(notdir $*)),$(CURDIR)/$(call ABSTRACT_SPEF,$(notdir $*))) \
-	  nice openroad -threads $(NUM_CORES) -no_init -exit flow/bfc_top/abstract.tcl \
+	  nice openroad -threads $(VIEW_THREADS) -no_init -exit flow/bfc_top/abstract.tcl \
 	    2>&1 | tee $(dir $@)abstract_$$corner.log || exit 1; \
 	done
 

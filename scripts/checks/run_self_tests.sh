@@ -24,6 +24,8 @@ echo "not a database" > "$work/text.odb"
 size=$(stat -c %s "$work/slvt_within.odb")
 head -c $((size / 2)) "$work/slvt_within.odb" > "$work/truncated.odb"
 head -c 200 "$fixtures/ir_top.json" > "$work/truncated.json"
+mkdir -p "$work/verdicts_truncated"
+head -c 20 "$fixtures/verdicts/pass/report.json" > "$work/verdicts_truncated/report.json"
 
 # GRID EDITS
 # Each edited grid is written from the fixture at test time, so no database is kept in the repository.
@@ -118,6 +120,13 @@ run_case grid_moved fail '^  VDD +wire +ROUTED +M1 +1\.116 ' grid_check "$work/g
 run_case grid_removed fail '1 shapes only in A0, 0 only in B0' grid_check "$work/grid.odb" "$work/grid_remove.odb"
 run_case grid_no_wires fail 'B0 has no special wires on VSS' grid_check "$work/grid.odb" "$work/grid_strip.odb"
 run_case grid_missing fail 'missing or cannot be read' grid_check "$work/grid.odb" "$work/missing.odb"
+
+verdicts="python3 scripts/signoff_verdicts.py"
+run_case verdicts_pass pass '^SIGNOFF VERDICTS PASS: 1 runs' $verdicts "$fixtures/verdicts/pass"
+run_case verdicts_fail fail 'verdicts/fail +FAIL +bfc_pipe \(release\)' $verdicts "$fixtures/verdicts/pass" "$fixtures/verdicts/fail"
+run_case verdicts_none fail 'verdicts/none +ERROR .*has no verdict' $verdicts "$fixtures/verdicts/none"
+run_case verdicts_missing fail 'missing or cannot be read' $verdicts "$work/missing"
+run_case verdicts_not_json fail 'is not JSON' $verdicts "$work/verdicts_truncated"
 
 # The four-state run plants its own fault and passes only when the bench finds it.
 run_case fourstate_self_test pass '^FOURSTATE SELF-TEST PASS' env FOURSTATE_OUT="$work/fourstate" scripts/fourstate.sh --self-test
