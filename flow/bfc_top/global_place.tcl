@@ -16,10 +16,13 @@ buffer_ports
 # each region takes only the strip's lowest eight rows.
 set core [$block getCoreArea]
 set region_height [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-foreach pipe [lsort -dictionary [lmap inst [$block getInsts] {
+# The pipes are taken in name order. Sorting their handles sorted them by address, so the regions'
+# order, and with it the placement, changed from one build of the same commit to the next (top21).
+foreach pipe_name [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "bfc_pipe"} continue
-  set inst
+  $inst getName
 }]] {
+  set pipe [$block findInst $pipe_name]
   regexp {(\d+)$} [$pipe getName] -> index
   set box [$pipe getBBox]
   set region [odb::dbRegion_create $block counters_$index]
