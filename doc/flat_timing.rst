@@ -135,6 +135,12 @@ partitions' registers count as well, while sign-off on the views counts the top'
 session log names the reference register of each clock. A port path then differs from sign-off by the
 latency difference of the two reference registers.
 
+The views also differ from flat at a partition's inputs. write_timing_model states each input's setup and
+hold as one number, found with a sharp edge at the pin and no driver into the partition's own wire. Where
+the top drives a pin over a long route, flat adds the slow edge and the driver's resistance into that wire.
+In top22 (run record r16) this made scan_in[6] to u_pipe3's first scan flop read +55.1 ps on the views and
+-4.4 ps flat (func, SS), the whole of that run's -59.5 ps delta.
+
 Checks
 ------
 

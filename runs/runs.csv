@@ -51,3 +51,6 @@ r15a,bfc_pipe,c7e8f58,routed + ECO (8_route; 3 Vt swaps; no route),func (sign-of
 r15b,bfc_rebuild,c7e8f58,routed + ECO (8_route; 1 clock pin; 1 hold buffer),func (sign-off; SIGNOFF PASS; B0 PASS),54.0,,4.0,17.0,0,0,17590,53.98,17.77,r15_top_on_r14_views.rst
 top20a,bfc_top,8ab370d,routed (ECO rejected; clock pin slew 199.5 ps),ECO stage view,22.2,,-14.4,,0,,,,,r15_top_on_r14_views.rst
 top20b,bfc_top,0e92b1e,routed + ECO (8_route; 918 hold buffers; 1 slew buffer),func (sign-off; SIGNOFF PASS; B0 PASS),31.1,,18.2,17.8,0,0,15490,,4.27,r15_top_on_r14_views.rst
+r16a,bfc_pipe,e02edbb,routed + ECO (8_route; clean make signoff; same figures as r15a),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),96.4,,1.0,59.4,0,0,22465,52.04,12.33,r16_clean_make_signoff.rst
+r16b,bfc_rebuild,e02edbb,routed + ECO (8_route; clean make signoff; same figures as r15b),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),54.0,,4.0,17.0,0,0,17590,53.98,17.77,r16_clean_make_signoff.rst
+top22,bfc_top,e02edbb,routed + ECO (8_route; 51 hold buffers; 48 Vt swaps; clean make signoff),func (sign-off; SIGNOFF PASS; B0 PASS; flat A0 FAIL -4.4 ps),55.1,,17.0,27.7,0,0,14997,,4.36,r16_clean_make_signoff.rst

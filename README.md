@@ -10,38 +10,48 @@ The pipe is hardened once and placed four times; the rebuild engine is a second 
 ![bfc_pipe as routed](runs/bfc_pipe_routed.png)
 
 The pipe as routed (run r13a): key-table banks and the six table SRAMs in the middle band, the input flops,
-hash and spill compare to the north, the compare and result flops to the south. The routed top (top20b, drawn
+hash and spill compare to the north, the compare and result flops to the south. The routed top (top22, drawn
 from its merged GDS) is in runs/bfc_top_routed.png and the routed engine in runs/bfc_rebuild_routed.png.
 
-**Status: A0 and B0 signed off on this machine, from builds by make at commits 0e92b1e (top) and c7e8f58 (partitions).** Every level's whole sign-off run gives **SIGNOFF PASS**: bfc_pipe (29 checks), bfc_rebuild (29) and bfc_top (30) at A0, 1.08 GHz, and the same three B0 configurations at 1.125 GHz (runs/signoff/*_summary.txt, run record runs/r15_top_on_r14_views.rst). The project's own checks pass on both revisions: flat timing in func and shift at SS and FF, scan shift through every chain, the four-state run, SLVT, utilization, channels, the IR sum, and for B0 the 4% ECO budget and the unchanged power grid. The hand-off views of both revisions are built by `make handoff`. Release runs (`signoff run --release`) of the three A0 levels on the same databases give SIGNOFF PASS at each (runs/signoff/*_release.txt, from commit 24c5971); B0's release runs were not made (Open items). The RTL is frozen as of commit acc590c.
+**Status: not signed off.** The release candidate, commit e02edbb, was built and judged by one `make signoff`
+from a clean checkout on this machine (run record runs/r16_clean_make_signoff.rst; runs r16a, r16b, top22).
+The sign-off command gives **SIGNOFF PASS** in all six whole runs with --record (bfc_pipe, bfc_rebuild,
+bfc_top at A0, 1.08 GHz; the same three B0 configurations at 1.125 GHz) and in all six release runs
+(`signoff run --release`); the verdict list passes over the twelve (runs/signoff/*_summary.txt, *_release.txt). The project's own flat timing fails at A0: func SS setup
+**-4.4 ps** on scan_in[6] to pipe 3's first scan flop, where the top's sign-off on the partitions' views reads
++55.1 ps; the cause (the views' scalar input constraints assume a sharp edge at the partition pin) is in the
+run record and under Open items. `make signoff` therefore stops with an error at its A0 project checks, and
+release 1.0 is not made. All other project checks pass at A0 and B0, B0's flat timing passes (+0.4 ps), and
+`make handoff` builds the views of both revisions. The RTL is frozen as of commit acc590c.
 
 ## Targets against measured results
 
-A0 is 1.08 GHz (0.9259 ns); B0 is 1.125 GHz (0.8889 ns). Figures are the sign-off command's on the routed,
-extracted layout (5% derates, 10% on the SRAMs, 25 ps setup and 8 ps hold uncertainty); SRAM timing rests on
-the kit's typical-only fakeram views, so those figures are estimates. The top's are timed on the partitions'
-views; "flat" is the project's flat timing of all three netlists with their SPEF (runs/signoff/flat_timing_top20.txt
-and flat_timing_b0_top20.txt). Runs r15a (pipe) and r15b (engine) were built by make with the flow of commit
-c7e8f58, top20b with that of commit 0e92b1e; B0 is the ECO flow (flow/b0, eco/) on those databases.
+A0 is 1.08 GHz (0.9259 ns); B0 is 1.125 GHz (0.8889 ns). Every figure below is from the clean `make signoff`
+of commit e02edbb on this machine (runs r16a, r16b and top22; runs/r16_clean_make_signoff.rst) unless the
+Run column says otherwise. Figures are the sign-off command's on the routed, extracted layout (5% derates,
+10% on the SRAMs, 25 ps setup and 8 ps hold uncertainty); SRAM timing rests on the kit's typical-only
+fakeram views, so those figures are estimates. The top's are timed on the partitions' views; "flat" is the
+project's flat timing of all three netlists with their SPEF (runs/signoff/flat_timing_top22.txt and
+flat_timing_b0_top22.txt). B0 is the ECO flow (flow/b0, eco/) on those databases.
 
 | Item | Target | A0 measured | B0 measured | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | pipe, rebuild, top: PASS | pipe, rebuild, top: PASS | r15a, r15b, top20b |
-| Setup WNS | met at sign-off | pipe +96.4 ps, rebuild +54.0 ps, top +31.1 ps; flat +25.8 ps | pipe +59.4 ps, rebuild +17.0 ps, top +17.8 ps; flat +12.5 ps | r15a, r15b, top20b |
-| Hold WNS | met at sign-off | pipe +1.0 ps, rebuild +4.0 ps, top +18.2 ps; flat +1.0 ps | pipe +1.0 ps, rebuild +4.0 ps, top +20.1 ps; flat +1.0 ps | r15a, r15b, top20b |
+| Sign-off | SIGNOFF PASS at every level | pipe, rebuild, top: PASS (whole runs and release runs) | pipe, rebuild, top: PASS (whole runs and release runs) | r16a, r16b, top22 |
+| Setup WNS | met at sign-off and flat | pipe +96.4 ps, rebuild +54.0 ps, top +55.1 ps; **flat -4.4 ps (FLAT FAIL)** | pipe +59.4 ps, rebuild +17.0 ps, top +27.7 ps; flat +0.4 ps | r16a, r16b, top22 |
+| Hold WNS | met at sign-off and flat | pipe +1.0 ps, rebuild +4.0 ps, top +17.0 ps; flat +1.0 ps | pipe +1.0 ps, rebuild +4.0 ps, top +20.2 ps; flat +1.0 ps | r16a, r16b, top22 |
 | Lookup latency | at most 12 cycles | 8 | same RTL | bench, workload |
 | Throughput | one lookup a cycle, less one bubble per in-place insert | stall_excess 0 | same RTL | bench, workload |
 | Rebuild of 1,024 rules | at most 12,000 cycles | 7,210 | same RTL | bench, workload |
-| SLVT | at most 28% of cells per level | pipe 12.33%, rebuild 17.77%, top 4.27% | pipe 12.33%, rebuild 17.77%, top 4.27% | r15a, r15b, top20b |
-| Utilization (routed) | pipe 52%, rebuild 54%, within one point | 52.04%, 53.98% | outlines frozen | r15a, r15b |
-| Top channels | at most 10 um | 2.214 um between pipes, 2.376 um engine to pipe 0, south strip 9.72 um (routed) | outlines frozen | top20b |
-| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.44%, rebuild 0.97%, top 0.73% alone; worst sum 1.67% (VSS, engine and top) | pipe 0.45%, rebuild 1.01%, top 0.75% alone; worst sum 1.72% (VSS) | r15a, r15b, top20b |
-| Cells as placed | about 116,000 in all (estimate) | pipe 22,465 x 4, rebuild 17,590, top 15,490 (routed standard cells, 122,940 in all) | top 15,507 | r15a, r15b, top20b |
+| SLVT | at most 28% of cells per level | pipe 12.33%, rebuild 17.77%, top 4.36% | pipe 12.33%, rebuild 17.77%, top 4.39% | r16a, r16b, top22 |
+| Utilization (routed) | pipe 52%, rebuild 54%, within one point | 52.04%, 53.98% | outlines frozen | r16a, r16b |
+| Top channels | at most 10 um | 2.214 um between pipes, 2.376 um engine to pipe 0, south strip 9.72 um (routed) | outlines frozen | top22 |
+| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.44%, rebuild 0.97%, top 0.73% alone; worst sum 1.665% (VSS, engine and top) | worst sum 1.724% (VSS, engine and top) | r16a, r16b, top22 |
+| Cells as placed | about 116,000 in all (estimate) | pipe 22,465 x 4, rebuild 17,590, top 14,997 (routed standard cells, 122,447 in all) | top 14,998 | r16a, r16b, top22 |
 | SRAMs | 48 | 48 (10 per pipe, 8 in the engine) | 48 | |
-| Added or moved cells, B0 | at most 4% per level | | pipe 0.000%, rebuild 0.000%, top 0.110% (17 of 15,490) | B0 of r15a, r15b, top20b |
-| Power grid, B0 | unchanged | | the same special wires and vias at every level (check-grid-unchanged) | B0 |
-| Scan shift | every chain shifts | pass at every level | pass at every level | make scan-shift, scan-shift-b0 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | every level above 99%; top 27/30 and 20/20, pipe 27/30 and 19/20, rebuild 28/30 and 18/20 | same RTL | build/tbwork runs |
+| Added or moved cells, B0 | at most 4% per level | | pipe 0.000%, rebuild 0.000%, top 0.007% (1 of 14,997) | B0 of r16a, r16b, top22 |
+| Power grid, B0 | unchanged | | the same special wires and vias at every level (check-grid-unchanged) | B0 of r16a, r16b, top22 |
+| Scan shift | every chain shifts | pass at every level | pass at every level | make scan-shift, scan-shift-b0 on r16 and top22 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | every level above 99%; top 27/30 and 20/20, pipe 27/30 and 19/20, rebuild 28/30 and 18/20 | same RTL | whole runs of r16a, r16b, top22 |
 
 SPILL_N is 20, the top of its accepted range, which brings the placed pipe nearest its planned size (r02).
 The rebuild engine and the top stay below their planned sizes without padding; the specification records the
@@ -77,7 +87,7 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
 | `make model` | the Murphi models (outside CI, about seven minutes) |
 | `make gds-bfc_pipe gds-bfc_rebuild final-bfc_pipe final-bfc_rebuild` | partitions to GDS and extracted SPEF |
 | `make abstracts route-bfc_top gds-bfc_top` | partition views from the routed partitions, then the top to GDS |
-| `make signoff` | every level of A0 and B0 to GDS, then a whole sign-off run of each with --record (partitions first) |
+| `make signoff` | the release: every level of A0 and B0 to GDS, a whole sign-off run of each configuration with --record, then its release run, the project checks of both revisions, the hand-off views, and the list of the twelve verdicts, which fails unless all pass (about 5 h 15 min with -j4) |
 | `make scan-shift` | the shift simulation through every chain of the routed netlists, and its self-test |
 | `make flat-timing` | flat timing across the hierarchy from the routed netlists and SPEF |
 | `make b0-headroom` | each partition alone and the flat top timed with clk at B0's 888.9 ps, by path class |
@@ -90,24 +100,36 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
 
 ## Open items
 
-Figures below are from runs r15a, r15b, top20b (runs/r15_top_on_r14_views.rst) and r14 (runs/r14_eco_vt_first.rst).
+Figures below are from runs r16a, r16b and top22 (runs/r16_clean_make_signoff.rst) unless named otherwise.
 
-- The A0 and B0 results above come from partition outputs that were marked current (make -t) after two
-  eco.tcl changes that their runs do not reach (the record says why); a clean `make signoff` builds them
-  again, and that whole clean run has not been made on this machine in one go.
-- Release runs: A0's three levels pass under --release (runs/signoff/*_release.txt); B0's three
-  configurations were not run with --release, and no release commit has been named from a single clean
-  `make signoff`.
+- **A0 flat timing fails, so nothing is signed off.** Func SS setup -4.4 ps on scan_in[6] to
+  u_pipe3/u_update.token_rule[3]/SI; the top's sign-off on the views reads the same path at +55.1 ps. The
+  pipe's view gives scan_in[0] one scalar setup (-107.5 ps at SS) found with a sharp edge at the pin, while
+  in the top the pin is driven by a BUFx3 at the end of a route across the block (143 ps slew, 31 fF), which
+  adds 36.9 ps on the pipe's own wire to its first buffer and about 36 ps in that buffer. Every partition
+  input is exposed to the same error (views to flat: -59.5 ps at A0, -27.3 ps at B0, func SS setup). The
+  fix belongs in the views or in the top's repair of partition inputs (the record lists three ways); it
+  changes the top's build, so it needs the whole `make signoff` again, which did not fit in this session.
+  One try (top23: a 50 ps max_transition on the views' input pins) was stopped at global route, where the
+  hold repair had not finished its first iteration after 30 minutes; the record gives its figures.
+- `make signoff` ends with an error at its A0 project checks. B0's project checks, the hand-off views, the
+  B0 top's release run and the verdict list were run by hand in the same clone (the record shows each), and
+  no release commit is named.
+- The whole runs of the clean checkout show lock as not applicable, because the clone had no specification
+  lock folder beside it; `signoff lock` and `signoff run --only lock` of all six configurations on the same
+  commit in the project's checkout pass.
 - bfc_pipe: a pipe ECO that needs a route still does not converge (r14: about 373 M1 and M2 spacing markers
   from the first iteration, DRT-1231 on an untouched scan-enable pin). The pipe's A0 and B0 rounds need no
   route, so this does not bind now; the cause is not known.
-- The top's key inputs: those ports go straight to the pipes' pins, so their hold rests on the pipes' clock
-  arrival against the top's reference register. In top20b the pipes' registers arrive 6 to 9 ps after the
-  top's, and the ECO's 20 ps hold margin put 918 hold buffers on 479 endpoints (top routed cells 15,490,
-  against 13,925 in top19). Clocking the partitions a little early in the tree stage would remove most of
-  them; not tried.
-- The router's own end report of the top's ECO keeps 73 markers at its work tiles' edges that sign-off's
-  routing and drc checks do not find (both pass).
+- The top's key inputs go straight to the pipes' pins, so their hold rests on the pipes' clock arrival
+  against the top's reference register. In top22 the pipes' registers arrive 2.5 to 4.9 ps after the top's
+  (top20b: 6 to 9 ps, and 918 hold buffers from its ECO; top22's ECO added 51 and swapped 48 cells to a
+  slower Vt). Clocking the partitions a little early in the tree stage would remove most of the pre-route
+  hold buffers (1,244 reported at the tree stage of top22); not tried.
+- Two builds of one commit placed the top differently before commit e02edbb (counter regions in memory
+  address order); the fix is in the release candidate, and the partitions' figures repeated exactly on a
+  new machine. A second clean build of e02edbb's top has not been compared with top22.
 - About 1,170 of the pipe's hold buffers sit on input ports (r11), which the order of the chains cannot reach.
 - The pipe's register skew (66.7 ps in r11) comes from the tree builder's clustering of clock gates.
-- CI ran 969 s at the last landing; a local run of .ci/run on a clean clone took 21 min beside sign-off runs.
+- CI: .ci/run on a clean clone of e02edbb took 1,193 s (11 of 11 steps) at nice 19 beside the partitions'
+  routes on this machine.
