@@ -131,5 +131,5 @@ Figures below are from runs r16a, r16b and top22 (runs/r16_clean_make_signoff.rs
   new machine. A second clean build of e02edbb's top has not been compared with top22.
 - About 1,170 of the pipe's hold buffers sit on input ports (r11), which the order of the chains cannot reach.
 - The pipe's register skew (66.7 ps in r11) comes from the tree builder's clustering of clock gates.
-- CI: .ci/run on a clean clone of e02edbb took 1,193 s (11 of 11 steps) at nice 19 beside the partitions'
-  routes on this machine.
+- CI: .ci/run on a clean clone of 11aa958 took 977 s (11 of 11 steps) with nothing else running; on a clean
+  clone of e02edbb it took 1,193 s at nice 19 beside the partitions' routes.
