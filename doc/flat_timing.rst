@@ -135,11 +135,28 @@ partitions' registers count as well, while sign-off on the views counts the top'
 session log names the reference register of each clock. A port path then differs from sign-off by the
 latency difference of the two reference registers.
 
-The views also differ from flat at a partition's inputs. write_timing_model states each input's setup and
-hold as one number, found with a sharp edge at the pin and no driver into the partition's own wire. Where
-the top drives a pin over a long route, flat adds the slow edge and the driver's resistance into that wire.
-In top22 (run record r16) this made scan_in[6] to u_pipe3's first scan flop read +55.1 ps on the views and
--4.4 ps flat (func, SS), the whole of that run's -59.5 ps delta.
+The views also differed from flat at a partition's inputs, for two reasons that write_timing_model has.
+It states each input's setup and hold as one number, found at the transition that the session sets (a
+sharp edge, since the views' SDC has no driving cell), and it leaves the SDC's timing derates out of those
+numbers (the model is the same to the last digit with and without set_timing_derate), while flat timing
+derates the partition's data path late and its clock path early. In top22 (run record r16) this made
+scan_in[6] to u_pipe3's first scan flop read +55.1 ps on the views and -4.4 ps flat (func, SS), the whole of
+that run's -59.5 ps delta: the pin's edge was 175 ps slow at the end of a long route, which cost about
+42 ps of setup, and the derates of the pipe's own data and clock insertion cost about 20 ps more.
+
+Since run r17 the views are written by flow/scripts/slew_views.tcl. In each corner's session the model is
+written at six input transitions (0 to 320 ps, the top's limit), and each input check is measured by STA at
+the same transitions, with the partition's derates: the input's delay set to 0 against its clock and no
+clock uncertainty, setup is the period less the worst max slack and hold is less the worst min slack. The
+same measure without the derates must equal write_timing_model's number within 0.5 ps, or the view is not
+written. flow/scripts/merge_slew_views.py then makes each check a table over the constrained pin's
+transition. On top22's routed layout these views read setup -7.7 ps where flat read -4.4 ps.
+
+What remains: the views' clock-to-output arcs are found with an ideal edge at the partition's clock pin,
+where the top's tree gives about 30 ps, so a path from a partition's output to a top register reads a few
+ps better on the views than flat (setup, func SS, top24: u_pipe3 to credit_q[3] +71.6 ps on the views,
++66.6 ps flat), and the views cannot hold a partition's internal paths, which the partition class and each
+partition's own sign-off cover.
 
 Checks
 ------

@@ -85,7 +85,7 @@ $(HANDOFF_TOP_LEF): $(HANDOFF_DIR)/%.lef: $$(call build_of,$$*)/8_route.odb flow
 
 $(HANDOFF_TOP_LIBERTY): $(HANDOFF_DIR)/%.lib: $$(call build_of,$$*)/8_route.odb $$(call build_of,$$*)/9_final.spef \
 		$$(call partition_libs_of,$$*,$$(call last_word_of,$$*)) constraints/bfc_top.sdc \
-		flow/handoff/top_liberty.tcl flow/handoff/session.tcl
+		flow/handoff/top_liberty.tcl flow/handoff/session.tcl flow/scripts/slew_views.tcl flow/scripts/merge_slew_views.py
 	mkdir -p $(@D) $(dir $(call log_of,$*))
 	HANDOFF_VARS=$(call vars_of,$*) HANDOFF_DATABASE=$< HANDOFF_SPEF=$(word 2,$^) \
 	  HANDOFF_PARTITIONS="$(call partition_folders_of,$*)" HANDOFF_CONSTRAINTS=constraints/bfc_top.sdc \

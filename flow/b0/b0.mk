@@ -72,7 +72,7 @@ $(B0_DIR)/bfc_top/8_route.gds: $(B0_DIR)/bfc_top/8_route.odb $(B0_PARTITION_GDS)
 # LEF comes with the slow session.
 $(B0_DIR)/abstracts/%.lef $(B0_DIR)/abstracts/%_slow.lib $(B0_DIR)/abstracts/%_typical.lib $(B0_DIR)/abstracts/%_fast.lib: \
 		$(B0_DIR)/$$(notdir $$*)/8_route.odb $(B0_DIR)/$$(notdir $$*)/9_final.spef \
-		constraints/$$(notdir $$*).sdc flow/bfc_top/abstract.tcl
+		constraints/$$(notdir $$*).sdc flow/bfc_top/abstract.tcl flow/scripts/slew_views.tcl flow/scripts/merge_slew_views.py
 	mkdir -p $(dir $@)
 	for corner in slow typical fast; do \
 	  BUILD_DIR=$(B0_DIR)/$(notdir $*) PROJECT_ROOT=$(CURDIR) CORE_PERIOD_PS=$(B0_CORE_PERIOD_PS) \

@@ -20,13 +20,15 @@ read_db $::env(ABSTRACT_DATABASE)
 
 # CONSTRAINTS
 # write_timing_model counts the input driving cell into every arc (about 25 ps on ASAP7), so the
-# partition's SDC is read here without its set_driving_cell lines.
+# partition's SDC is read here without its set_driving_cell lines. Its input delays go too: the model is
+# the same to the last digit without them, and the checks' measure (flow/scripts/slew_views.tcl) sets
+# each input's delay against each clock, which an input delay with a reference pin would refuse.
 set source [open $::env(SDC_FILE)]
 set lines [split [read $source] "\n"]
 close $source
 set views_sdc $view_dir/${level}_views.sdc
 set target [open $views_sdc w]
-puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
+puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_(driving_cell|input_delay)\s}] "\n"]
 close $target
 
 # PARASITICS AND CLOCKS
@@ -45,7 +47,8 @@ if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
 }
 
 # VIEWS
-write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+source [file join [file dirname [info script]] .. scripts slew_views.tcl]
+write_slew_indexed_model ${level}_$corner $level $view_dir/${level}_$corner.lib $view_dir/by_transition
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 }

@@ -26,7 +26,7 @@ abstracts: $(ABSTRACT_VIEWS)
 
 $(BUILD)/abstracts/%.lef $(BUILD)/abstracts/%_slow.lib $(BUILD)/abstracts/%_typical.lib $(BUILD)/abstracts/%_fast.lib: \
 		$(PARTITION_BUILD)/$$(notdir $$*)/$(ABSTRACT_STAGE).odb $$(call ABSTRACT_SPEF,$$(notdir $$*)) \
-		constraints/$$(notdir $$*).sdc flow/bfc_top/abstract.tcl
+		constraints/$$(notdir $$*).sdc flow/bfc_top/abstract.tcl flow/scripts/slew_views.tcl flow/scripts/merge_slew_views.py
 	mkdir -p $(dir $@)
 	for corner in slow typical fast; do \
 	  BUILD_DIR=$(CURDIR)/$(PARTITION_BUILD)/$(notdir $*) PROJECT_ROOT=$(CURDIR) \

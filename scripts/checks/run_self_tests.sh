@@ -128,6 +128,30 @@ run_case verdicts_none fail 'verdicts/none +ERROR .*has no verdict' $verdicts "$
 run_case verdicts_missing fail 'missing or cannot be read' $verdicts "$work/missing"
 run_case verdicts_not_json fail 'is not JSON' $verdicts "$work/verdicts_truncated"
 
+# The slew-indexed views: two fixture views merge into tables, and a difference outside a check's value,
+# a file of another length or transitions out of order stop the merge.
+merge="python3 flow/scripts/merge_slew_views.py --library merged --out $work/merged.lib"
+views=tests/checks/slew_views
+merge_table() {
+  $merge --slews 0,40 "$views/view_t0.lib" "$views/view_t40.lib" && cat "$work/merged.lib"
+}
+run_case merge_views_table pass 'values\("-12\.00000, 3\.25000"\)' merge_table
+run_case merge_views_other_line fail 'line 10 differs between the files outside a scalar constraint' \
+  $merge --slews 0,40 "$views/view_t0.lib" "$views/view_t40_cap.lib"
+run_case merge_views_length fail 'view_short.lib has 11 lines' $merge --slews 0,40 "$views/view_t0.lib" "$views/view_short.lib"
+run_case merge_views_order fail 'the transitions must rise strictly' $merge --slews 40,0 "$views/view_t0.lib" "$views/view_t40.lib"
+
+merge_measured() {
+  $merge --slews 0,40 --measured "$views/derated_t0.tsv,$views/derated_t40.tsv" "$@" \
+    "$views/view_t0.lib" "$views/view_t40.lib" && cat "$work/merged.lib"
+}
+run_case merge_views_measured pass 'values\("-8\.00000, 7\.50000"\)' \
+  merge_measured --nominal "$views/nominal_t0.tsv,$views/nominal_t40.tsv"
+run_case merge_views_unequal fail 'd setup_rising rise at 40: the nominal measure 6\.500 is not the model.s 5\.500' \
+  merge_measured --nominal "$views/nominal_t0.tsv,$views/nominal_t40_unequal.tsv"
+run_case merge_views_keep_unequal pass 'nominal values kept, d setup_rising rise at 40' \
+  merge_measured --nominal "$views/nominal_t0.tsv,$views/nominal_t40_unequal.tsv" --keep-unequal
+
 # The four-state run plants its own fault and passes only when the bench finds it.
 run_case fourstate_self_test pass '^FOURSTATE SELF-TEST PASS' env FOURSTATE_OUT="$work/fourstate" scripts/fourstate.sh --self-test
 
