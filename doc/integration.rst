@@ -24,18 +24,18 @@ routed databases. Outlines, pins, macros, the power grid and the port budgets ar
      - SRAMs
    * - bfc_top
      - the block
-     - 778.194 x 166.320 (top22)
-     - 14,997 of its own (top22)
+     - 778.194 x 166.320 (top25)
+     - 14,411 of its own (top25)
      - none of its own
    * - bfc_pipe
      - u_pipe0 to u_pipe3
      - 152.874 x 152.280 (r13)
-     - 22,465 (r16a)
+     - 22,465 (r18a)
      - 10 each
    * - bfc_rebuild
      - u_rebuild
      - 137.160 x 152.280 (r13)
-     - 17,590 (r16b)
+     - 17,590 (r18b)
      - 8
 
 Ports and budgets
@@ -405,7 +405,7 @@ shift. No chain mixes the two clock domains, and the chains need no lockup latch
 only, and each link of a chain inverts. A bit that has passed n flops leaves scan_out inverted if n is odd,
 and the test patterns must allow for it.
 
-.. list-table:: Chains, as counted by the scan shift run on top22 (pipe r16a, engine r16b)
+.. list-table:: Chains, as counted by the scan shift run on top25 (pipe r18a, engine r18b)
    :header-rows: 1
    :widths: 22 22 16 40
 
@@ -548,29 +548,34 @@ The SRAM models have one Liberty view, typical, which we use at every corner wit
 that rest on it are estimates:
 
 * Timing paths that start or end at an SRAM pin inside a partition. The worst setup paths of both
-  partitions end at SRAM write-data pins, which makes their setup slack (pipe +96.4 ps in r16a, engine
-  +54.0 ps in r16b at A0) an estimate, as is the hold margin at the SRAM inputs.
+  partitions end at SRAM write-data pins, which makes their setup slack (pipe +96.4 ps in r18a, engine
+  +54.0 ps in r18b at A0) an estimate, as is the hold margin at the SRAM inputs.
 * The power of the SRAMs, which is the Requirements' estimate at full rate, and with it all power and IR
   drop figures above.
 
 The partitions' views hold only port arcs and clock-tree arcs, and each partition port meets a flop. The
-top's timing on the views (setup +55.1 ps and hold +17.0 ps in top22 at A0) therefore passes through no SRAM.
+top's timing on the views (setup +28.4 ps and hold +5.2 ps in top25 at A0) therefore passes through no SRAM.
+Each input check in a view (the partitions' and the top's hand-off Liberty) is a table over the input's
+transition, from 0 to 320 ps, with the level's own 5% derates measured in; write_timing_model alone gives
+one number at a sharp edge and without derates (runs/r17_views_by_transition.rst, doc/flat_timing.rst).
+In the top's hand-off Liberty, the checks of rst_n, rst_ring_n and scan_en keep that nominal number, since
+their paths end in a max delay or cross clocks. A chip that drives a block input with a slower edge than
+320 ps is outside the tables.
 
 Open items
 ----------
 
-Every level passes its whole sign-off run and its release run at A0 and at B0 (r16a, r16b, top22, from a
-clean build of commit e02edbb). Flat timing passes for B0 (func SS setup +0.4 ps, func FF hold +1.0 ps) and
-fails for A0 (func SS setup -4.4 ps), so the block is not signed off. These items stay open:
+Every level passes its whole sign-off run and its release run at A0 and at B0, and flat timing passes at
+both (r18a, r18b, top25, from one clean `make signoff` of commit f52e66f; A0 func SS setup +28.4 ps, B0
++17.3 ps, func FF hold +1.0 ps inside a pipe). These items stay open:
 
-* A0 flat timing: scan_in[6] to the first scan flop of u_pipe3 misses setup by 4.4 ps at SS in func mode.
-  The partitions' Liberty views state each input's setup and hold as one number found with a sharp edge at
-  the pin, and the top's sign-off on the views reads that path at +55.1 ps. In the chip, the figures that
-  rest on the views are optimistic for setup at partition inputs driven over long routes (by up to about
-  60 ps at A0 in this build); the flat figures, from all three netlists and their SPEF, are the ones to use.
+* The views agree with flat timing within 5 ps across a partition's boundary. Their clock-to-output arcs
+  are found with an ideal edge at the partition's clock pin, where the top's tree gives about 30 ps, so a
+  path from a partition's output reads a few ps better on the views than flat (u_pipe3 to credit_q[3],
+  func SS setup: +71.6 ps on the views, +66.6 ps flat).
 * The top's key inputs run straight from the ports to the pipes' pins. Their hold rests on the pipes' clock
-  arrival against the top's reference register (top22's ECO added 51 hold buffers and swapped 48 cells to a
-  slower Vt for them). A chip that drives these ports from registers clocked earlier than the block's
+  arrival against the top's reference register (top25: +13.6 ps at FF on key3_tag[14] into u_pipe3, after
+  762 hold buffers at the tree stage and 66 at global route). A chip that drives these ports from registers clocked earlier than the block's
   reference register must allow for the minimum input delay of 0.
 * The flow's final report of the top shows a long path from scan_en to a ring-domain clock gate in
   u_cmd_crossing (r12). Sign-off holds scan_en per mode and does not time it, and flat timing leaves scan_en

@@ -31,7 +31,7 @@ number within 0.5 ps for every check (every one of the pipe's 1,296 and the engi
 each check as a table over the constrained pin's transition with the derated values. The views' SDC now
 also leaves out the input delays, which the model does not read (the pipe's model is the same to the last
 digit without them) and whose reference pins would refuse the measure's own. The top's hand-off Liberty
-(flow/handoff/top_liberty.tcl) is written the same way; there, 12 of its 2,388 checks (rst_n, rst_ring_n
+(flow/handoff/top_liberty.tcl) is written the same way; there, 12 of its 2,388 checks at the slow corner (rst_n, rst_ring_n
 and scan_en, whose paths end in a max delay or cross clocks) are timed by the measure against another bound
 than the model's, so they keep the model's nominal values, and the merge lists them in the log.
 scripts/checks/run_self_tests.sh has seven new cases; each failing case fails on its own fixture.

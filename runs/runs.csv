@@ -54,4 +54,7 @@ top20b,bfc_top,0e92b1e,routed + ECO (8_route; 918 hold buffers; 1 slew buffer),f
 r16a,bfc_pipe,e02edbb,routed + ECO (8_route; clean make signoff; same figures as r15a),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),96.4,,1.0,59.4,0,0,22465,52.04,12.33,r16_clean_make_signoff.rst
 r16b,bfc_rebuild,e02edbb,routed + ECO (8_route; clean make signoff; same figures as r15b),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),54.0,,4.0,17.0,0,0,17590,53.98,17.77,r16_clean_make_signoff.rst
 top22,bfc_top,e02edbb,routed + ECO (8_route; 51 hold buffers; 48 Vt swaps; clean make signoff),func (sign-off; SIGNOFF PASS; B0 PASS; flat A0 FAIL -4.4 ps),55.1,,17.0,27.7,0,0,14997,,4.36,r16_clean_make_signoff.rst
-top24,bfc_top,see record,routed + ECO (8_route; 4 new or resized cells; 3 Vt swaps; views by transition),func (sign-off --only timing; flat A0 PASS +28.4 ps; B0 flat PASS +17.3 ps),28.4,,5.2,17.3,0,,14411,,4.79,r17_views_by_transition.rst
+top24,bfc_top,f52e66f,routed + ECO (8_route; 4 new or resized cells; 3 Vt swaps; views by transition),func (sign-off --only timing; flat A0 PASS +28.4 ps; B0 flat PASS +17.3 ps),28.4,,5.2,17.3,0,,14411,,4.79,r17_views_by_transition.rst
+r18a,bfc_pipe,f52e66f,routed + ECO (8_route; clean make signoff; same layout as r16a),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),96.4,,1.0,59.4,0,0,22465,52.04,12.33,r18_release_1_0.rst
+r18b,bfc_rebuild,f52e66f,routed + ECO (8_route; clean make signoff; same layout as r16b),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),54.0,,4.0,17.0,0,0,17590,53.98,17.77,r18_release_1_0.rst
+top25,bfc_top,f52e66f,routed + ECO (8_route; views by transition; same layout as top24; clean make signoff),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both; flat A0 PASS +28.4 ps; flat B0 PASS +17.3 ps),28.4,,5.2,17.3,0,0,14411,,4.79,r18_release_1_0.rst

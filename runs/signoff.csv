@@ -62,32 +62,32 @@ bfc_rebuild_b0,wire_length_um,173088
 bfc_top,bench_lookup_latency,8
 bfc_top,bench_rebuild_cycles,7210
 bfc_top,bench_stall_excess,0
-bfc_top,cell_area_um2,1893.2
+bfc_top,cell_area_um2,1868.15
 bfc_top,core_area_um2,127394
 bfc_top,die_area_um2,129429
 bfc_top,excepted_endpoints,852
 bfc_top,exceptions,8
-bfc_top,hold_slack_ns,0.016967
+bfc_top,hold_slack_ns,0.005167
 bfc_top,max_delays_ns,0.9259
 bfc_top,period_ns,0.9259
-bfc_top,power_mw,332.864
-bfc_top,setup_slack_ns,0.055132
+bfc_top,power_mw,332.802
+bfc_top,setup_slack_ns,0.028377
 bfc_top,synth_cells,7260
 bfc_top,timed_endpoints,12236
-bfc_top,wire_length_um,238171
+bfc_top,wire_length_um,249546
 bfc_top_b0,bench_lookup_latency,8
 bfc_top_b0,bench_rebuild_cycles,7210
 bfc_top_b0,bench_stall_excess,0
-bfc_top_b0,cell_area_um2,1893.27
+bfc_top_b0,cell_area_um2,1868.4
 bfc_top_b0,core_area_um2,127394
 bfc_top_b0,die_area_um2,129429
 bfc_top_b0,excepted_endpoints,852
 bfc_top_b0,exceptions,8
-bfc_top_b0,hold_slack_ns,0.020192
+bfc_top_b0,hold_slack_ns,0.005167
 bfc_top_b0,max_delays_ns,1.8148
 bfc_top_b0,period_ns,0.8889
-bfc_top_b0,power_mw,340.962
-bfc_top_b0,setup_slack_ns,0.027727
+bfc_top_b0,power_mw,340.896
+bfc_top_b0,setup_slack_ns,0.017313
 bfc_top_b0,synth_cells,7260
 bfc_top_b0,timed_endpoints,12236
-bfc_top_b0,wire_length_um,238172
+bfc_top_b0,wire_length_um,249545

@@ -10,48 +10,48 @@ The pipe is hardened once and placed four times; the rebuild engine is a second 
 ![bfc_pipe as routed](runs/bfc_pipe_routed.png)
 
 The pipe as routed (run r13a): key-table banks and the six table SRAMs in the middle band, the input flops,
-hash and spill compare to the north, the compare and result flops to the south. The routed top (top22, drawn
+hash and spill compare to the north, the compare and result flops to the south. The routed top (top25, drawn
 from its merged GDS) is in runs/bfc_top_routed.png and the routed engine in runs/bfc_rebuild_routed.png.
 
-**Status: not signed off.** The release candidate, commit e02edbb, was built and judged by one `make signoff`
-from a clean checkout on this machine (run record runs/r16_clean_make_signoff.rst; runs r16a, r16b, top22).
-The sign-off command gives **SIGNOFF PASS** in all six whole runs with --record (bfc_pipe, bfc_rebuild,
-bfc_top at A0, 1.08 GHz; the same three B0 configurations at 1.125 GHz) and in all six release runs
-(`signoff run --release`); the verdict list passes over the twelve (runs/signoff/*_summary.txt, *_release.txt). The project's own flat timing fails at A0: func SS setup
-**-4.4 ps** on scan_in[6] to pipe 3's first scan flop, where the top's sign-off on the partitions' views reads
-+55.1 ps; the cause (the views' scalar input constraints assume a sharp edge at the partition pin) is in the
-run record and under Open items. `make signoff` therefore stops with an error at its A0 project checks, and
-release 1.0 is not made. All other project checks pass at A0 and B0, B0's flat timing passes (+0.4 ps), and
-`make handoff` builds the views of both revisions. The RTL is frozen as of commit acc590c.
+**Status: signed off, release 1.0 (commit f52e66f).** One `make signoff` from a clean checkout of commit
+f52e66f on this machine (run record runs/r18_release_1_0.rst; runs r18a, r18b, top25) gives **SIGNOFF PASS**
+in all six whole runs with --record (bfc_pipe, bfc_rebuild, bfc_top at A0, 1.08 GHz; the same three B0
+configurations at 1.125 GHz) and in all six release runs (`signoff run --release`); the verdict list passes
+over the twelve (runs/signoff/*_summary.txt, *_release.txt). The project's own checks pass at A0 and B0:
+flat timing (A0 func SS setup +28.4 ps, B0 +17.3 ps; func FF hold +1.0 ps), scan shift through every chain,
+the four-state run, SLVT, utilization, channels, the IR sums, the B0 ECO budget and the unchanged grid, and
+`make handoff` builds the views of both revisions. The run was made in two invocations of make in one clone,
+the partitions first and then `make signoff`, as the record describes. The RTL is frozen as of commit acc590c.
 
 ## Targets against measured results
 
 A0 is 1.08 GHz (0.9259 ns); B0 is 1.125 GHz (0.8889 ns). Every figure below is from the clean `make signoff`
-of commit e02edbb on this machine (runs r16a, r16b and top22; runs/r16_clean_make_signoff.rst) unless the
+of commit f52e66f on this machine (runs r18a, r18b and top25; runs/r18_release_1_0.rst) unless the
 Run column says otherwise. Figures are the sign-off command's on the routed, extracted layout (5% derates,
 10% on the SRAMs, 25 ps setup and 8 ps hold uncertainty); SRAM timing rests on the kit's typical-only
-fakeram views, so those figures are estimates. The top's are timed on the partitions' views; "flat" is the
-project's flat timing of all three netlists with their SPEF (runs/signoff/flat_timing_top22.txt and
-flat_timing_b0_top22.txt). B0 is the ECO flow (flow/b0, eco/) on those databases.
+fakeram views, so those figures are estimates. The top's are timed on the partitions' views, which are
+indexed by input transition and carry the partitions' derates (runs/r17_views_by_transition.rst); "flat" is
+the project's flat timing of all three netlists with their SPEF (runs/signoff/flat_timing_top25.txt and
+flat_timing_b0_top25.txt). B0 is the ECO flow (flow/b0, eco/) on those databases.
 
 | Item | Target | A0 measured | B0 measured | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | pipe, rebuild, top: PASS (whole runs and release runs) | pipe, rebuild, top: PASS (whole runs and release runs) | r16a, r16b, top22 |
-| Setup WNS | met at sign-off and flat | pipe +96.4 ps, rebuild +54.0 ps, top +55.1 ps; **flat -4.4 ps (FLAT FAIL)** | pipe +59.4 ps, rebuild +17.0 ps, top +27.7 ps; flat +0.4 ps | r16a, r16b, top22 |
-| Hold WNS | met at sign-off and flat | pipe +1.0 ps, rebuild +4.0 ps, top +17.0 ps; flat +1.0 ps | pipe +1.0 ps, rebuild +4.0 ps, top +20.2 ps; flat +1.0 ps | r16a, r16b, top22 |
+| Sign-off | SIGNOFF PASS at every level | pipe, rebuild, top: PASS (whole runs and release runs) | pipe, rebuild, top: PASS (whole runs and release runs) | r18a, r18b, top25 |
+| Setup WNS | met at sign-off and flat | pipe +96.4 ps, rebuild +54.0 ps, top +28.4 ps; flat +28.4 ps | pipe +59.4 ps, rebuild +17.0 ps, top +17.3 ps; flat +17.3 ps | r18a, r18b, top25 |
+| Hold WNS | met at sign-off and flat | pipe +1.0 ps, rebuild +4.0 ps, top +5.2 ps; flat +1.0 ps (inside a pipe) | pipe +1.0 ps, rebuild +4.0 ps, top +5.2 ps; flat +1.0 ps | r18a, r18b, top25 |
 | Lookup latency | at most 12 cycles | 8 | same RTL | bench, workload |
 | Throughput | one lookup a cycle, less one bubble per in-place insert | stall_excess 0 | same RTL | bench, workload |
 | Rebuild of 1,024 rules | at most 12,000 cycles | 7,210 | same RTL | bench, workload |
-| SLVT | at most 28% of cells per level | pipe 12.33%, rebuild 17.77%, top 4.36% | pipe 12.33%, rebuild 17.77%, top 4.39% | r16a, r16b, top22 |
-| Utilization (routed) | pipe 52%, rebuild 54%, within one point | 52.04%, 53.98% | outlines frozen | r16a, r16b |
-| Top channels | at most 10 um | 2.214 um between pipes, 2.376 um engine to pipe 0, south strip 9.72 um (routed) | outlines frozen | top22 |
-| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.44%, rebuild 0.97%, top 0.73% alone; worst sum 1.665% (VSS, engine and top) | worst sum 1.724% (VSS, engine and top) | r16a, r16b, top22 |
-| Cells as placed | about 116,000 in all (estimate) | pipe 22,465 x 4, rebuild 17,590, top 14,997 (routed standard cells, 122,447 in all) | top 14,998 | r16a, r16b, top22 |
+| SLVT | at most 28% of cells per level | pipe 12.33%, rebuild 17.77%, top 4.79% | pipe 12.33%, rebuild 17.77%, top 4.79% | r18a, r18b, top25 |
+| Utilization (routed) | pipe 52%, rebuild 54%, within one point | 52.04%, 53.98% | outlines frozen | r18a, r18b |
+| Top channels | at most 10 um | 2.214 um between pipes, 2.376 um engine to pipe 0, south strip 9.72 um (routed) | outlines frozen | top25 |
+| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.44%, rebuild 0.97%, top 0.73% alone; worst sum 1.665% (VSS, engine and top) | worst sum 1.724% (VSS, engine and top) | r18a, r18b, top25 |
+| Cells as placed | about 116,000 in all (estimate) | pipe 22,465 x 4, rebuild 17,590, top 14,411 (routed standard cells, 121,861 in all) | top 14,411 | r18a, r18b, top25 |
 | SRAMs | 48 | 48 (10 per pipe, 8 in the engine) | 48 | |
-| Added or moved cells, B0 | at most 4% per level | | pipe 0.000%, rebuild 0.000%, top 0.007% (1 of 14,997) | B0 of r16a, r16b, top22 |
-| Power grid, B0 | unchanged | | the same special wires and vias at every level (check-grid-unchanged) | B0 of r16a, r16b, top22 |
-| Scan shift | every chain shifts | pass at every level | pass at every level | make scan-shift, scan-shift-b0 on r16 and top22 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | every level above 99%; top 27/30 and 20/20, pipe 27/30 and 19/20, rebuild 28/30 and 18/20 | same RTL | whole runs of r16a, r16b, top22 |
+| Added or moved cells, B0 | at most 4% per level | | pipe 0.000%, rebuild 0.000%, top 0.007% (1 of 14,411) | B0 of r18a, r18b, top25 |
+| Power grid, B0 | unchanged | | the same special wires and vias at every level (check-grid-unchanged) | B0 of r18a, r18b, top25 |
+| Scan shift | every chain shifts | pass at every level | pass at every level | make scan-shift, scan-shift-b0 on r18 and top25 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | every level above 99%; top 27/30 and 20/20, pipe 27/30 and 19/20, rebuild 29/30 and 18/20 | same RTL | whole runs of r18a, r18b, top25 |
 
 SPILL_N is 20, the top of its accepted range, which brings the placed pipe nearest its planned size (r02).
 The rebuild engine and the top stay below their planned sizes without padding; the specification records the
@@ -100,36 +100,31 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
 
 ## Open items
 
-Figures below are from runs r16a, r16b and top22 (runs/r16_clean_make_signoff.rst) unless named otherwise.
+Figures below are from runs r18a, r18b and top25 (runs/r18_release_1_0.rst) unless named otherwise.
 
-- **A0 flat timing fails, so nothing is signed off.** Func SS setup -4.4 ps on scan_in[6] to
-  u_pipe3/u_update.token_rule[3]/SI; the top's sign-off on the views reads the same path at +55.1 ps. The
-  pipe's view gives scan_in[0] one scalar setup (-107.5 ps at SS) found with a sharp edge at the pin, while
-  in the top the pin is driven by a BUFx3 at the end of a route across the block (143 ps slew, 31 fF), which
-  adds 36.9 ps on the pipe's own wire to its first buffer and about 36 ps in that buffer. Every partition
-  input is exposed to the same error (views to flat: -59.5 ps at A0, -27.3 ps at B0, func SS setup). The
-  fix belongs in the views or in the top's repair of partition inputs (the record lists three ways); it
-  changes the top's build, so it needs the whole `make signoff` again, which did not fit in this session.
-  One try (top23: a 50 ps max_transition on the views' input pins) was stopped at global route, where the
-  hold repair had not finished its first iteration after 30 minutes; the record gives its figures.
-- `make signoff` ends with an error at its A0 project checks. B0's project checks, the hand-off views, the
-  B0 top's release run and the verdict list were run by hand in the same clone (the record shows each), and
-  no release commit is named.
+- The views of the partitions agree with flat timing within 5 ps on paths across a partition's boundary
+  (doc/flat_timing.rst), not exactly. The views' clock-to-output arcs are found with an ideal edge at the
+  partition's clock pin, where the top's tree gives about 30 ps, so a path from a partition's output reads
+  a few ps better on the views than flat (func SS setup, u_pipe3 to credit_q[3]: +71.6 ps on the views,
+  +66.6 ps flat). Flat timing is part of `make signoff`, so such a difference cannot pass unseen.
+- The top's hand-off Liberty keeps write_timing_model's nominal values (without the derates) for 12 (slow, typical) or 11 (fast) of its 2,388 input
+  checks, those of rst_n, rst_ring_n and scan_en, whose paths end in a max delay or cross clocks; the build
+  log of each view lists them.
+- The release run was made in two invocations of make in one clone (the partitions and their sign-off runs,
+  then `make signoff` with those eight runs marked as made), because the clone was started before the
+  views' fix was committed; the record gives both command lines. The partitions' layouts are the same to
+  the byte as r16's from commit e02edbb.
 - The whole runs of the clean checkout show lock as not applicable, because the clone had no specification
-  lock folder beside it; `signoff lock` and `signoff run --only lock` of all six configurations on the same
-  commit in the project's checkout pass.
+  lock folder beside it; `signoff lock` and `signoff run --only lock` of all six configurations in the
+  project's checkout pass.
 - bfc_pipe: a pipe ECO that needs a route still does not converge (r14: about 373 M1 and M2 spacing markers
   from the first iteration, DRT-1231 on an untouched scan-enable pin). The pipe's A0 and B0 rounds need no
   route, so this does not bind now; the cause is not known.
 - The top's key inputs go straight to the pipes' pins, so their hold rests on the pipes' clock arrival
-  against the top's reference register. In top22 the pipes' registers arrive 2.5 to 4.9 ps after the top's
-  (top20b: 6 to 9 ps, and 918 hold buffers from its ECO; top22's ECO added 51 and swapped 48 cells to a
-  slower Vt). Clocking the partitions a little early in the tree stage would remove most of the pre-route
-  hold buffers (1,244 reported at the tree stage of top22); not tried.
-- Two builds of one commit placed the top differently before commit e02edbb (counter regions in memory
-  address order); the fix is in the release candidate, and the partitions' figures repeated exactly on a
-  new machine. A second clean build of e02edbb's top has not been compared with top22.
+  against the top's reference register; the top's hold slack is +5.2 ps at FF (scan_in[10] to
+  u_cmd_crossing.core_key[39]) and +13.6 ps on a key input into u_pipe3. The tree stage of top25 inserted
+  762 hold buffers (top22: 1,244).
 - About 1,170 of the pipe's hold buffers sit on input ports (r11), which the order of the chains cannot reach.
 - The pipe's register skew (66.7 ps in r11) comes from the tree builder's clustering of clock gates.
-- CI: .ci/run on a clean clone of 11aa958 took 977 s (11 of 11 steps) with nothing else running; on a clean
-  clone of e02edbb it took 1,193 s at nice 19 beside the partitions' routes.
+- CI: .ci/run on a clean clone of f52e66f took 1,158 s (11 of 11 steps) at nice 19 beside the release run's
+  partition routes; 977 s on 11aa958 with nothing else running.
