@@ -126,5 +126,5 @@ Figures below are from runs r18a, r18b and top25 (runs/r18_release_1_0.rst) unle
   762 hold buffers (top22: 1,244).
 - About 1,170 of the pipe's hold buffers sit on input ports (r11), which the order of the chains cannot reach.
 - The pipe's register skew (66.7 ps in r11) comes from the tree builder's clustering of clock gates.
-- CI: .ci/run on a clean clone of f52e66f took 1,158 s (11 of 11 steps) at nice 19 beside the release run's
-  partition routes; 977 s on 11aa958 with nothing else running.
+- CI: .ci/run on a clean clone of d6e1c87 took 888 s (11 of 11 steps) with nothing else running; on f52e66f
+  1,158 s at nice 19 beside the release run's partition routes.
