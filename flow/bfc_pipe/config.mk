@@ -46,6 +46,8 @@ export PIN_SIDES = key_*:north res_*:south upd_*:south clk:south rst_n:south sca
 export UTILIZATION_TARGET = 52
 
 # PLACEMENT
+# Spare cells take this share of the standard cells' area at global placement.
+export SPARE_PERCENT = 1.5
 export PLACE_DENSITY = 0.60
 export SETUP_MARGIN = 50
 export HOLD_MARGIN = 10

@@ -45,6 +45,8 @@ export PIN_SIDES = cmd_*:west rsp_*:west epoch:west flip_*:west stat_*:west upd_
 export UTILIZATION_TARGET = 54
 
 # PLACEMENT
+# Spare cells take this share of the standard cells' area at global placement.
+export SPARE_PERCENT = 1.5
 export PLACE_DENSITY = 0.60
 export SETUP_MARGIN = 50
 export HOLD_MARGIN = 10

@@ -68,6 +68,13 @@ puts "response crossing: [llength [$group getInsts]] registers in the ring colum
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
+# SPARE CELLS
+# The strip's groups sit on the first row above the counters' regions, so that each pipe's counters
+# have groups within 20 um.
+source $::env(PROJECT_ROOT)/flow/bfc_top/spares.tcl
+spare_top_groups $block [expr {[$rebuild_box xMin] - round($::env(MACRO_KEEPOUT) * $dbu)}] \
+  [expr {[$rebuild_box yMin] - round($::env(MACRO_KEEPOUT) * $dbu)}] 9
+
 # SYNCHRONIZERS
 # The placer draws a synchronizer's first stage toward its asynchronous source: in top17
 # u_core_reset_to_ring.meta_q sat 87 um from its ring_clk leaf, and its clock pin read 91.5 ps at TT.

@@ -63,7 +63,7 @@ $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/bfc_top/pdn.tcl
 # the top's own, because its chains, port buffers and utilization differ.
 place-bfc_top: $(TOP)/5_place.odb
 
-$(TOP)/5_1_global.odb: $(TOP)/4_scan.odb flow/bfc_top/global_place.tcl
+$(TOP)/5_1_global.odb: $(TOP)/4_scan.odb flow/bfc_top/global_place.tcl flow/scripts/spares.tcl flow/bfc_top/spares.tcl
 	$(call top_stage,flow/bfc_top/global_place.tcl,global_place)
 
 $(TOP)/5_place.odb: $(TOP)/5_1_global.odb flow/bfc_top/place.tcl

@@ -9,6 +9,12 @@ buffer_ports
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
+# SPARE CELLS
+# Spare groups go on a grid over the rows before the chains are stitched, so their flops join a chain.
+source [file join [file dirname [info script]] spares.tcl]
+spare_partition_groups $block [[$block findBTerm clk] getNet] $::env(SPARE_PERCENT) \
+  [expr {round(($::env(MACRO_KEEPOUT) + 1.0) * $dbu)}]
+
 # SCAN CHAINS
 # Two chains, one for each half of the block by flop count. Each chain snakes north and south through
 # an even number of vertical strips, starting at the strip next to the centre, so both ends come back
