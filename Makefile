@@ -86,7 +86,7 @@ $(addprefix global-place-,$(PARTITIONS)): global-place-%: $(BUILD)/%/5_1_global.
 $(BUILD)/%/4_scan.odb: $(BUILD)/%/3_pdn.odb flow/scripts/scan.tcl
 	$(call stage,scan)
 
-$(BUILD)/%/5_1_global.odb: $(BUILD)/%/4_scan.odb flow/scripts/global_place.tcl
+$(BUILD)/%/5_1_global.odb: $(BUILD)/%/4_scan.odb flow/scripts/global_place.tcl flow/scripts/spares.tcl
 	$(call stage,global_place)
 
 $(BUILD)/%/5_place.odb: $(BUILD)/%/5_1_global.odb flow/scripts/place.tcl
@@ -147,6 +147,7 @@ $(BUILD)/%/8_route.png: $(BUILD)/%/8_route.odb flow/scripts/layout_image.py
 # TOP LEVEL
 include flow/bfc_top/top.mk
 include flow/b0/b0.mk
+include flow/b1/b1.mk
 include flow/checks_b0.mk
 include flow/handoff.mk
 
