@@ -3,7 +3,7 @@
 
     python3 scripts/signoff_excerpt.py build/signoff/NAME/report.json RUN_LABEL > runs/signoff/NAME_summary.txt
 
-One line per check group (status, name, items passed, seconds) with the group's notes, then the figures
+One line per check group (status, name, items passed, seconds) with every note of the group, then the figures
 and the verdict as the command wrote them. The excerpt is generated; the report is the record. A report
 without a verdict or without checks fails.
 """
@@ -39,8 +39,9 @@ def main():
         for item in items:
             if item.get("status") != "pass":
                 print(f"        {item.get('status')}: {item.get('name')}: {item.get('text')}")
+        # Every note is printed: a survivor, a waiver or an estimate is part of the result.
         if status != "n/a":
-            for note in check.get("notes", [])[:3]:
+            for note in check.get("notes", []):
                 print(f"        note: {note}")
     figures = report.get("figures", {})
     print("figures: " + " ".join(f"{key}={value:g}" if isinstance(value, (int, float)) else f"{key}={value}"

@@ -128,6 +128,11 @@ run_case verdicts_none fail 'verdicts/none +ERROR .*has no verdict' $verdicts "$
 run_case verdicts_missing fail 'missing or cannot be read' $verdicts "$work/missing"
 run_case verdicts_not_json fail 'is not JSON' $verdicts "$work/verdicts_truncated"
 
+# The excerpt keeps every note of a check, the fifth survivor included.
+excerpt="python3 scripts/signoff_excerpt.py"
+run_case excerpt_all_notes pass 'note: survivor 40 \(all\): fifth note' $excerpt "$fixtures/excerpt/report.json" fixture
+run_case excerpt_no_verdict fail 'no verdict or no checks' $excerpt "$fixtures/verdicts/none/report.json" fixture
+
 # The slew-indexed views: two fixture views merge into tables, and a difference outside a check's value,
 # a file of another length or transitions out of order stop the merge.
 merge="python3 flow/scripts/merge_slew_views.py --library merged --out $work/merged.lib"
