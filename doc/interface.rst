@@ -347,8 +347,14 @@ bits 63:32, bits 95:64, and {8'b0, bits 119:96}.
      - 2
      - w1 select, table below
      - DATA
+   * - 8'h07
+     - CLEAR_COUNTERS (B1 only)
+     - 1
+     - none
+     - ACK
 
-Any command can also be answered BUSY, RESET or ERROR as described under Ring and Resets at the ports.
+Any command can also be answered BUSY, RESET or ERROR as described under Ring and Resets at the ports. In
+A0 and B0 opcode 8'h07 is unknown and is answered ERROR by the node.
 
 Answers
 ~~~~~~~
@@ -491,9 +497,10 @@ READ is answered by the top's core side and does not reach the engine.
      - none, the answer is ERROR
 
 The hit counter of a pipe counts results with res_valid and res_hit high, and the miss counter those with
-res_valid high and res_hit low. The counters are 48 bits wide, wrap to zero and are cleared by a core reset
-only. A READ returns the count at some clk cycle between the frame's last word and the answer, so a result
-near that point may or may not be counted.
+res_valid high and res_hit low. The counters are 48 bits wide. In A0 and B0 they wrap to zero and are cleared
+by a core reset only, and B1 changes both as given under Revision B1 below. A READ returns the count at some
+clk cycle between the frame's last word and the answer, so a result near that point may or may not be
+counted.
 
 .. list-table:: Status word
    :header-rows: 1
@@ -520,6 +527,22 @@ near that point may or may not be counted.
 
 stat_busy reads 1 only after a ring reset, while the core is still running a command taken before it. At
 any other time a READ during a command is answered BUSY by the node.
+
+Revision B1
+~~~~~~~~~~~
+
+B1 makes one change of function, ECO-1, to the counters and the commands. Everything else at the ports is
+as in B0.
+
+* A counter stops at all ones (2^48 - 1). A result that would step a counter at all ones is not counted,
+  and the counter keeps that value until CLEAR_COUNTERS or a core reset.
+* CLEAR_COUNTERS restarts all eight counters at zero and is answered ACK. It keeps the rule set, the seeds
+  and the epoch, and lookups go on without a bubble.
+* Each counter restarts at some clk cycle between the frame's last word and the answer, so a result near
+  that point may or may not be counted, as around a READ. A READ sent after the ACK has appeared on
+  ring_out counts only results after the clear.
+* CLEAR_COUNTERS is answered BUSY like the engine's commands while the core walks its SRAMs or still runs
+  an engine command taken before a ring reset. A repeat clears the counters again.
 
 Resets at the ports
 -------------------

@@ -10,7 +10,8 @@ a small spill table in flops, which each lookup searches as well.
 A rebuild engine keeps the master list of rules and solves the tables of the inactive epoch. The top carries
 updates to the pipes, flips the epoch, counts hits and misses, and connects the block to the host over a
 32-bit ring. A0 closes at 1.08 GHz, and B0 is raised to 1.125 GHz by timing ECO on A0's routed database
-(Requirements, Late change).
+(Requirements, Late change). B1 adds one change of function to B0's routed top, in spare cells and by metal
+alone (Revision B1 below).
 
 What the ports, frames and commands do, and how requests that meet are ordered, is specified in
 :doc:`interface`.
@@ -337,7 +338,8 @@ The top has five parts. Their logic is described in :doc:`top`.
   address 8, word 32, key 120, flag 1), so all pipes see the tokens in the same order. Credits come back
   registered once per pipe.
 * The counters keep a 48-bit hit counter and a 48-bit miss counter per pipe, fed from flops of the top on
-  res_valid and res_hit. They are read over a pipelined chain by the core side of the command crossing.
+  res_valid and res_hit. They are read over a pipelined chain by the core side of the command crossing. In
+  B1 they saturate and CLEAR_COUNTERS restarts them.
 
 Clocks and modes
 ----------------
@@ -716,6 +718,60 @@ Budgets
      - the ECO's sign-off configuration
 
 Figures that later runs measure, such as placed cell counts, outlines and slack, are recorded in runs/.
+
+Revision B1
+-----------
+
+B1 is B0's routed top with ECO-1 connected in spare cells by metal and vias alone. The partitions are B0's,
+and so are the clocks and budgets. A0 and B0 keep wrapping counters and have no clear command. ECO-1 does
+two things, as seen at the ports in :doc:`interface`:
+
+* Each of the eight counters stops at all ones (2^48 - 1) instead of wrapping to zero.
+* CLEAR_COUNTERS (opcode 8'h07, header only) restarts all eight counters at zero without a core reset and
+  is answered ACK. Before it a saturated counter could only be restarted by a core reset, which empties
+  the rule set.
+
+The frozen RTL is not changed, so A0 and B0 still build from make. B1's RTL is the frozen RTL with
+eco/b1/rtl.patch applied to a copy (make b1-rtl), design_b1.json names that copy, and B1's equivalence
+reference is the copy synthesized as A0's top (make b1-synth). The patch touches the counters, the core
+dispatch, the ring node's opcode check and the package. READ, the read chain and its timing, and the other
+commands are unchanged.
+
+* Saturation. A count's step path (valid_q through the step enables to segment 2) has the least slack of
+  the counters, about 57 ps at 0.8889 ns on B0. We leave it alone and drop a result at the tap instead:
+  valid_q takes res_valid only if the result's count will not be all ones after the current cycle. The
+  lookahead is full_q[0] as it will be, full_q[1], full_q[2] and segment 3 all ones, because only a step
+  of segment 0 can reach all ones. The decision is registered one step ahead in valid_q, and the step
+  path gains no gate.
+* Clear. The dispatch decodes CLEAR_COUNTERS when no walk and no engine command is running, answers ACK at
+  once, as it answers a status READ, and registers a one-cycle pulse (counters_clear). The pulse is ANDed
+  into the head of the counters' reset chain, so pipe p's counters clear p + 1 cycles after it, as after a
+  core reset, and no other part of the core sees it.
+* Opcode check. The ring node accepts 8'h07 with length 1 and passes it to the crossing like any other
+  command.
+
+The hand patch (eco/b1/bfc_top.tcl) builds the same logic from the spare types of the top's groups and
+refers to registers, clock gates and partition pins only. Synthesis merged pipe 0's counter reset flop
+with rebuild_rst_n_q, since both took core_rst_n, so the patch gives the counters a spare flop of their
+own and leaves rebuild_rst_n_q to the engine. The frame check reads frame_op_q[1] through a gate that
+shows opcode 7 as REBUILD's 5, whose frame also has the header alone. That flop's hold path reads the
+same net, so its D is built again from the header enable. Where a register's output is split, its scan
+successor stays on the register, so B1 keeps every chain as it was.
+
+.. list-table:: Spare cells of the hand patch
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Place
+     - Cells
+   * - counters of each pipe
+     - 14: 8 NOR4, 2 AND4, 1 AND2, 1 AOI22, 1 INV, 1 BUF
+   * - counter reset head, beside rebuild_rst_n_q
+     - 4: 1 scan flop, 1 AND2, 1 BUF, 1 INVx3
+   * - core dispatch and response crossing
+     - 14: 1 scan flop, 1 NOR4, 1 NAND4, 4 AND2, 3 NOR2, 1 AOI22, 3 INV
+   * - ring node
+     - 11: 1 NOR4, 4 AND4, 2 NAND4, 1 AOI22, 1 NOR2, 1 NAND2, 1 INV
 
 Verification
 ------------

@@ -68,6 +68,12 @@ RULES = 1 << RULE_W
 KEY_MASK = (1 << KEY_W) - 1
 DEGREE_MAX = 63                                   # 6-bit degree field of the peel state
 STATUS_SELECT = 8
+COUNTERS = 8                                      # select s < 4: hits of pipe s, else misses of pipe s - 4
+COUNT_MASK = (1 << 48) - 1
+
+# Revision B1 answers CLEAR_COUNTERS and its counters stop at all ones; A0 and B0 wrap and answer ERROR.
+REVISIONS = ("A0", "B0", "B1")
+OP_CLEAR_COUNTERS = 0x07
 
 
 # HASH
@@ -167,7 +173,11 @@ def reply(name, data=0, mask=0):
 
 
 class Classifier:
-    def __init__(self):
+    def __init__(self, revision="A0"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
+        self.counters = [0] * COUNTERS
         self.epoch = 0
         self.seeds = [SEED_RESET0, SEED_RESET1]
         self.rules = {}
@@ -300,10 +310,26 @@ class Classifier:
         return reply("DONE")
 
     def read(self, select):
+        # The response's first data word holds bits 31:0 of a counter.
+        if select < COUNTERS:
+            return reply("DATA", self.counters[select] & FULL_MASK, FULL_MASK)
         if select != STATUS_SELECT:
             raise ValueError(f"READ select {select} is not modelled")
         busy = 0
         return reply("DATA", busy << 8 | self.epoch << 7 | self.spill_used(), FULL_MASK)
+
+    def clear_counters(self):
+        if self.revision != "B1":
+            return reply("ERROR")
+        self.counters = [0] * COUNTERS
+        return reply("ACK")
+
+    def count(self, pipe, hit):
+        select = pipe if hit else pipe + 4
+        if self.revision == "B1":
+            self.counters[select] = min(self.counters[select] + 1, COUNT_MASK)
+        else:
+            self.counters[select] = (self.counters[select] + 1) & COUNT_MASK
 
     def command(self, op, index=0, key=0):
         if op == PKG["OP_SEED"]:
@@ -318,15 +344,21 @@ class Classifier:
             return self.rebuild()
         if op == PKG["OP_READ"]:
             return self.read(index)
+        if op == OP_CLEAR_COUNTERS:
+            return self.clear_counters()
         return reply("ERROR")
 
     # LOOKUP
 
-    def lookup(self, key):
+    def lookup(self, key, pipe=None):
+        result = Lookup(0, 0, 0)
         for index, rule in self.rules.items():
             if rule.state != STAGED and rule.key == key:
-                return Lookup(1, int(rule.state == SPILL), index)
-        return Lookup(0, 0, 0)
+                result = Lookup(1, int(rule.state == SPILL), index)
+                break
+        if pipe is not None:
+            self.count(pipe, result.hit)
+        return result
 
     def lookup_tables(self, key):
         slots, check = HASH.fields(key, self.active_seed)
@@ -387,8 +419,8 @@ def check_hash_vectors(lines):
     return errors
 
 
-def check_scenario(lines):
-    model = Classifier()
+def check_scenario(lines, revision="A0"):
+    model = Classifier(revision)
     errors = []
     for number, line in enumerate(lines, 1):
         fields = split_line(line)
@@ -405,21 +437,25 @@ def check_scenario(lines):
                 errors.append(f"line {number}: expected {values[4]:02x} {values[5]:08x}, "
                               f"model {response.status:02x} {response.data:08x} {response.mask:08x}")
         else:
-            result = model.lookup(values[3])
+            result = model.lookup(values[3], values[1])
             if (result.hit << 1 | result.spill, result.rule) != (values[4], values[5]) or values[6]:
                 errors.append(f"line {number}: expected {values[4]:02x} {values[5]:08x}, "
                               f"model {result.hit << 1 | result.spill:02x} {result.rule:08x}")
     return errors
 
 
-def main(paths):
+def main(arguments):
+    revision = "A0"
+    if arguments[:1] == ["--revision"]:
+        revision = arguments[1]
+        arguments = arguments[2:]
     failed = False
-    for path in paths:
+    for path in arguments:
         lines = Path(path).read_text().splitlines()
         if Path(path).name == "hash_vectors.txt":
             errors = check_hash_vectors(lines)
         else:
-            errors = check_scenario(lines)
+            errors = check_scenario(lines, revision)
         print(f"{path}: {len(lines)} lines, {len(errors)} mismatches")
         for error in errors[:10]:
             print(f"  {error}")

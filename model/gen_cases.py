@@ -9,6 +9,7 @@ import bfc_model
 from bfc_model import HASH, KEY_W, PKG, SEED_RESET0, SEED_RESET1, SPILL_N, Classifier
 
 OP = {name: PKG["OP_" + name] for name in ("SEED", "ADD", "INSERT", "DELETE", "REBUILD", "READ")}
+OP["CLEAR_COUNTERS"] = bfc_model.OP_CLEAR_COUNTERS
 ST = {name: value for name, value in ((key[3:], PKG[key]) for key in PKG if key.startswith("ST_"))}
 SEARCH_LIMIT = 400_000
 
@@ -47,9 +48,10 @@ def find_key(rng, accept):
 # SCENARIO RECORDER
 
 class Scenario:
-    def __init__(self, name):
+    def __init__(self, name, revision="A0"):
         self.name = name
-        self.model = Classifier()
+        self.revision = revision
+        self.model = Classifier(revision)
         self.lines = []
         self.pipe = 0
 
@@ -62,7 +64,7 @@ class Scenario:
         return response
 
     def lookup(self, key, expect_hit=None):
-        result = self.model.lookup(key)
+        result = self.model.lookup(key, self.pipe)
         if result != self.model.lookup_tables(key):
             raise AssertionError(f"{self.name}: table lookup disagrees for {key:030x}")
         if expect_hit is not None and result.hit != expect_hit:
@@ -385,7 +387,56 @@ def spill():
     return scenario
 
 
+# REVISION B1
+
+def clear():
+    scenario = Scenario("clear", revision="B1")
+    rng = random.Random(0x5EED0009)
+    keys = random_keys(rng, 96)
+    for index, key in enumerate(keys[:64]):
+        scenario.command("ADD", index, key, expect="ACK")
+    scenario.command("REBUILD", expect="DONE")
+
+    # In-place and spill rules, so that the rule set kept by the clear holds every kind
+    def blocked(key):
+        return all(scenario.used_slots(key))
+
+    scenario.command("INSERT", 100, find_key(rng, lambda key: not blocked(key)), expect="ACK_TABLE")
+    scenario.command("INSERT", 101, find_key(rng, blocked), expect="ACK_SPILL")
+    scenario.command("INSERT", 102, find_key(rng, blocked), expect="ACK_SPILL")
+
+    unknown = keys[64:]
+    for key in list(scenario.installed_keys().values()) + unknown[:16]:
+        scenario.lookup(key)
+    for select in range(8):
+        scenario.command("READ", select)
+    scenario.command("READ", 8)
+
+    scenario.command("CLEAR_COUNTERS", expect="ACK")
+    for select in range(8):
+        scenario.command("READ", select)
+    scenario.command("READ", 8)
+
+    for key in scenario.installed_keys().values():
+        scenario.lookup(key, expect_hit=1)
+    for key in unknown[16:]:
+        scenario.lookup(key, expect_hit=0)
+    for select in range(8):
+        scenario.command("READ", select)
+
+    scenario.command("CLEAR_COUNTERS", expect="ACK")
+    scenario.command("CLEAR_COUNTERS", expect="ACK")
+    scenario.command("READ", 0)
+    scenario.command("READ", 7)
+    for key in scenario.installed_keys().values():
+        scenario.lookup(key, expect_hit=1)
+    for select in range(8):
+        scenario.command("READ", select)
+    return scenario
+
+
 SCENARIOS = (workload, product, dr1, duplicate, delete_repeat, peel_fail, spill)
+B1_SCENARIOS = (clear,)
 
 
 def main():
@@ -406,6 +457,14 @@ def main():
         total += commands
         statuses = ", ".join(f"{name} {count}" for name, count in sorted(scenario.statuses().items()))
         print(f"{scenario.name + '.txt':20} {commands:5} commands {len(scenario.lines) - commands:5} lookups  {statuses}")
+    # Cases of revision B1 go to their own folder, because they fail on A0 and B0.
+    (arguments.out / "b1").mkdir(exist_ok=True)
+    for build in B1_SCENARIOS:
+        scenario = build()
+        (arguments.out / "b1" / f"{scenario.name}.txt").write_text("\n".join(scenario.lines) + "\n")
+        commands = sum(line[0] == "1" for line in scenario.lines)
+        statuses = ", ".join(f"{name} {count}" for name, count in sorted(scenario.statuses().items()))
+        print(f"{'b1/' + scenario.name + '.txt':20} {commands:5} commands {len(scenario.lines) - commands:5} lookups  {statuses}")
     print(f"{'total':20} {total:5} commands")
     return 0
 

@@ -304,5 +304,49 @@ class PeelTest(unittest.TestCase):
         self.assertEqual(sorted(index for index, _ in order), [0, 1, 2])
 
 
+class CounterTest(unittest.TestCase):
+    def test_b1_stops_at_all_ones(self):
+        model = Classifier("B1")
+        model.counters[2] = bfc_model.COUNT_MASK - 1
+        model.counters[6] = bfc_model.COUNT_MASK - 1
+        for _ in range(3):
+            model.count(2, 1)
+            model.count(2, 0)
+        self.assertEqual(model.counters[2], bfc_model.COUNT_MASK)
+        self.assertEqual(model.counters[6], bfc_model.COUNT_MASK)
+
+    def test_a0_wraps(self):
+        model = Classifier("A0")
+        model.counters[1] = bfc_model.COUNT_MASK
+        model.count(1, 1)
+        self.assertEqual(model.counters[1], 0)
+
+    def test_clear_by_revision(self):
+        for revision, status in (("A0", "ERROR"), ("B0", "ERROR"), ("B1", "ACK")):
+            model = Classifier(revision)
+            model.add(5, 0x1234)
+            model.rebuild()
+            model.lookup(0x1234, 3)
+            response = model.command(bfc_model.OP_CLEAR_COUNTERS)
+            with self.subTest(revision=revision):
+                self.assertEqual(response.status, ST[status])
+                self.assertEqual(model.counters[3], 0 if status == "ACK" else 1)
+                self.assertEqual(model.lookup(0x1234), (1, 0, 5))
+
+    def test_clear_file_is_current_and_replays(self):
+        for build in gen_cases.B1_SCENARIOS:
+            scenario = build()
+            with self.subTest(scenario=scenario.name):
+                lines = (CASES / "b1" / f"{scenario.name}.txt").read_text().splitlines()
+                self.assertEqual(lines, scenario.lines)
+                self.assertEqual(check_scenario(lines, "B1"), [])
+
+    def test_clear_file_fails_without_b1(self):
+        lines = (CASES / "b1" / "clear.txt").read_text().splitlines()
+        errors = check_scenario(lines, "A0")
+        self.assertTrue(errors)
+        self.assertIn("model c6", errors[0])
+
+
 if __name__ == "__main__":
     unittest.main()

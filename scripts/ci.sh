@@ -38,7 +38,13 @@ signoff_step() {
 step model-tests python3 -m unittest discover -s model -p 'test_*.py'
 step fourstate scripts/fourstate.sh
 step check-self-tests make check-self-tests
-step signoff-top signoff_step bfc_top lock,design,bench,coverage,mutants -j 5 &
+
+# Revision B1's RTL is the frozen RTL with the ECO-1 patch, copied into the build folder.
+step b1-rtl make b1-rtl
+step counters-b1 scripts/counters_tb.sh rtl build/b1/rtl
+step counters-self-test scripts/counters_tb.sh self-test build/b1/rtl
+step signoff-top signoff_step bfc_top lock,design,bench,coverage,mutants -j 4 &
+step signoff-top-b1 signoff_step bfc_top_b1 lock,design,bench,coverage,mutants -j 3 &
 step signoff-pipe signoff_step bfc_pipe lock,design,bench,coverage,mutants -j 3 &
 step signoff-rebuild signoff_step bfc_rebuild lock,design,bench,coverage,mutants -j 3 &
 step flow make -j 2 flow-ci

@@ -6,20 +6,22 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/abstracts
 
 # SOURCES
-# The partitions are read as hardened macros only. Their RTL stays out of this list.
-PACKAGE_FILE ?= $(PROJECT_ROOT)/rtl/bfc_pkg.sv
+# The partitions are read as hardened macros only. Their RTL stays out of this list. B1 points
+# RTL_DIR at its patched copy of the RTL.
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+PACKAGE_FILE ?= $(RTL_DIR)/bfc_pkg.sv
 export VERILOG_FILES = $(PACKAGE_FILE) \
-                       $(PROJECT_ROOT)/rtl/bfc_clock_gate.sv \
-                       $(PROJECT_ROOT)/rtl/bfc_sync.sv \
-                       $(PROJECT_ROOT)/rtl/bfc_reset_sync.sv \
-                       $(PROJECT_ROOT)/rtl/bfc_spine_tap.sv \
-                       $(PROJECT_ROOT)/rtl/bfc_epoch_ctrl.sv \
-                       $(PROJECT_ROOT)/rtl/bfc_counters.sv \
-                       $(PROJECT_ROOT)/rtl/bfc_cmd_crossing.sv \
-                       $(PROJECT_ROOT)/rtl/bfc_rsp_crossing.sv \
-                       $(PROJECT_ROOT)/rtl/bfc_core_dispatch.sv \
-                       $(PROJECT_ROOT)/rtl/bfc_ring_node.sv \
-                       $(PROJECT_ROOT)/rtl/bfc_top.sv
+                       $(RTL_DIR)/bfc_clock_gate.sv \
+                       $(RTL_DIR)/bfc_sync.sv \
+                       $(RTL_DIR)/bfc_reset_sync.sv \
+                       $(RTL_DIR)/bfc_spine_tap.sv \
+                       $(RTL_DIR)/bfc_epoch_ctrl.sv \
+                       $(RTL_DIR)/bfc_counters.sv \
+                       $(RTL_DIR)/bfc_cmd_crossing.sv \
+                       $(RTL_DIR)/bfc_rsp_crossing.sv \
+                       $(RTL_DIR)/bfc_core_dispatch.sv \
+                       $(RTL_DIR)/bfc_ring_node.sv \
+                       $(RTL_DIR)/bfc_top.sv
 TOP_SDC ?= $(PROJECT_ROOT)/constraints/bfc_top.sdc
 export SDC_FILE = $(TOP_SDC)
 export SYNTH_HDL_FRONTEND = slang
