@@ -21,10 +21,12 @@ module bfc_tb;
   localparam longint REBUILD_LIMIT = 80000;
   localparam longint LOST_LIMIT = 1500;        // wait for an answer that a reset may have lost
   localparam int FIXED_RULES = 128;
-  localparam longint FIXED_CYCLES [3] = '{3595, 4164, 5022};  // DONE counts of the fixed rebuilds, recorded
+  localparam longint FIXED_CYCLES [5] = '{3595, 4164, 5022, 4615, 4294};  // DONE counts of the fixed rebuilds, recorded
+  localparam logic [7:0] CLEAR_COUNTERS = 8'h07;  // revision B1 only; ERROR before it
+  localparam longint COUNT_MAX = 64'hffff_ffff_ffff;
 
   typedef enum logic [1:0] {FREE, STAGED, IN_TABLE, IN_SPILL} rule_state_t;
-  typedef enum int {PIPE_IDLE, PIPE_RANDOM, PIPE_ONE_KEY} pipe_mode_t;
+  typedef enum int {PIPE_IDLE, PIPE_RANDOM, PIPE_ONE_KEY, PIPE_BANKS} pipe_mode_t;
 
   typedef struct {
     logic [KEY_W-1:0] key;
@@ -81,6 +83,7 @@ module bfc_tb;
   real clk_period = 0.9259;
   int errors = 0;
   bit trace = 1'b0;
+  bit revision_b1 = 1'b0;                      // saturating counters and CLEAR_COUNTERS
   longint cycle = 0;
   longint ring_cycle = 0;
 
@@ -448,8 +451,20 @@ module bfc_tb;
   longint lookups_done = 0;
   int latency_worst = 0;
 
+  // A CLEAR lands between its send and its answer, so a counter then holds the results counted since some
+  // point between cleared_low and cleared_high.
+  longint cleared_low [8] = '{default: 0};
+  longint cleared_high [8] = '{default: 0};
+  longint clear_sent [8] = '{default: 0};
+
   function automatic longint counter_value(int select);
     return select < 4 ? hits[select] : misses[select - 4];
+  endfunction
+
+  function automatic longint counter_limit(longint value);
+    if (value < 0) return 0;
+    if (revision_b1) return value > COUNT_MAX ? COUNT_MAX : value;
+    return value & COUNT_MAX;
   endfunction
 
   // CORE SIDE STATE
@@ -463,6 +478,12 @@ module bfc_tb;
   pipe_mode_t pipe_mode [4] = '{default: PIPE_IDLE};
   int idle_percent = 0;
   logic [KEY_W-1:0] one_key [4] = '{default: '0};
+  logic [KEY_W-1:0] bank_key [4] = '{default: '0};  // one installed rule in each bank
+  logic [15:0] bank_draw [4] = '{default: '0};
+  int bank_left [4] = '{default: 0};
+  int bank_run [4] = '{default: 0};
+  bit bank_burst [4] = '{default: 1'b0};
+  int bank_run_mask = 0;
   lookup_t pending [4][$];
   lookup_t directed [4][$];
   int directed_open = 0;
@@ -507,6 +528,10 @@ module bfc_tb;
       hits[p] = 0;
       misses[p] = 0;
       stalls[p] = 0;
+    end
+    foreach (cleared_low[s]) begin
+      cleared_low[s] = 0;
+      cleared_high[s] = 0;
     end
   endfunction
 
@@ -646,6 +671,18 @@ module bfc_tb;
         end else if (core_judged && pipe_mode[p] == PIPE_ONE_KEY) begin
           key_valid[p] <= 1'b1;
           key_data[p] <= one_key[p];
+        end else if (core_judged && pipe_mode[p] == PIPE_BANKS) begin
+          if (bank_left[p] == 0) begin
+            bank_draw[p] ^= bank_draw[p] << 7;
+            bank_draw[p] ^= bank_draw[p] >> 9;
+            bank_draw[p] ^= bank_draw[p] << 8;
+            bank_burst[p] = !bank_burst[p];
+            bank_left[p] = bank_burst[p] ? 2 + int'(bank_draw[p][0]) : 8 + int'(bank_draw[p][6:4]);
+            if (!bank_burst[p]) bank_run[p] = int'(bank_draw[p][9:8]) & bank_run_mask;
+          end
+          bank_left[p]--;
+          key_valid[p] <= 1'b1;
+          key_data[p] <= bank_key[bank_burst[p] ? (bank_run[p] + 1 + bank_left[p] % 3) % 4 : bank_run[p]];
         end else begin
           key_valid[p] <= 1'b0;
           key_data[p] <= random_key();
@@ -912,7 +949,7 @@ module bfc_tb;
     command.op = words[0][23:16];
     command.seq = answered ? take_seq() : QUIET_SEQ | 8'($urandom_range(15));
     words[0][15:8] = command.seq;
-    command.expect_error = 1'b1;
+    command.expect_error = !(revision_b1 && words.size() == 1 && words[0][23:16] == CLEAR_COUNTERS && words[0][7:0] == 8'd1);
     command.frame = new;
     command.frame.words = words;
     command.frame.send_words = words.size();
@@ -955,6 +992,7 @@ module bfc_tb;
     command.rules = valid_rules();
     if (command.op == OP_REBUILD && !command.expect_error) command.predicted = rebuild_status();
     if (command.op == OP_READ) command.count_low = counter_value(command.arg < 8 ? int'(command.arg) : 0);
+    if (command.op == CLEAR_COUNTERS) foreach (clear_sent[s]) clear_sent[s] = counter_value(s);
     model_begin(command);
     if (command.seq < QUIET_SEQ) outstanding[command.seq] = command;
     tx_queue.push_back(command.frame);
@@ -979,6 +1017,8 @@ module bfc_tb;
 
   function automatic void check_read(Command command);
     longint value;
+    longint low;
+    longint high;
     logic [31:0] word;
     if (command.status != ST_DATA) begin
       expect_status(command, ST_DATA);
@@ -986,9 +1026,10 @@ module bfc_tb;
     end
     if (command.arg < 8) begin
       value = {command.data[1][15:0], command.data[0]};
-      if (command.data[1][31:16] != 0 || value < command.count_low || value > counter_value(int'(command.arg))) begin
-        error($sformatf("READ %0d gave %0d, the bench counted %0d to %0d", command.arg, value, command.count_low,
-                        counter_value(int'(command.arg))));
+      low = counter_limit(command.count_low - cleared_high[command.arg]);
+      high = counter_limit(counter_value(int'(command.arg)) - cleared_low[command.arg]);
+      if (command.data[1][31:16] != 0 || value < low || value > high) begin
+        error($sformatf("READ %0d gave %0d, the bench counted %0d to %0d", command.arg, value, low, high));
       end
     end else begin
       word = {23'b0, 1'b0, epoch, 2'b0, 5'(spill_used)};
@@ -1089,6 +1130,16 @@ module bfc_tb;
 
       OP_READ: check_read(command);
 
+      CLEAR_COUNTERS: begin
+        expect_status(command, revision_b1 ? ST_ACK : ST_ERROR);
+        if (revision_b1 && command.status == ST_ACK) begin
+          foreach (cleared_low[s]) begin
+            cleared_low[s] = clear_sent[s];
+            cleared_high[s] = counter_value(s);
+          end
+        end
+      end
+
       default: expect_status(command, ST_ERROR);
     endcase
   endfunction
@@ -1111,7 +1162,7 @@ module bfc_tb;
       expect_status(command, ST_ERROR);
     end else begin
       apply_response(command);
-      if (command.op != OP_READ && command.status != ST_BUSY) engine_may_run = 1'b0;
+      if (!(command.op inside {OP_READ, CLEAR_COUNTERS}) && command.status != ST_BUSY) engine_may_run = 1'b0;
     end
     foreach (command.touched[i]) begin
       if (command.lost) begin
@@ -1929,6 +1980,58 @@ module bfc_tb;
     for (int p = 0; p < 4; p++) one_key[p] = fixed_key(98);
     for (int i = 0; i < FIXED_RULES / 2; i++) exchange(OP_ADD, first_free_in_bank(3), fixed_key(2000 + i), probe);
     fixed_count(2);
+
+    mixed_banks(3, 0, 3);
+    mixed_banks(4, 3, 2);
+    sweep();
+  endtask
+
+  // Runs of 8 to 15 lookups on one bank, each followed by two or three on the other banks, leave words of
+  // several banks waiting in a queue while its head is written. Every lookup hits one of four rules, one per
+  // bank, so the bank that L5 reads in each cycle is known.
+  task automatic mixed_banks(int step, int run_mask, int split);
+    Command probe;
+    longint previous;
+    longint deadline;
+    drain_lookups();
+    pulse_reset(1'b1, 1'b0, RESET_CYCLES);
+    wait_walk();
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_key[bank] = fixed_key(4000 + bank);
+      exchange(OP_ADD, 256 * bank + 7, bank_key[bank], probe);
+    end
+    exchange(OP_REBUILD, 0, '0, probe);
+    expect_status(probe, ST_DONE);
+
+    for (int p = 0; p < 4; p++) begin
+      one_key[p] = bank_key[0];
+      pipe_mode[p] = PIPE_ONE_KEY;
+    end
+    for (int i = 0; i < 2 * FIXED_RULES; i++) begin
+      exchange(OP_ADD, first_free_in_bank(i % split == 0 ? 1 + i / split % 3 : 0), fixed_key(3000 + i), probe);
+    end
+
+    // The patterns start at the first forced bubble on pipe 0, which the engine's own schedule places, so
+    // that the count does not depend on how the ring and core clocks line up.
+    previous = stalls[0];
+    probe = new_command(OP_REBUILD, 0, '0);
+    command_start(probe);
+    deadline = cycle + REBUILD_LIMIT;
+    while (stalls[0] == previous && cycle < deadline) @(negedge clk);
+    if (stalls[0] == previous) error("no forced bubble on pipe 0 during the rebuild");
+    bank_run_mask = run_mask;
+    for (int p = 0; p < 4; p++) begin
+      bank_draw[p] = 16'd1054 + 16'(p);
+      bank_left[p] = 0;
+      bank_burst[p] = 1'b0;
+      pipe_mode[p] = PIPE_BANKS;
+    end
+    command_finish(probe);
+    expect_status(probe, ST_DONE);
+    $display("one_bank: fixed rebuild %0d took %0d cycles, %0d recorded", step, probe.data[0], FIXED_CYCLES[step]);
+    if (probe.status == ST_DONE && probe.data[0] != FIXED_CYCLES[step]) begin
+      error($sformatf("fixed rebuild %0d took %0d cycles, not the recorded %0d", step, probe.data[0], FIXED_CYCLES[step]));
+    end
     sweep();
   endtask
 
@@ -2046,6 +2149,71 @@ module bfc_tb;
     sweep();
   endtask
 
+  // RUN: CLEAR COUNTERS
+  // The case file runs with idle pipes, so that its counter values are exact. Then CLEAR_COUNTERS runs
+  // under full traffic, and a malformed CLEAR is refused.
+  task automatic run_clear();
+    Command probe;
+    start_run();
+    play_case("b1/clear", 0);
+    set_traffic(PIPE_RANDOM);
+    insert_rules(200, 6, 13);
+    repeat (300) @(posedge clk);
+    for (int select = 0; select < 8; select++) exchange(OP_READ, select, '0, probe);
+    exchange(CLEAR_COUNTERS, 0, '0, probe);
+    for (int select = 0; select < 8; select++) exchange(OP_READ, select, '0, probe);
+    repeat (400) @(posedge clk);
+    exchange(OP_READ, 0, '0, probe);
+    command_finish_raw('{{NODE_ID, CLEAR_COUNTERS, 8'h00, 8'd2}, 32'd0}, 1'b1);
+    exchange(OP_READ, STATUS_SELECT, '0, probe);
+    sweep();
+  endtask
+
+  // RUN: CLEAR REFUSED
+  // After a ring reset during a REBUILD the engine still runs a command whose answer is lost, so the core
+  // answers CLEAR_COUNTERS with BUSY, and that CLEAR must leave every counter as it was. The REBUILD fails on
+  // two staged rules with one key, so the rule set stays as the bench has it whether or not it is answered.
+  task automatic run_clear_busy();
+    Command running;
+    Command refused;
+    Command probe;
+    logic [KEY_W-1:0] key;
+    if (!revision_b1) error("clear_busy needs +revision=B1");
+    start_run();
+    set_traffic(PIPE_RANDOM);
+    insert_rules(40, 12, 53);
+    repeat (400) @(posedge clk);
+    drain_lookups();
+    for (int select = 0; select < 8; select++) begin
+      if (counter_value(select) == 0) error($sformatf("counter %0d is zero before the CLEAR, so a clear cannot show", select));
+    end
+
+    key = random_key();
+    exchange(OP_ADD, 1000, key, probe);
+    exchange(OP_ADD, 1001, key, probe);
+    running = new_command(OP_REBUILD, 0, '0);
+    running.may_lose = 1'b1;
+    command_start(running);
+    while (!running.frame.sent) @(posedge ring_clk);
+    wait_ring_cycles(4);
+    pulse_reset(1'b0, 1'b1, RESET_CYCLES);
+    wait_ring_cycles(4);
+
+    refused = new_command(CLEAR_COUNTERS, 0, '0);
+    refused.busy_ok = 1'b1;
+    command_start(refused);
+    command_finish(refused);
+    expect_status(refused, ST_BUSY);
+    for (int select = 0; select < 8; select++) exchange(OP_READ, select, '0, probe);
+
+    // the host repeats the REBUILD, which fails on the same pair
+    command_finish(running);
+    exchange(OP_REBUILD, 0, '0, probe);
+    expect_status(probe, ST_DUPLICATE);
+    exchange(CLEAR_COUNTERS, 0, '0, probe);
+    sweep();
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     Command probe;
@@ -2076,6 +2244,7 @@ module bfc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_dir));
     trace = $test$plusargs("trace");
+    revision_b1 = $test$plusargs("revision=B1");
     check_hash_vectors();
 
     case (test_name)
@@ -2088,6 +2257,8 @@ module bfc_tb;
       "core_reset": run_core_reset();
       "one_bank": run_one_bank();
       "resets": run_resets();
+      "clear": run_clear();
+      "clear_busy": run_clear_busy();
       default: begin
         error({"unknown test ", test_name});
         start_run();
