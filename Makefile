@@ -244,36 +244,48 @@ signoff-b0-bfc_top: b0-bfc_top signoff-b0-bfc_pipe signoff-b0-bfc_rebuild
 	grep -q '"verdict"' $(BUILD)/signoff/bfc_top_b0/report.json
 
 signoff-b0: signoff-b0-bfc_top
-signoff-runs: signoff-bfc_top signoff-b0
+
+# B1's run reads B0's partition runs, since B1 keeps B0's partitions.
+.PHONY: signoff-b1 signoff-b1-bfc_top
+signoff-b1-bfc_top: b1-bfc_top signoff-b0-bfc_pipe signoff-b0-bfc_rebuild
+	signoff run signoff/bfc_top_b1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/bfc_top_b1 || true
+	grep -q '"verdict"' $(BUILD)/signoff/bfc_top_b1/report.json
+
+signoff-b1: signoff-b1-bfc_top
+signoff-runs: signoff-bfc_top signoff-b0 signoff-b1
 
 # RELEASE RUNS
 # The command refuses --release beside --record, and a release compares its figures with the record,
 # so each configuration's release run follows its own recorded run, into build/release/NAME.
-SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix _b0,$(LEVELS))
+SIGNOFF_CONFIGS := $(LEVELS) $(addsuffix _b0,$(LEVELS)) bfc_top_b1
 RELEASE_RUNS := $(addprefix release-,$(SIGNOFF_CONFIGS))
 .PHONY: release-runs $(RELEASE_RUNS)
 $(addprefix release-,$(LEVELS)): release-%: signoff-%
 $(addprefix release-,$(addsuffix _b0,$(LEVELS))): release-%_b0: signoff-b0-%
+release-bfc_top_b1: signoff-b1-bfc_top
 $(RELEASE_RUNS):
 	signoff run signoff/$(@:release-%=%).toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/release/$(@:release-%=%) || true
 	grep -q '"verdict"' $(BUILD)/release/$(@:release-%=%)/report.json
 release-runs: $(RELEASE_RUNS)
 
 # THE WHOLE SIGN-OFF
-# Every level of A0 from make and of B0 through its ECO scripts, a recorded whole run of each
-# configuration, then its release run, the project's own checks of both revisions once their runs
-# are in, and the hand-off views. The last step lists every verdict and fails unless all are PASS.
-.PHONY: signoff-checks-a0 signoff-checks-b0 signoff-handoff signoff-verdicts
+# Every level of A0 from make, of B0 through its ECO scripts and B1's top through its metal-only stage,
+# a recorded whole run of each configuration, then its release run, the project's own checks of each
+# revision once its runs are in, and the hand-off views. The last step lists every verdict and fails unless all are PASS.
+.PHONY: signoff-checks-a0 signoff-checks-b0 signoff-checks-b1 signoff-handoff signoff-verdicts
 signoff-checks-a0: signoff-bfc_top
 	$(MAKE) --no-print-directory project-checks
 
 signoff-checks-b0: signoff-bfc_top signoff-b0-bfc_top
 	$(MAKE) --no-print-directory project-checks-b0
 
+signoff-checks-b1: signoff-b1-bfc_top
+	$(MAKE) --no-print-directory project-checks-b1
+
 signoff-handoff: signoff-bfc_top signoff-b0-bfc_top
 	$(MAKE) --no-print-directory handoff
 
-signoff-verdicts: release-runs signoff-checks-a0 signoff-checks-b0 signoff-handoff
+signoff-verdicts: release-runs signoff-checks-a0 signoff-checks-b0 signoff-checks-b1 signoff-handoff
 	python3 scripts/signoff_verdicts.py $(addprefix $(BUILD)/signoff/,$(SIGNOFF_CONFIGS)) \
 	  $(addprefix $(BUILD)/release/,$(SIGNOFF_CONFIGS))
 

@@ -743,15 +743,18 @@ commands are unchanged.
   lookahead is full_q[0] as it will be, full_q[1], full_q[2] and segment 3 all ones, because only a step
   of segment 0 can reach all ones. The decision is registered one step ahead in valid_q, and the step
   path gains no gate.
-* Clear. The dispatch decodes CLEAR_COUNTERS when no walk and no engine command is running, answers ACK at
-  once, as it answers a status READ, and registers a one-cycle pulse (counters_clear). The pulse is ANDed
-  into the head of the counters' reset chain, so pipe p's counters clear p + 1 cycles after it, as after a
-  core reset, and no other part of the core sees it.
+* Clear. The dispatch decodes CLEAR_COUNTERS when no walk and no engine command is running and registers a
+  one-cycle pulse (counters_clear). The ACK is loaded into the response crossing from that pulse, one cycle
+  after the decode, so that the decode stays off the path to the crossing's load enable. No other answer
+  can be due in that cycle. The pulse is ANDed into the head of the counters' reset chain, so pipe p's
+  counters clear p + 1 cycles after it, as after a core reset, and no other part of the core sees it.
 * Opcode check. The ring node accepts 8'h07 with length 1 and passes it to the crossing like any other
   command.
 
 The hand patch (eco/b1/bfc_top.tcl) builds the same logic from the spare types of the top's groups and
-refers to registers, clock gates and partition pins only. Synthesis merged pipe 0's counter reset flop
+refers to registers, clock gates and partition pins, and to the two gates that drive the load enable and
+send_q, which it finds from those pins. The pulse is ANDed into the dispatch's term for no answer due,
+which both of those gates read. Synthesis merged pipe 0's counter reset flop
 with rebuild_rst_n_q, since both took core_rst_n, so the patch gives the counters a spare flop of their
 own and leaves rebuild_rst_n_q to the engine. The frame check reads frame_op_q[1] through a gate that
 shows opcode 7 as REBUILD's 5, whose frame also has the header alone. That flop's hold path reads the
@@ -765,13 +768,13 @@ successor stays on the register, so B1 keeps every chain as it was.
    * - Place
      - Cells
    * - counters of each pipe
-     - 14: 8 NOR4, 2 AND4, 1 AND2, 1 AOI22, 1 INV, 1 BUF
+     - 14: 8 NOR4, 2 AND4, 1 AND2, 1 AOI22, 1 INVx1, 1 BUFx2
    * - counter reset head, beside rebuild_rst_n_q
-     - 4: 1 scan flop, 1 AND2, 1 BUF, 1 INVx3
+     - 4: 1 scan flop, 1 AND2, 1 BUFx2, 1 INVx2
    * - core dispatch and response crossing
-     - 14: 1 scan flop, 1 NOR4, 1 NAND4, 4 AND2, 3 NOR2, 1 AOI22, 3 INV
+     - 12: 1 scan flop, 1 NOR4, 1 NAND4, 4 AND2, 1 NOR2, 2 INVx1, 2 BUFx3
    * - ring node
-     - 11: 1 NOR4, 4 AND4, 2 NAND4, 1 AOI22, 1 NOR2, 1 NAND2, 1 INV
+     - 11: 1 NOR4, 4 AND4, 2 NAND4, 1 AOI22, 1 NOR2, 1 NAND2, 1 INVx1
 
 Verification
 ------------

@@ -99,7 +99,7 @@ run_system() {
     echo "COUNTERS FAIL: verilator did not build the system bench on $rtl, see $dir/build.log"
     return 1
   fi
-  for test in clear ring; do
+  for test in clear clear_busy ring; do
     "$dir/obj/bfc_tb" +verilator+seed+1 +test=$test +revision=B1 +period_ns=0.8889 > "$dir/$test.log" 2>&1
     echo "system bench $test, revision B1: $(verdict "$dir/$test.log")"
     verdict "$dir/$test.log" > /dev/null || failed=1
@@ -108,13 +108,38 @@ run_system() {
 }
 
 # SELF-TEST
-# The frozen RTL wraps at all ones, and a B1 copy whose saturation tests segment 3 against 12'hffe stops one
-# segment early. The unit bench must fail on both, and a build error does not count as a failure found.
+# The frozen RTL wraps at all ones, and each mutant of B1's saturation term stops a count short of all ones.
+# The unit bench must fail on every one, at the count where it stops. A mutant that cannot be planted, or a
+# build error, fails the self-test.
+self_test_mutant() {
+  local rtl=$1
+  local dir=$2
+  local name=$3
+  local change=$4
+  local stop=$5
+  rm -rf "${dir:?}/$name"
+  mkdir -p "$dir/$name"
+  cp "$rtl"/*.sv "$dir/$name/" 2>/dev/null
+  perl -0pi -e "$change" "$dir/$name/bfc_counters.sv" 2>/dev/null
+  if [ ! -s "$rtl/bfc_counters.sv" ] || cmp -s "$rtl/bfc_counters.sv" "$dir/$name/bfc_counters.sv"; then
+    echo "COUNTERS SELF-TEST FAIL: mutant $name could not be planted in $rtl/bfc_counters.sv"
+    return 1
+  fi
+  run_rtl "$dir/$name" "$dir/${name}_run" > "$dir/$name.txt" 2>&1
+  if grep -q " reads $stop" "$dir/${name}_run/run.log" 2>/dev/null && ! verdict "$dir/${name}_run/run.log" > /dev/null; then
+    echo "COUNTERS SELF-TEST PASS: mutant $name stops at $stop and fails"
+  else
+    echo "COUNTERS SELF-TEST FAIL: mutant $name was not caught, see $dir/$name.txt"
+    return 1
+  fi
+}
+
 self_test() {
   local rtl=$1
   local dir=$2
   local status=0
-  mkdir -p "$dir/mutant"
+  local term='saturated_next\[c\]\s*=[^;]*?'
+  mkdir -p "$dir"
   run_rtl rtl "$dir/wrapping" > "$dir/wrapping.txt" 2>&1
   if grep -q 'stopped at all ones: .* reads' "$dir/wrapping/run.log" 2>/dev/null && ! verdict "$dir/wrapping/run.log" > /dev/null; then
     echo "COUNTERS SELF-TEST PASS: the wrapping counters of rtl/ fail at all ones"
@@ -123,20 +148,14 @@ self_test() {
     status=1
   fi
 
-  cp "$rtl"/*.sv "$dir/mutant/" 2>/dev/null
-  perl -pi -e "s/segment_q\[3\](\s*)==(\s*)12'hfff/segment_q[3]\1==\2 12'hffe/g" "$dir/mutant/bfc_counters.sv" 2>/dev/null
-  perl -pi -e "s/&segment_q\[3\]/(segment_q[3] == 12'hffe)/g" "$dir/mutant/bfc_counters.sv" 2>/dev/null
-  if [ ! -s "$rtl/bfc_counters.sv" ] || cmp -s "$rtl/bfc_counters.sv" "$dir/mutant/bfc_counters.sv"; then
-    echo "COUNTERS SELF-TEST FAIL: no all-ones test of segment 3 in $rtl/bfc_counters.sv, so no mutant was planted"
-    return 1
-  fi
-  run_rtl "$dir/mutant" "$dir/mutant_run" > "$dir/mutant.txt" 2>&1
-  if grep -q ' reads ffefffffffff' "$dir/mutant_run/run.log" 2>/dev/null && ! verdict "$dir/mutant_run/run.log" > /dev/null; then
-    echo "COUNTERS SELF-TEST PASS: the segment-3 mutant stops at ffefffffffff and fails"
-  else
-    echo "COUNTERS SELF-TEST FAIL: the segment-3 mutant was not caught, see $dir/mutant.txt"
-    status=1
-  fi
+  # saturation mutants
+  self_test_mutant "$rtl" "$dir" segment3_ffe \
+    "s/segment_q\[3\](\s*)==(\s*)12'hfff/segment_q[3]\1==\2 12'hffe/g; s/&segment_q\[3\]/(segment_q[3] == 12'hffe)/g" \
+    ffefffffffff || status=1
+  self_test_mutant "$rtl" "$dir" no_full2 "s/($term)\s*&&\s*full_q\[2\]/\1/s" fffffeffffff || status=1
+  self_test_mutant "$rtl" "$dir" no_full1 "s/($term)\s*&&\s*full_q\[1\]/\1/s" ffffffffefff || status=1
+  self_test_mutant "$rtl" "$dir" segment3_low_bits "s/($term)&segment_q\[3\]/\1&segment_q[3][10:0]/s" 7fffffffffff \
+    || status=1
   return $status
 }
 

@@ -3,6 +3,8 @@ set -u
 
 cd "$(dirname "$0")/.."
 out=${FOURSTATE_OUT:-build/fourstate}
+# Revision B1 runs on its patched copy of the RTL.
+rtl=${FOURSTATE_RTL:-rtl}
 
 # SELF-TEST
 # A scratch copy of the pipe loses the reset of its zero walk, and the check must then find unknown
@@ -36,11 +38,11 @@ fi
 mkdir -p "$out"
 
 # SOURCES
-packages=(rtl/bfc_pkg.sv rtl/bfc_rebuild_pkg.sv)
+packages=("$rtl/bfc_pkg.sv" "$rtl/bfc_rebuild_pkg.sv")
 modules=()
-for file in rtl/*.sv; do
-  case "$file" in
-    rtl/bfc_pkg.sv | rtl/bfc_rebuild_pkg.sv) continue ;;
+for file in "$rtl"/*.sv; do
+  case "$(basename "$file")" in
+    bfc_pkg.sv | bfc_rebuild_pkg.sv) continue ;;
   esac
   for replacement in "${replacements[@]}"; do
     if [ "$(basename "$replacement")" = "$(basename "$file")" ]; then

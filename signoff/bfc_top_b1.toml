@@ -6,7 +6,7 @@ power.workload = "test=workload +period_ns=0.8889 +revision=B1"
 # B1 is B0's routed top with ECO-1 connected in spare cells by metal and vias alone. Its reference
 # is the frozen RTL with the patch under eco/b1, synthesized.
 [files]
-synth = "build/b1/bfc_top/synth/1_2_yosys.v"
+synth = "build/b1/synth/1_2_yosys.v"
 odb = "build/b1/bfc_top/8_route.odb"
 gds = "build/b1/bfc_top/8_route.gds"
 

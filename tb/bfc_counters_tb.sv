@@ -315,6 +315,17 @@ module bfc_counters_tb;
     check_all("at 2^48 - 3");
   endtask
 
+  // Each start is all ones but for one segment, so a saturation term that leaves that segment out stops the
+  // count there instead of carrying.
+  task automatic carry_near_all_ones();
+    logic [47:0] starts [4] = '{48'hfff_fff_ffe_ffc, 48'hfff_ffe_fff_ffc, 48'hffe_fff_fff_ffc, 48'h7ff_fff_fff_ffc};
+    foreach (starts[i]) begin
+      preload('1, starts[i], 1'b0);
+      pattern(8, 32'h5a, 32'h3c, 32'hc3, 32'ha5);
+      check_all($sformatf("carry from %h", starts[i]));
+    end
+  endtask
+
   initial begin
     idle(RESET_CYCLES);
     core_reset();
@@ -322,6 +333,9 @@ module bfc_counters_tb;
 
     random_results(40, 70);
     check_all("counting from zero");
+
+    // one segment short of all ones
+    carry_near_all_ones();
 
     // back to back across all ones
     approach_all_ones();

@@ -29,6 +29,39 @@ proc gate {kind near output inputs} {
   return $net
 }
 
+# REPEATERS
+# A net that runs more than about 80 um along the strip takes buffers from the groups on its way, one
+# for every 80 um, or its slew passes the library's limit. Points are in microns.
+proc repeat {net from to name} {
+  global cell_suffix
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / 80.0)}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set x [expr {$x0 + ($x1 - $x0) * $k / double($count + 1)}]
+    set y [expr {$y0 + ($y1 - $y0) * $k / double($count + 1)}]
+    set cell [eco_spare_at BUFx3$cell_suffix $x $y]
+    eco_connect $cell A $net
+    set net [eco_net eco1_${name}_$k]
+    eco_connect $cell Y $net
+  }
+  return $net
+}
+
+proc inst_point {name} {
+  set block [ord::get_db_block]
+  set box [[$block findInst $name] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc pin_point {name pin} {
+  set block [ord::get_db_block]
+  set box [[[$block findInst $name] findITerm $pin] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 # SCAN SUCCESSORS
 # Where a register's output is split from the loads it had, the next flop of its scan chain must stay
 # on the register: an SI pin on the net, or a hold buffer that leads only to SI pins.
@@ -65,7 +98,8 @@ proc move_scan_loads {from to} {
 }
 
 # CLEAR_COUNTERS IN THE DISPATCH
-# start_clear is a valid command with opcode 7 while no walk and no engine command is running.
+# start_clear is a valid command with opcode 7 while no walk and no engine command is running. Its
+# loads are the dispatch's own flops, so the decode and the NAND stay beside them.
 set dispatch u_core_dispatch
 set walk [register $dispatch.walk_q]
 set pending [register $dispatch.engine_pending_q]
@@ -73,42 +107,61 @@ set inputs [dict create A [eco_pin_net [register u_cmd_crossing.core_valid] QN]]
 foreach pin {B C D} bit {0 1 2} {
   dict set inputs $pin [eco_pin_net [register u_cmd_crossing.core_op\[$bit\]] QN]
 }
-# The decode sits at the core_op flops, whose QN also start the load gate's ENA path.
-set clear_command [gate NOR4xp25 [register u_cmd_crossing.core_op\[1\]] clear_command $inputs]
-set start_clear_n [gate NAND4xp25 $walk start_clear_n [dict create A $clear_command B [eco_pin_net $walk QN] \
+set clear_command [gate NOR4xp25 $walk clear_command $inputs]
+set start_clear_nand [gate NAND4xp25 $walk start_clear_nand [dict create A $clear_command B [eco_pin_net $walk QN] \
   C [eco_pin_net $pending QN] D $clear_command]]
-set start_clear [gate INVx1 $walk start_clear [dict create A $start_clear_n]]
+set start_clear_n [gate BUFx3 $walk start_clear_n [dict create A $start_clear_nand]]
 
-# A CLEAR starts no engine command and leaves nothing wanted. Its answer takes the default status
-# BUSY (8'hc0) with bit 6 cleared, which is ACK (8'h80).
-foreach name [list $dispatch.engine_cmd_valid $dispatch.engine_pending_q $dispatch.wanted_q u_rsp_crossing.held_status_q\[6\]] {
+# A CLEAR starts no engine command and leaves nothing wanted.
+foreach name [list $dispatch.engine_cmd_valid $dispatch.engine_pending_q $dispatch.wanted_q] {
   set flop [register $name]
-  set next [gate AND2x2 $flop [string map {. _ [ _ ] {}} $name]_next [dict create A [eco_pin_net $flop D] B $start_clear_n]]
+  set next [gate AND2x2 $walk [string map {. _ [ _ ] {}} $name]_next [dict create A [eco_pin_net $flop D] B $start_clear_n]]
   eco_connect $flop D $next
 }
 
+set start_clear [gate INVx1 $walk start_clear [dict create A $start_clear_n]]
 set clear [eco_spare SDFHx1$cell_suffix $walk]
 eco_connect $clear D $start_clear
+set clear_n [eco_pin_net $clear QN]
 
-# ANSWER LOAD
-# The response crossing loads its holding register and toggles for a CLEAR as for any answer. The OR
-# goes after answer_load at the load gate's ENA, since the gate's SE stays on scan_en.
+# The counter reset head is about 240 um east, beyond what the flop's QN can drive, so that branch
+# leaves the dispatch through a buffer of its own.
+set clear_east [gate BUFx3 $walk clear_n_east [dict create A $clear_n]]
+
+# ANSWER FROM THE PULSE
+# The load gate's ENA and send_q's D are NORs of a reset and the dispatch's idle term (no answer due).
+# The pulse is ANDed into that term, so the CLEAR is answered a cycle after its decode, and the
+# holding register loads and the toggle flips as for any answer.
 set load_gate [register u_rsp_crossing.u_load_gate.u_icg]
 set send [register u_rsp_crossing.send_q]
-set ring_reset_n [eco_pin_net [register u_ring_reset_to_core.q] QN]
-set core_reset_n [eco_pin_net [register u_core_reset_sync.rst_n_out] QN]
-set clear_answer [gate NOR2xp33 $load_gate clear_answer [dict create A $start_clear_n B $ring_reset_n]]
-set load_n [gate NOR2xp33 $load_gate answer_load_n [dict create A [eco_pin_net $load_gate ENA] B $clear_answer]]
-set load [gate INVx1 $load_gate answer_load [dict create A $load_n]]
-eco_connect $load_gate ENA $load
+set ring_reset [eco_pin_net [register u_ring_reset_to_core.q] QN]
+set load_driver [[[[[ord::get_db_block] findNet [eco_pin_net $load_gate ENA]] getFirstOutput] getInst] getName]
+set send_driver [[[[[ord::get_db_block] findNet [eco_pin_net $send D]] getFirstOutput] getInst] getName]
+set idle_pins {}
+foreach driver [list $load_driver $send_driver] {
+  foreach pin {A B} {
+    set net [eco_pin_net $driver $pin]
+    if {[string match NOR2* [[[[ord::get_db_block] findInst $driver] getMaster] getName]] && $net ne $ring_reset &&
+        [llength [[[ord::get_db_block] findNet $net] getITerms]] == 3} {
+      dict lappend idle_pins $net $driver $pin
+    }
+  }
+}
+if {[dict size $idle_pins] != 1 || [llength [lindex $idle_pins 1]] != 4} {
+  utl::error FLW 112 "eco-1: no idle term shared by $load_driver and $send_driver ($idle_pins)"
+}
+set idle [lindex $idle_pins 0]
+set answer_idle [gate AND2x2 $load_driver answer_idle [dict create A $idle B $clear_n]]
+foreach {driver pin} [lindex $idle_pins 1] {
+  eco_connect $driver $pin $answer_idle
+}
 
-# send_q's D already holds answer_load with neither domain in reset, and the CLEAR is ORed in after
-# it, which adds no load to answer_load.
-set running [gate NOR2xp33 $send core_running [dict create A $core_reset_n B $ring_reset_n]]
-set send_d [eco_pin_net $send D]
-set send_n [gate AOI22xp5 $send send_next_n [dict create A1 $send_d A2 $send_d B1 $clear_answer B2 $running]]
-set send_next [gate INVx1 $send send_next [dict create A $send_n]]
-eco_connect $send D $send_next
+# held_status_q[6] is clocked only with an answer. The CLEAR's ACK (8'h80) is the default BUSY (8'hc0)
+# with bit 6 cleared, so bit 6 keeps its D while another answer is due and is 0 otherwise.
+set held [register u_rsp_crossing.held_status_q\[6\]]
+set status_n [gate INVx1 $held held_status6_n [dict create A [eco_pin_net $held D]]]
+set status_next [gate NOR2xp33 $held held_status6_next [dict create A $status_n B $idle]]
+eco_connect $held D $status_next
 
 # COUNTER RESET HEAD
 # Synthesis merged pipe 0's counter reset flop into rebuild_rst_n_q, which drives the engine's
@@ -120,11 +173,13 @@ set engine_reset_q [eco_net eco1_engine_reset]
 eco_connect $engine_reset QN $engine_reset_q
 move_scan_loads $counter_reset $engine_reset_q
 set engine_rst_n [gate INVx2 $engine_reset engine_rst_n [dict create A $engine_reset_q]]
+set engine_rst_n [repeat $engine_rst_n [inst_point $engine_reset] [pin_point u_rebuild rst_n] engine_rst_n]
 eco_connect u_rebuild rst_n $engine_rst_n
 
+set clear_east [repeat $clear_east [inst_point $walk] [inst_point $engine_reset] clear_east]
 set head [eco_spare SDFHx1$cell_suffix $engine_reset]
 set head_next [gate AND2x2 $engine_reset counter_reset_next [dict create A [eco_pin_net $engine_reset D] \
-  B [eco_pin_net $clear QN]]]
+  B $clear_east]]
 eco_connect $head D $head_next
 set head_drive [eco_spare BUFx2$cell_suffix $engine_reset]
 eco_connect $head_drive A [eco_pin_net $head QN]

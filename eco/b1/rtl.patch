@@ -52,7 +52,7 @@
          wanted_q <= 1'b0;
        end
      end
-@@ -127,6 +135,7 @@
+@@ -127,9 +135,12 @@
      if (start_read) begin
        read_select <= command_select[2:0];
      end
@@ -60,11 +60,16 @@
    end
  
    // ANSWER
-@@ -148,6 +157,9 @@
++  // CLEAR_COUNTERS is answered from its registered pulse, a cycle after the decode, so that the decode
++  // stays off the answer's load enable. No other answer can be due in that cycle.
+   always_comb begin
+     answer_load = 1'b0;
+     answer_status = ST_BUSY;
+@@ -148,6 +159,9 @@
        answer_load = ring_rst_n;
        answer_status = ST_DATA;
        answer_data = read_return_data;
-+    end else if (start_clear) begin
++    end else if (counters_clear) begin
 +      answer_load = ring_rst_n;
 +      answer_status = ST_ACK;
      end

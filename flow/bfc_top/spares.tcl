@@ -10,10 +10,10 @@ set spare_top_kinds {NAND2xp5 NAND4xp25 NOR2xp33 NOR4xp25 AND2x2 AND4x1 INVx1 IN
 
 # Each place needs twice the patch's cells of each kind. A counter group adds seven NOR4, an AND4, an
 # AND2 and a buffer to its base, so two groups hold 16 NOR4, 4 AND4 and 4 AND2 and buffers for the
-# counters and, at pipe 0, the reset head. The dispatch's two groups hold 8 AND2, 6 NOR2 and 6
-# inverters, and the node's one group 8 AND4 and 4 NAND4.
+# counters and, at pipe 0, the reset head. The dispatch's two groups hold 8 AND2, 6 NOR2, 6 inverters
+# and 12 buffers for the command's wide fan-out, and the node's one group 8 AND4 and 4 NAND4.
 set spare_counter_extra {NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 AND4x1 AND2x2 BUFx2}
-set spare_dispatch_extra {AND2x2 AND2x2 AND2x2 NOR2xp33 NOR2xp33 INVx1 INVx1}
+set spare_dispatch_extra {AND2x2 AND2x2 AND2x2 NOR2xp33 NOR2xp33 INVx1 INVx1 BUFx2 BUFx2 BUFx3 BUFx3}
 set spare_node_extra {NOR4xp25 AND4x1 AND4x1 AND4x1 AND4x1 AND4x1 AND4x1 AND4x1 NAND4xp25 NAND4xp25 NAND4xp25 NOR2xp33 NAND2xp5 AOI22xp5 INVx1}
 
 proc spare_region_group {block x y} {
