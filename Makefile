@@ -282,7 +282,7 @@ signoff-checks-b0: signoff-bfc_top signoff-b0-bfc_top
 signoff-checks-b1: signoff-b1-bfc_top
 	$(MAKE) --no-print-directory project-checks-b1
 
-signoff-handoff: signoff-bfc_top signoff-b0-bfc_top
+signoff-handoff: signoff-bfc_top signoff-b0-bfc_top signoff-b1-bfc_top
 	$(MAKE) --no-print-directory handoff
 
 signoff-verdicts: release-runs signoff-checks-a0 signoff-checks-b0 signoff-checks-b1 signoff-handoff

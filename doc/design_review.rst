@@ -9,7 +9,10 @@ could show with a failing case. The first round found DR-1 to DR-10. A second ro
 architecture found R2-1 to R2-4. Each fix is part of :doc:`spec` and :doc:`interface`, and each finding is
 covered by a test or a run.
 
-Later changes to the architecture get the same review, and their findings are added to this table.
+Later changes to the architecture get the same review, and their findings are added to this table. The plan
+of release 1.1 (spare cells in every level and revision B1) was reviewed so and gave R3-1 to R3-6. The ECO-1
+change itself (specification, RTL patch, benches and hand patch) was reviewed before its layout by a reviewer
+with no part in it, who showed each fault with a failing case. That review gave E1-1 to E1-7.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +155,95 @@ Later changes to the architecture get the same review, and their findings are ad
      - None. A failing rebuild of 1,024 random rules leaves few rules unpeeled; the two-rule failure case
        answers in 10,868 to 11,948 cycles.
      - +test=peel_fail, +test=duplicate
+   * - R3-1
+     - serious
+     - A patch made by copying the changed registers' fan-in cones touches all 51 registers of a counter:
+       about 100 cells a counter, and sweeping the dead gates removes cells, which a metal-only change
+       forbids. With two-input gates only, the 15-input all-ones AND takes 15 gates a counter.
+     - The patch is written by hand in the spare types (flow/scripts/spares.tcl). Groups hold four-input
+       gates, and the groups at each pipe's counters, the dispatch and the ring node carry extra gates so
+       that each kind the patch uses is there at least twice (flow/bfc_top/spares.tcl).
+     - B1's metal-only stage log (cells by kind and distance, runs/r19), bfc_top_b1 frozen with
+       base_layers, equiv and rtl
+   * - R3-2
+     - serious
+     - Four or five levels of AND ahead of the counters' step, with nets leaving the counter region to reach
+       spares, cost about 100 ps, against about 57 ps of slack at 0.8889 ns, and a metal-only change cannot
+       resize or buffer to recover.
+     - The saturation decision is registered one step ahead, in valid_q itself: a result whose count will be
+       all ones after this cycle is not taken. The step path gains no gate. (The plan put the decision in a
+       spare flop; synthesis flattens both counts' step logic onto valid_q and hit_q, so gating the tap is
+       the one place that adds nothing to the step.)
+     - bfc_top_b1 sign-off and flat timing at 0.8889 ns, the worst counter path before and after (runs/r19)
+   * - R3-3
+     - serious
+     - With saturation alone, a miss counter reaches all ones after 69.5 h at one result a cycle, and from
+       then on a host that takes differences sees no traffic until a core reset, which empties the rule set.
+     - CLEAR_COUNTERS (8'h07, answered ACK) restarts all eight counters through the head of their reset
+       chain and keeps the rule set.
+     - tb/bfc_counters_tb.sv (saturate, read, clear, count again), +test=clear and +test=clear_busy with
+       +revision=B1
+   * - R3-4
+     - moderate
+     - A spare flop that is not a scan flop, or one on no chain, fails the floorplan check; a dont_touch flop
+       stops the tree builder; a flop put to use outside a chain breaks full scan.
+     - Spare flops are scan flops, stitched with the others and again by the restitch step, on their area's
+       clock tree (ring_clk in the ring column), not dont_touch, with D tied. The patch changes only D.
+     - check-floorplan-bfc_pipe in CI, scan shift through every chain at A0, B0 and B1
+   * - R3-5
+     - moderate
+     - Changing the counters in the frozen RTL breaks the freeze, and B1's rtl check against unchanged RTL
+       fails at all ones.
+     - B1's RTL is the frozen RTL with eco/b1/rtl.patch applied by make to a copy (flow/b1/b1.mk), and
+       design_b1.json names the copy.
+     - bfc_top_b1 rtl and equiv; A0 and B0 built from the unchanged RTL
+   * - R3-6
+     - moderate
+     - The system bench cannot reach all ones, and equiv only proves B1's netlist equal to B1's RTL: an RTL
+       that tests segment 3 against 12'hffe stops at 0xFFE_FFF_FFF_FFF and every B1 check passes.
+     - A unit bench of bfc_counters preloads near all ones and steps hits and misses back to back across it,
+       with reads, a clear and a reset, on B1's RTL and on B1's top netlist.
+     - scripts/counters_tb.sh rtl and self-test (four planted mutants) in CI, counters-netlist-b1
+   * - E1-1
+     - serious
+     - The stage cannot rewire a spare: odb refuses to disconnect a pin of a dont_touch cell (ODB-0370) or
+       of the dont_touch tie net (ODB-0372), so the stage stops at its first gate.
+     - eco_spare releases a taken cell, and eco_connect releases a dont_touch net for the change and holds it
+       again after.
+     - B1's metal-only stage, the partitions' demonstration runs
+   * - E1-2
+     - serious
+     - A spare flop's QN drives its chain, so a flop taken as free by its output is never free, and the
+       patch's two flops are not found. A ring-column flop is on ring_clk.
+     - A spare is free while its data inputs are open or tied; a spare flop must be on its register's clock.
+     - B1's metal-only stage log
+   * - E1-3
+     - serious
+     - With the weak spare types the top holds, the NAND4 driving start_clear_n had six loads over about
+       90 um (724 ps slew): the load gate's enable read -276 ps at 0.8889 ns, send_q -170 ps.
+     - The ACK comes a cycle after the decode, from the counters_clear flop, through the dispatch's idle
+       term; start_clear_n is buffered, and the pulse and the engine reset cross the strip through repeaters.
+     - bfc_top_b1 timing and flat timing at 0.8889 ns
+   * - E1-4
+     - moderate
+     - Dropping full_q[2] or full_q[1] from the saturation test, or testing only bits 10:0 of segment 3,
+       passed the unit bench, which neared all ones only with segments 1 to 3 full.
+     - The unit bench also carries from four counts that are all ones except in one segment.
+     - scripts/counters_tb.sh self-test plants all three and the segment-3 mutant
+   * - E1-5
+     - moderate
+     - A CLEAR refused as BUSY was never checked to have done nothing: without !engine_pending_q in
+       start_clear every counter was cleared and the bench passed.
+     - A run that keeps the engine busy past a ring reset, sends a CLEAR and reads every counter.
+     - +test=clear_busy +revision=B1
+   * - E1-6
+     - moderate
+     - The first ECO-1 commit held a design file and CI step whose bench runs did not exist yet, and no make
+       rule ran the metal-only stage.
+     - The bench, the stage and its make rules were committed together; CI runs B1's bench.
+     - CI signoff-top-b1 (bench)
+   * - E1-7
+     - minor
+     - The specification's cell table named an INVx3 that the groups do not hold.
+     - The table names the kinds the patch takes.
+     - doc/spec.rst, B1's stage log

@@ -10,6 +10,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 A0_BUILD ?= $(BUILD)
 A0_ABSTRACTS ?= $(BUILD)/abstracts
 B0_BUILD ?= $(BUILD)/b0
+B1_BUILD ?= $(BUILD)/b1
 B0_CORE_PERIOD_PS := 888.9
 
 # B0's flow names its files by absolute path, so that none of them matches A0's pattern rules under
@@ -18,7 +19,11 @@ HANDOFF_A0_BUILD = $(A0_BUILD)
 HANDOFF_B0_BUILD := $(abspath $(B0_BUILD))
 B0_ABSTRACTS ?= $(HANDOFF_B0_BUILD)/abstracts
 
-HANDOFF_REVISIONS := A0 B0
+# B1 changes the top alone. Its partitions are B0's, and so are their views.
+HANDOFF_B1_BUILD := $(abspath $(B1_BUILD))
+B1_ABSTRACTS ?= $(B0_ABSTRACTS)
+
+HANDOFF_REVISIONS := A0 B0 B1
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_OPENROAD = nice openroad -threads 1 -no_init -no_splash -exit
@@ -26,11 +31,11 @@ HANDOFF_OPENROAD = nice openroad -threads 1 -no_init -no_splash -exit
 # A stem is REVISION/LEVEL/NAME, or REVISION/LEVEL for a folder's own files.
 revision_of = $(word 1,$(subst /, ,$(1)))
 level_of = $(word 2,$(subst /, ,$(1)))
-build_of = $(HANDOFF_$(call revision_of,$(1))_BUILD)/$(call level_of,$(1))
+build_of = $(if $(and $(filter B1,$(call revision_of,$(1))),$(filter-out bfc_top,$(call level_of,$(1)))),$(HANDOFF_B0_BUILD),$(HANDOFF_$(call revision_of,$(1))_BUILD))/$(call level_of,$(1))
 abstracts_of = $($(call revision_of,$(1))_ABSTRACTS)/$(call level_of,$(1))
 last_word_of = $(lastword $(subst _, ,$(1)))
 log_of = $(HANDOFF_DIR)/logs/$(1).log
-b0_period_of = $(if $(filter B0,$(call revision_of,$(1))),CORE_PERIOD_PS=$(B0_CORE_PERIOD_PS))
+b0_period_of = $(if $(filter B0 B1,$(call revision_of,$(1))),CORE_PERIOD_PS=$(B0_CORE_PERIOD_PS))
 
 # B0 is an ECO on A0's databases, so A0's synthesis settings name the kit's libraries for both.
 vars_of = $(A0_BUILD)/$(call level_of,$(1))/synth/objects/vars.tcl
@@ -53,10 +58,11 @@ HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) $(HANDOFF_SD
 	$(HANDOFF_TOP_LEF) $(HANDOFF_TOP_LIBERTY) $(HANDOFF_READMES)
 revision_files = $(filter $(HANDOFF_DIR)/$(1)/%,$(HANDOFF_FILES))
 
-.PHONY: handoff handoff-a0 handoff-b0
-handoff: handoff-a0 handoff-b0
+.PHONY: handoff handoff-a0 handoff-b0 handoff-b1
+handoff: handoff-a0 handoff-b0 handoff-b1
 handoff-a0: $(HANDOFF_DIR)/A0/MANIFEST.txt
 handoff-b0: $(HANDOFF_DIR)/B0/MANIFEST.txt
+handoff-b1: $(HANDOFF_DIR)/B1/MANIFEST.txt
 
 # LAYOUT, NETLIST AND PARASITICS
 # ASAP7 has one extraction rule set, so each corner's SPEF is a copy of the one extraction.

@@ -263,3 +263,48 @@ set seen_cell [eco_spare NAND2xp5$cell_suffix $stored]
 eco_connect $seen_cell A $op1
 eco_connect $seen_cell B $not_clear
 eco_connect $seen_cell Y $seen
+
+# SPARES AT EACH PLACE
+# For each place the patch touches, the spares it took and all spares within 20 um of the place's
+# registers, by kind. The base should hold at least twice what the patch takes.
+proc place_box {prefix} {
+  set block [ord::get_db_block]
+  set margin [expr {20 * [$block getDbUnitsPerMicron]}]
+  set box {}
+  foreach inst [$block getInsts] {
+    if {![string equal -length [string length $prefix] $prefix [$inst getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {![llength $box]} {
+      set box [list $x $y $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+puts [format "%-12s %-12s %5s %9s %s" place kind taken available ""]
+foreach {place prefix} [list "counters 0" "g_counters\\\[0\\\].u_counters." "counters 1" "g_counters\\\[1\\\].u_counters." \
+    "counters 2" "g_counters\\\[2\\\].u_counters." "counters 3" "g_counters\\\[3\\\].u_counters." \
+    dispatch u_core_dispatch. "ring node" u_ring_node.] {
+  lassign [place_box $prefix] x0 y0 x1 y1
+  set taken [dict create]
+  set available [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match TIE* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+    set kind [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]
+    dict incr available $kind
+    if {[dict exists $::spares_used [$inst getName]]} {
+      dict incr taken $kind
+    }
+  }
+  foreach kind [lsort [dict keys $taken]] {
+    set count [dict get $taken $kind]
+    set held [dict get $available $kind]
+    puts [format "%-12s %-12s %5d %9d %s" $place $kind $count $held [expr {2 * $count > $held ? "short of twice" : ""}]]
+  }
+}

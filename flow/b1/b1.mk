@@ -58,6 +58,9 @@ $(B1_TOP)/8_route.odb: $(B0_DIR)/bfc_top/8_route.odb flow/scripts/metal_eco.tcl 
 	  $(B1_OPENROAD) flow/scripts/metal_eco.tcl 2>&1 | tee $(B1_TOP)/logs/metal_eco.log
 	test -s $(B1_TOP)/8_route.v
 
+$(B1_TOP)/8_route.v: $(B1_TOP)/8_route.odb
+	test -s $@
+
 $(B1_TOP)/9_final.spef: $(B1_TOP)/8_route.odb flow/scripts/final.tcl
 	$(B1_OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(B1_TOP)/logs/final.log
 

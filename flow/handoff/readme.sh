@@ -35,11 +35,17 @@ else
   models="The abstract and timing models are copied from $views ($writer).
 The SRAMs have typical views only, so the figures at the slow and fast corners are estimates."
 fi
-if [ "$revision" = B0 ]; then
-  origin="B0 is the timing ECO on A0's routed database."
-else
-  origin="A0 is built by make."
-fi
+case "$revision" in
+  B0) origin="B0 is the timing ECO on A0's routed database." ;;
+  B1)
+    if [ "$level" = bfc_top ]; then
+      origin="B1 is ECO-1 connected in spare cells on B0's routed top, by metal and vias only."
+    else
+      origin="B1 keeps B0's partitions, and these are B0's views of $level."
+    fi
+    ;;
+  *) origin="A0 is built by make." ;;
+esac
 period_note=
 if [ -n "${CORE_PERIOD_PS:-}" ]; then
   period_note=" and CORE_PERIOD_PS at $CORE_PERIOD_PS in func"
