@@ -64,6 +64,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; scan_out is tied low in the RTL"
 
+# u_rule_pipe loads e_rule and h1_rule from k_rule, and e_kind and h1_kind from k_kind, in the same
+# cycle. Synthesis keeps one register of each equal pair. The rtl check paired them in 1.0 and left
+# them unpaired on release 1.1's layout, whose netlist has the same registers.
+[[retimed]]
+registers = ["e_rule*", "u_rule_pipe.h1_rule*", "u_rule_pipe.h1_kind*"]
+reason = "synthesis merges the equal registers e_rule and h1_rule (both k_rule) and h1_kind with e_kind (both k_kind)"
+
 # The testbench runs the whole top, so it also needs the pipes' table SRAM model.
 [[macro]]
 name = "fakeram7_256x32"
