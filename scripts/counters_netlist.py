@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "tests" / "scan"))
-from scan_chains import BUFFER, Level, Parser, extra_models, read_models, tokenize  # noqa: E402
+from scan_chains import BUFFER, INVERTER, Level, Parser, extra_models, read_models, tokenize  # noqa: E402
 
 PARTITIONS = ("bfc_pipe", "bfc_rebuild")
 SIMPLE_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_]*$")
@@ -63,20 +63,27 @@ def deposit(flop, value, states):
 
 
 # THE COUNTERS' RESET HEAD
-# Pipe 1's counter reset flop takes pipe 0's, so the cell that drives its D pin, past buffers, is the head
-# of pipe 0's counters. Synthesis may have merged that flop with another one of the same input.
-def reset_head(level, flops):
+# Pipe 1's counter reset flop takes pipe 0's, so the flop that drives its D pin, past buffers and
+# inverters, is the head of pipe 0's counters. Synthesis may have merged that flop with another one of
+# the same input, and in B1 the head is a spare flop. A gate on the way is taken as the head if no flop
+# is reached.
+def reset_head(level, flops, states):
     _, _, connections = find_flop(flops, "g_counters[1].u_counters.rst_out_n")
     net = connections["D"]
+    gate = None
     for _ in range(100):
         driver = level.driver(net)
         if driver is None or driver[0] == "port":
             raise ValueError(f"the counters' reset chain starts at {net}, which no cell drives alone")
         cell, pins = level.pins[driver[0]]
-        if BUFFER.match(cell):
+        if cell in states and "QN" in pins:
+            return driver[0], cell, pins, net
+        if BUFFER.match(cell) or INVERTER.match(cell):
             net = pins["A"]
             continue
-        return driver[0], cell, pins, net
+        if gate is None:
+            gate = (driver[0], cell, pins, net)
+        return gate
     raise ValueError("the counters' reset chain runs through a loop of buffers")
 
 
@@ -113,7 +120,7 @@ def write_include(level, module, flops, states, head, path, netlist):
 
     lines.append("  // CLEAR AT THE HEAD OF THE RESET CHAIN")
     instance, cell, pins, net = head
-    if "QN" in pins and instance.split("$")[0] in flops and cell in states:
+    if "QN" in pins and cell in states:
         lines.append(f"  // head flop {instance}")
         lines.append("  always @(posedge clear) begin")
         lines.append(f"    {instance_reference(instance)}.IQN = 1'b1;")
@@ -197,7 +204,7 @@ def main():
         level = Level(module, library)
         flops = flop_index(level)
         states = state_models(arguments.models)
-        head = reset_head(level, flops)
+        head = reset_head(level, flops, states)
         write_include(level, module, flops, states, head, out / "counters_netlist.svh", arguments.netlist)
         write_partitions(module, out / "partitions.v")
     except (KeyError, ValueError) as problem:
