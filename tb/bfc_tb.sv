@@ -2257,7 +2257,10 @@ module bfc_tb;
       "core_reset": run_core_reset();
       "one_bank": run_one_bank();
       "resets": run_resets();
-      "clear": run_clear();
+      "clear": begin
+        run_clear();
+        run_clear_busy();
+      end
       "clear_busy": run_clear_busy();
       default: begin
         error({"unknown test ", test_name});

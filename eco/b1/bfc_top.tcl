@@ -242,6 +242,9 @@ move_scan_loads $seen $stored_n
 # A header for this node: valid after an idle word, in sync, destination 8'h10.
 set start_ones [gate NOR4xp25 $stored header_start [dict create A [eco_pin_net [register $node.in_valid_q] QN] \
   B [eco_pin_net [register $node.synced_q] QN] C [dict get $word 28]]]
+# The NOR4 is weak and its two loads can sit in different groups: a buffer drives them (B1's first build
+# read 360 ps at both, against 320).
+set start_ones [gate BUFx2 $stored header_start_buffer [dict create A $start_ones]]
 set start_zeros [gate AND4x1 $stored header_zeros_high [dict create A [eco_pin_net [register $node.prev_valid_q] QN] \
   B [dict get $word 31] C [dict get $word 30] D [dict get $word 29]]]
 set low_zeros [gate AND4x1 $stored header_zeros_low [dict create A [dict get $word 27] B [dict get $word 26] \
