@@ -562,6 +562,62 @@ In the top's hand-off Liberty, the checks of rst_n, rst_ring_n and scan_en keep 
 their paths end in a max delay or cross clocks. A chip that drives a block input with a slower edge than
 320 ps is outside the tables.
 
+Spare cells
+-----------
+
+Every level carries spare groups, placed after global placement and before the clock tree
+(flow/scripts/spares.tcl, flow/bfc_top/spares.tcl). Instance names begin with spare_, so a fix finds them by
+query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 16 34
+
+   * - Level
+     - Where
+     - Groups, cells
+     - Share of the level's standard-cell area (r19)
+   * - bfc_pipe
+     - a square grid over the rows, 17 um pitch
+     - 51, 714
+     - 1.76%
+   * - bfc_rebuild
+     - a square grid over the rows, 17.5 um pitch
+     - 29, 406
+     - 1.61%
+   * - bfc_top
+     - a 40 um lattice along the south strip (19) and up the ring column (3); two groups by each pipe's
+       counters, two beside the core dispatch and one at the ring node carry extra gates
+     - 22, 425
+     - 2.03% (over the plan's 2%, see open items)
+
+A group holds a TIELOx1, one each of NAND2, NAND4, NOR2, NOR4, AND2, AND4, INVx1, INVx2, BUFx2, BUFx3,
+AOI22 and OAI22 (LVT; the four-input gates, the AOI and the OAI are the small variants), and one SDFHx1
+scan flop. The gates' inputs are tied low through the group's tie cell and their outputs are open. Gates,
+tie cell and tie net are dont_touch. The flop has D tied, sits on its area's clock tree (ring_clk in the
+ring column, clk elsewhere) and is stitched into a scan chain like any other flop, so a flop put to use
+stays on its chain.
+
+A fix uses them with the metal-only stage, flow/scripts/metal_eco.tcl. It reads a routed database, defines
+eco_spare (the nearest free spare of a kind; a flop must be on its register's clock), eco_spare_at (the
+nearest to a point, for repeaters), eco_net, eco_pin_net and eco_connect, and sources a patch written by hand
+in the spare types. It destroys the wires of the nets whose pins changed, routes them incrementally, and fails
+if any cell was added, moved, resized or removed, if the route leaves a marker, or if an untouched net loses
+its wires. The stage takes the tree's double-spacing rule off untouched tree nets for the detailed route and
+puts rule and wires back afterwards (run record r20). A patch should draw each kind from spares within about
+20 um and keep long nets on repeaters every 80 um.
+
+Revision B1
+-----------
+
+B1 is ECO-1 (:doc:`spec`, section Revision B1) connected in spare cells on B0's routed top, by metal and vias
+only; its partitions are B0's. Its ports, pins, outline, grid and port budgets are B0's, and its clk period
+is B0's 0.8889 ns. The patch (eco/b1/bfc_top.tcl) takes 89 spares (r19): per pipe 8 NOR4, 2 AND4, an AND2,
+an AOI22, an inverter and a buffer at the counters, about 20 cells at the dispatch, the response crossing and
+the counters' reset head with repeaters along the strip, and 12 at the ring node. Its hand-off views are
+built by `make handoff` in build/handoff/B1, with B0's partition views. B1 is judged by
+signoff/bfc_top_b1.toml against its own reference, the frozen RTL with eco/b1/rtl.patch synthesized.
+
 Open items
 ----------
 

@@ -9,49 +9,36 @@ The pipe is hardened once and placed four times; the rebuild engine is a second 
 
 ![bfc_pipe as routed](runs/bfc_pipe_routed.png)
 
-The pipe as routed (run r13a): key-table banks and the six table SRAMs in the middle band, the input flops,
-hash and spill compare to the north, the compare and result flops to the south. The routed top (top25, drawn
-from its merged GDS) is in runs/bfc_top_routed.png and the routed engine in runs/bfc_rebuild_routed.png.
+The pipe as routed in release 1.1's base (run r19): key-table banks and the six table SRAMs in the middle
+band, the input flops, hash and spill compare to the north, the compare and result flops to the south, and
+the spare groups on a 17 um grid over the rows. The routed top (r19's top26, drawn from its merged GDS) is
+in runs/bfc_top_routed.png and the routed engine in runs/bfc_rebuild_routed.png.
 
-**Status: signed off, release 1.0 (commit f52e66f).** One `make signoff` from a clean checkout of commit
-f52e66f on this machine (run record runs/r18_release_1_0.rst; runs r18a, r18b, top25) gives **SIGNOFF PASS**
-in all six whole runs with --record (bfc_pipe, bfc_rebuild, bfc_top at A0, 1.08 GHz; the same three B0
-configurations at 1.125 GHz) and in all six release runs (`signoff run --release`); the verdict list passes
-over the twelve (runs/signoff/*_summary.txt, *_release.txt). The project's own checks pass at A0 and B0:
-flat timing (A0 func SS setup +28.4 ps, B0 +17.3 ps; func FF hold +1.0 ps), scan shift through every chain,
-the four-state run, SLVT, utilization, channels, the IR sums, the B0 ECO budget and the unchanged grid, and
-`make handoff` builds the views of both revisions. The run was made in two invocations of make in one clone,
-the partitions first and then `make signoff`, as the record describes. The RTL is frozen as of commit acc590c.
+**Status: release 1.0 is signed off (commit f52e66f, run record runs/r18_release_1_0.rst). Release 1.1 is
+built and judged in the project's checkout but not released.** Release 1.1 puts spare cells into every
+level and adds revision B1 (ECO-1: saturating hit and miss counters and the CLEAR_COUNTERS command) as a
+metal-only change on B0's routed top. Its first build (run record runs/r19_spares_and_b1.rst, commits faee5fc
+to 6534efb) gives SIGNOFF_SUMMARY. The one-invocation `make signoff` from a clean clone beside the
+specification lock, with release runs of all seven configurations, has not been made, so release 1.1 is not
+recorded. The metal-only stage and the cause of the pipe's non-converging ECO route are in
+runs/r20_metal_only_stage.rst. The RTL is frozen as of commit acc590c; B1's RTL is that RTL with
+eco/b1/rtl.patch applied by make to a copy.
 
 ## Targets against measured results
 
-A0 is 1.08 GHz (0.9259 ns); B0 is 1.125 GHz (0.8889 ns). Every figure below is from the clean `make signoff`
-of commit f52e66f on this machine (runs r18a, r18b and top25; runs/r18_release_1_0.rst) unless the
-Run column says otherwise. Figures are the sign-off command's on the routed, extracted layout (5% derates,
-10% on the SRAMs, 25 ps setup and 8 ps hold uncertainty); SRAM timing rests on the kit's typical-only
-fakeram views, so those figures are estimates. The top's are timed on the partitions' views, which are
-indexed by input transition and carry the partitions' derates (runs/r17_views_by_transition.rst); "flat" is
-the project's flat timing of all three netlists with their SPEF (runs/signoff/flat_timing_top25.txt and
-flat_timing_b0_top25.txt). B0 is the ECO flow (flow/b0, eco/) on those databases.
+A0 is 1.08 GHz (0.9259 ns); B0 and B1 are 1.125 GHz (0.8889 ns). Figures are from release 1.1's first
+build (run r19: partitions r19a and r19b, top top26, B0 on them and B1 on B0's top; runs/r19_spares_and_b1.rst)
+unless the Run column says otherwise; release 1.0's are in runs/r18_release_1_0.rst. Figures are the sign-off
+command's on the routed, extracted layout (5% derates, 10% on the SRAMs, 25 ps setup and 8 ps hold
+uncertainty); SRAM timing rests on the kit's typical-only fakeram views, so those figures are estimates.
+The top's are timed on the partitions' views, indexed by input transition with the partitions' derates
+(runs/r17_views_by_transition.rst); "flat" is the project's flat timing of all three netlists with their
+SPEF (runs/signoff/flat_timing_*.txt). B0 is the ECO flow (flow/b0, eco/) on A0's databases; B1 keeps B0's
+partitions.
 
-| Item | Target | A0 measured | B0 measured | Run |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | pipe, rebuild, top: PASS (whole runs and release runs) | pipe, rebuild, top: PASS (whole runs and release runs) | r18a, r18b, top25 |
-| Setup WNS | met at sign-off and flat | pipe +96.4 ps, rebuild +54.0 ps, top +28.4 ps; flat +28.4 ps | pipe +59.4 ps, rebuild +17.0 ps, top +17.3 ps; flat +17.3 ps | r18a, r18b, top25 |
-| Hold WNS | met at sign-off and flat | pipe +1.0 ps, rebuild +4.0 ps, top +5.2 ps; flat +1.0 ps (inside a pipe) | pipe +1.0 ps, rebuild +4.0 ps, top +5.2 ps; flat +1.0 ps | r18a, r18b, top25 |
-| Lookup latency | at most 12 cycles | 8 | same RTL | bench, workload |
-| Throughput | one lookup a cycle, less one bubble per in-place insert | stall_excess 0 | same RTL | bench, workload |
-| Rebuild of 1,024 rules | at most 12,000 cycles | 7,210 | same RTL | bench, workload |
-| SLVT | at most 28% of cells per level | pipe 12.33%, rebuild 17.77%, top 4.79% | pipe 12.33%, rebuild 17.77%, top 4.79% | r18a, r18b, top25 |
-| Utilization (routed) | pipe 52%, rebuild 54%, within one point | 52.04%, 53.98% | outlines frozen | r18a, r18b |
-| Top channels | at most 10 um | 2.214 um between pipes, 2.376 um engine to pipe 0, south strip 9.72 um (routed) | outlines frozen | top25 |
-| Static IR drop | at most 2% per rail, A0 1.85% summed | pipe 0.44%, rebuild 0.97%, top 0.73% alone; worst sum 1.665% (VSS, engine and top) | worst sum 1.724% (VSS, engine and top) | r18a, r18b, top25 |
-| Cells as placed | about 116,000 in all (estimate) | pipe 22,465 x 4, rebuild 17,590, top 14,411 (routed standard cells, 121,861 in all) | top 14,411 | r18a, r18b, top25 |
-| SRAMs | 48 | 48 (10 per pipe, 8 in the engine) | 48 | |
-| Added or moved cells, B0 | at most 4% per level | | pipe 0.000%, rebuild 0.000%, top 0.007% (1 of 14,411) | B0 of r18a, r18b, top25 |
-| Power grid, B0 | unchanged | | the same special wires and vias at every level (check-grid-unchanged) | B0 of r18a, r18b, top25 |
-| Scan shift | every chain shifts | pass at every level | pass at every level | make scan-shift, scan-shift-b0 on r18 and top25 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | every level above 99%; top 27/30 and 20/20, pipe 27/30 and 19/20, rebuild 29/30 and 18/20 | same RTL | whole runs of r18a, r18b, top25 |
+| Item | Target | A0 | B0 | B1 | Run |
+|---|---|---|---|---|---|
+TARGET_ROWS
 
 SPILL_N is 20, the top of its accepted range, which brings the placed pipe nearest its planned size (r02).
 The rebuild engine and the top stay below their planned sizes without padding; the specification records the
@@ -82,49 +69,57 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model unit tests, the four-state run, the own checks' self-tests, sign-off lock, design, bench, coverage and mutants at every level, the flow through the top's synthesis and the partitions' global placement, the floorplan check and the early sign-off runs |
+| `make ci` | the test command: model unit tests, the four-state run, the own checks' self-tests, sign-off lock, design, bench, coverage and mutants at every level and of B1, the counters' unit bench and its self-test on B1's RTL, the flow through the top's synthesis and the partitions' global placement, the floorplan check and the early sign-off runs |
 | `make sim` | every testbench run in Verilator |
 | `make model` | the Murphi models (outside CI, about seven minutes) |
 | `make gds-bfc_pipe gds-bfc_rebuild final-bfc_pipe final-bfc_rebuild` | partitions to GDS and extracted SPEF |
 | `make abstracts route-bfc_top gds-bfc_top` | partition views from the routed partitions, then the top to GDS |
-| `make signoff` | the release: every level of A0 and B0 to GDS, a whole sign-off run of each configuration with --record, then its release run, the project checks of both revisions, the hand-off views, and the list of the twelve verdicts, which fails unless all pass (about 5 h 15 min with -j4) |
+| `make signoff` | the release: every level of A0 and B0 to GDS, B1's top by its metal-only stage, a whole sign-off run of each of the seven configurations with --record, then its release run, the project checks of each revision, the hand-off views, and the list of the fourteen verdicts, which fails unless all pass |
 | `make scan-shift` | the shift simulation through every chain of the routed netlists, and its self-test |
 | `make flat-timing` | flat timing across the hierarchy from the routed netlists and SPEF |
 | `make b0-headroom` | each partition alone and the flat top timed with clk at B0's 888.9 ps, by path class |
 | `make b0` | B0's databases: A0's routed ones copied under build/b0, the ECO stage at 888.9 ps with each level's round settings (eco/), final, GDS and the partitions' views, then the top on B0's views |
 | `make signoff-b0` | a whole sign-off run of each B0 level (`make signoff` runs A0 and B0) |
 | `make check-eco-budget check-grid-unchanged` | B0's added and moved cells against 4% of A0's, and B0's power grid against A0's |
-| `make handoff` | hand-off views of A0 and B0 per level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) in build/handoff |
+| `make b1` | revision B1: the patched RTL copy and its synthesis (build/b1/rtl, build/b1/synth), the metal-only stage (flow/scripts/metal_eco.tcl with eco/b1/bfc_top.tcl) on B0's routed top, final and GDS |
+| `make signoff-b1` | a whole sign-off run of bfc_top_b1 |
+| `make project-checks-b1` | B1's flat timing, scan shift, SLVT, IR sum, four-state run and the counters' unit bench on B1's routed netlist |
+| `scripts/counters_tb.sh rtl DIR`, `self-test DIR`, `system DIR`, `netlist FILE` | the counters' unit bench on an RTL folder, its self-test with four planted mutants, B1's system-bench runs, and the unit bench on a routed top netlist |
+| `make handoff` | hand-off views of A0, B0 and B1 per level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) in build/handoff |
 | `make check-slvt check-utilization check-channels check-ir-sum` | the project's own layout checks |
 | `make check-self-tests` | shows each own check and the four-state run failing on a bad input |
 
 ## Open items
 
-Figures below are from runs r18a, r18b and top25 (runs/r18_release_1_0.rst) unless named otherwise.
+Figures below are from run r19 (runs/r19_spares_and_b1.rst) unless named otherwise.
 
-- The views of the partitions agree with flat timing within 5 ps on paths across a partition's boundary
-  (doc/flat_timing.rst), not exactly. The views' clock-to-output arcs are found with an ideal edge at the
-  partition's clock pin, where the top's tree gives about 30 ps, so a path from a partition's output reads
-  a few ps better on the views than flat (func SS setup, u_pipe3 to credit_q[3]: +71.6 ps on the views,
-  +66.6 ps flat). Flat timing is part of `make signoff`, so such a difference cannot pass unseen.
-- The top's hand-off Liberty keeps write_timing_model's nominal values (without the derates) for 12 (slow, typical) or 11 (fast) of its 2,388 input
-  checks, those of rst_n, rst_ring_n and scan_en, whose paths end in a max delay or cross clocks; the build
-  log of each view lists them.
-- The release run was made in two invocations of make in one clone (the partitions and their sign-off runs,
-  then `make signoff` with those eight runs marked as made), because the clone was started before the
-  views' fix was committed; the record gives both command lines. The partitions' layouts are the same to
-  the byte as r16's from commit e02edbb.
-- The whole runs of the clean checkout show lock as not applicable, because the clone had no specification
-  lock folder beside it; `signoff lock` and `signoff run --only lock` of all six configurations in the
-  project's checkout pass.
-- bfc_pipe: a pipe ECO that needs a route still does not converge (r14: about 373 M1 and M2 spacing markers
-  from the first iteration, DRT-1231 on an untouched scan-enable pin). The pipe's A0 and B0 rounds need no
-  route, so this does not bind now; the cause is not known.
-- The top's key inputs go straight to the pipes' pins, so their hold rests on the pipes' clock arrival
-  against the top's reference register; the top's hold slack is +5.2 ps at FF (scan_in[10] to
-  u_cmd_crossing.core_key[39]) and +13.6 ps on a key input into u_pipe3. The tree stage of top25 inserted
-  762 hold buffers (top22: 1,244).
-- About 1,170 of the pipe's hold buffers sit on input ports (r11), which the order of the chains cannot reach.
-- The pipe's register skew (66.7 ps in r11) comes from the tree builder's clustering of clock gates.
-- CI: .ci/run on a clean clone of d6e1c87 took 888 s (11 of 11 steps) with nothing else running; on f52e66f
-  1,158 s at nice 19 beside the release run's partition routes.
+- Release 1.1 is not recorded: the one-invocation `make signoff` from a clean clone beside the specification
+  lock, which builds A0 and B0 with spares and B1 by its metal-only stage and gives whole and release runs of
+  all seven configurations, has not been made (about 4 h on this machine). r19 was built in the project's
+  checkout in several make calls, and its sign-off runs are whole runs with --record only.
+- The top's spare cells take 2.03% of its standard-cell area (39.1 of 1,922.5 um2), against the plan's 1 to
+  2%. A 40 um lattice along the 776 um strip and the 154 um column gives 22 groups, and the extra gates that
+  hold each kind of ECO-1's patch twice over at the counters, the dispatch and the node add 8.0 um2, on a top
+  whose other cells take 1,883 um2. The partitions take 1.76% and 1.61%.
+- The top's tree stage inserted 3,452 hold buffers (top25 of release 1.0: 762), most on scan-in pins, with a
+  smaller worst miss before repair (-56 ps against -199 ps). The cause is not known; the buffers are within
+  every limit.
+- The engine's rtl check left the registers that synthesis merges (e_rule, h1_rule, h1_kind) unpaired on the
+  1.1 layout, with the same netlist registers as 1.0, where it paired them. Its configurations list them under
+  [[retimed]], so what they feed rests on the check's random runs.
+- flow/scripts/eco.tcl, the timing ECO's route, still reopens a routed database without the metal-only
+  stage's handling of the tree's double-spacing rule (r20), and its count of nets that kept their wires
+  compares words, not segments. B0's rounds in r19 needed at most a few cells and routed clean; a round that
+  needs a larger route may meet the r14 markers again.
+- Mutants that survive and are argued, not killed, in tb/README.rst (section Surviving mutants): pipe 107;
+  rebuild 6, 90 and 112; top 3, 18 and 21. The queue mutants (pipe 2, 12, 24) are killed by the one_bank
+  run's mixed-bank rebuilds, with a seed that was searched for.
+- The views of the partitions agree with flat timing within 5.3 ps on paths across a partition's boundary
+  (func SS setup: crossing +60.5 ps flat against +65.8 ps on the views), not exactly; their clock-to-output
+  arcs assume an ideal edge at the partition's clock pin.
+- The top's hand-off Liberty keeps write_timing_model's nominal values for the 11 or 12 checks of rst_n,
+  rst_ring_n and scan_en, whose paths end in a max delay or cross clocks; the build log of each view lists them.
+- The top's key inputs go straight to the pipes' pins, so their hold rests on the pipes' clock arrival against
+  the top's reference register.
+- About 1,170 of the pipe's hold buffers sit on input ports (r11), and the pipe's register skew comes from the
+  tree builder's clustering of clock gates.
