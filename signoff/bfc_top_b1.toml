@@ -1,7 +1,7 @@
 include = "signoff/bfc_top.limits.toml"
 design = "design_b1.json"
 # The workload runs clk at B0's period, so that power and IR drop are judged at 1.125 GHz.
-power.workload = "test=workload +period_ns=0.8889 +revision=B1"
+power.workload = "+test=workload +revision=B1 +period_ns=0.8889"
 
 # B1 is B0's routed top with ECO-1 connected in spare cells by metal and vias alone. Its reference
 # is the frozen RTL with the patch under eco/b1, synthesized.
