@@ -566,7 +566,7 @@ Spare cells
 -----------
 
 Every level carries spare groups, placed after global placement and before the clock tree
-(flow/scripts/spares.tcl, flow/bfc_top/spares.tcl). Instance names begin with spare_, so a fix finds them by
+(flow/scripts/spares.tcl, flow/bfc_top/spares.tcl). Instance names begin with ``spare_``, so a fix finds them by
 query.
 
 .. list-table::
@@ -621,9 +621,11 @@ signoff/bfc_top_b1.toml against its own reference, the frozen RTL with eco/b1/rt
 Open items
 ----------
 
-Every level passes its whole sign-off run and its release run at A0 and at B0, and flat timing passes at
-both (r18a, r18b, top25, from one clean `make signoff` of commit f52e66f; A0 func SS setup +28.4 ps, B0
-+17.3 ps, func FF hold +1.0 ps inside a pipe). These items stay open:
+Release 1.0 passes every whole and release run at A0 and B0, with flat timing (r18). Release 1.1's first
+build (r19) passes the whole runs of all three levels at A0 and at B0, and B1 passes every
+item but power and ir, which a misstated workload stopped and which pass in a run of their own; flat timing
+passes at A0, B0 and B1. The release itself, one `make signoff` from a clean clone, is still to be made, and
+the top's spare share (2.03%) is over the plan's 2%. These items stay open:
 
 * The views agree with flat timing within 5 ps across a partition's boundary. Their clock-to-output arcs
   are found with an ideal edge at the partition's clock pin, where the top's tree gives about 30 ps, so a

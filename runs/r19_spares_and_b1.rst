@@ -72,7 +72,7 @@ bfc_pipe 1.1        23,190              714                 +94.9 / +57.9 ps    
 bfc_rebuild 1.0     17,590              0                   +54.0 / +17.0 ps    +4.0 / +4.0 ps
 bfc_rebuild 1.1     18,424              406                 +45.7 / +29.2 ps    +5.3 / +5.3 ps
 bfc_top 1.0         14,411              0                   +28.4 / +17.3 ps    +5.2 / +5.2 ps
-bfc_top 1.1         15,225              425                 TOP_A0_SETUP        TOP_A0_HOLD
+bfc_top 1.1         15,225              425                 +65.8 / +28.8 ps    +19.4 / +20.0 ps
 ==================  ==================  ==================  ==================  ==================
 
 ==================  ======================  ======================  ============================
@@ -83,7 +83,7 @@ bfc_pipe 1.1        68.58 / 70.30           1,444 + 196             0.70% / 0.73
 bfc_rebuild 1.0     55.84 / 56.97           443 + 25                0.97% / -
 bfc_rebuild 1.1     55.94 / 57.08           746 + 34                0.98% / 1.02%
 bfc_top 1.0         332.80 / 340.90         762 + 66                0.73% / -
-bfc_top 1.1         TOP_POWER               3,452 + 272             TOP_IR
+bfc_top 1.1         333.98 / 342.13         3,452 + 272             0.73% / 0.75%
 ==================  ======================  ======================  ============================
 
 The top's tree stage inserted 3,452 hold buffers against 762 in top25. It found about the same number of
@@ -155,14 +155,67 @@ by other branches), scan shift passes through every chain, and the four-state ru
 Sign-off
 --------
 
-SIGNOFF_TABLE
+Whole runs with --record, in build/signoff/NAME, run in the project's checkout with the specification lock
+beside it, so lock is compared (runs/signoff/r19_*_summary.txt are excerpts written by
+scripts/signoff_excerpt.py):
+
+==============  ========================================================  ========================
+Configuration   Whole run                                                 Setup, hold
+==============  ========================================================  ========================
+bfc_pipe        SIGNOFF PASS, 29 pass, 5 n/a                              +94.9 ps, +3.7 ps
+bfc_rebuild     SIGNOFF PASS, 29 pass, 5 n/a                              +45.7 ps, +5.3 ps
+bfc_top         SIGNOFF PASS, 30 pass, 4 n/a (second run)                 +65.8 ps, +19.4 ps
+bfc_pipe_b0     SIGNOFF PASS, 29 pass, 5 n/a                              +57.9 ps, +3.7 ps
+bfc_rebuild_b0  SIGNOFF PASS, 29 pass, 5 n/a                              +29.2 ps, +5.3 ps
+bfc_top_b0      SIGNOFF PASS, 30 pass, 4 n/a                              +28.8 ps, +20.0 ps
+bfc_top_b1      SIGNOFF FAIL: power and ir could not run, 28 pass, 4 n/a  +26.7 ps, +18.9 ps
+==============  ========================================================  ========================
+
+bfc_top_b1's configuration gave power.workload as "test=workload +period_ns=0.8889 +revision=B1", which is
+neither a run's name (B1's runs are named test=workload,revision=B1 and so on) nor plusargs alone, so power and
+ir stopped with an error. It now reads "+test=workload +revision=B1 +period_ns=0.8889", and a run of
+``--only power,ir`` with its own --out (build/signoff_b1_power) gives power PASS (342.13 mW) and ir PASS (0.75%). The whole run was not
+made again in this build. Every other item of B1 passes, among them equiv (B1's netlist against B1's
+synthesized RTL), rtl, frozen with base_layers (0 cells added, resized, moved or removed; 330 nets routed
+again), drc, lvs, routing, electrical, bench (twelve runs with +revision=B1), coverage and mutants on B1's RTL
+(27 of 30 and 20 of 20; survivors 3, 18 and 21, the top's argued ones).
+
+The first bfc_top_b1 run, on the first B1 layout, failed design (13 bench runs, at most 12) and electrical
+(360 ps of slew at the ring node's weak NOR4 and its two loads, against 320 ps). The clear run now also plays
+clear_busy, and the NOR4 drives its loads through a spare buffer; the layout above is the second.
+
+The first whole run of bfc_top failed levels alone: it started while neither partition had a report of its
+own on the current GDS (the pipe's folder had just been emptied, the engine's run had not been made), and
+the check looks at them at the run's start. It was made again after both partition runs had passed.
+
 
 Release runs (``--release``) were not made in this build.
 
 Project checks
 --------------
 
-CHECKS_TABLE
+==========================  ==================================  ==================================  ==================================
+Check                       A0                                  B0                                  B1
+==========================  ==================================  ==================================  ==================================
+flat timing                 FLAT PASS: func SS setup +45.7 ps   FLAT PASS: +23.5 ps (crossing);     FLAT PASS: +21.4 ps (crossing;
+                            (in the engine; crossing +60.5 ps,  func FF hold +3.7 ps                views +26.7 ps, delta -5.3 ps);
+                            views +65.8 ps); func FF hold                                           func FF hold +3.7 ps
+                            +3.7 ps (inside a pipe)
+scan shift                  SCAN PASS, every chain              SCAN PASS                           SCAN PASS
+four-state run              FOURSTATE PASS (CI)                 same RTL                            FOURSTATE PASS on B1's RTL
+SLVT                        12.03%, 17.02%, 4.35%               the same                            4.35%
+utilization, channels       52.38%, 54.34%; channels pass       outlines frozen                     outlines frozen
+IR sum                      worst 1.676% (VSS, engine and top)  worst 1.735% (VSS, engine and top)  worst 1.735% (VSS, engine and top),
+                                                                                                    from the --only power,ir run
+ECO budget, grid            -                                   0.000%, 0.000%, 0.020%; grids the   frozen base_layers (0 cells)
+                                                                same (46,228, 37,294, 50,727
+                                                                shapes)
+counters' unit bench        -                                   -                                   BENCH PASS on B1's RTL and routed
+                                                                                                    netlist; self-test PASS
+hand-off                    build/handoff/A0                    build/handoff/B0                    build/handoff/B1 (the top's views
+                                                                                                    on B0's partition views)
+==========================  ==================================  ==================================  ==================================
+
 
 What failed or went unchecked
 -----------------------------

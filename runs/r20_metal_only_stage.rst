@@ -181,7 +181,7 @@ Markers at the end     0 (after iteration 1)                   0 (after iteratio
 Pin access             2 min 0 s                               1 min 13 s
 Detailed route         13 min 27 s                             10 min 5 s
 Stage, wall            16 min 13 s                             11 min 55 s
-Cells at start and end 77,537 and 77,537, 0 differ             64,180 and 64,180, 0 differ
+Cells, start and end   77,537 and 77,537, 0 differ             64,180 and 64,180, 0 differ
 Untouched routed nets  23,055 of 23,055 kept exactly           18,881 of 18,881 kept exactly
 =====================  ======================================  ======================================
 

@@ -58,3 +58,6 @@ top24,bfc_top,f52e66f,routed + ECO (8_route; 4 new or resized cells; 3 Vt swaps;
 r18a,bfc_pipe,f52e66f,routed + ECO (8_route; clean make signoff; same layout as r16a),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),96.4,,1.0,59.4,0,0,22465,52.04,12.33,r18_release_1_0.rst
 r18b,bfc_rebuild,f52e66f,routed + ECO (8_route; clean make signoff; same layout as r16b),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),54.0,,4.0,17.0,0,0,17590,53.98,17.77,r18_release_1_0.rst
 top25,bfc_top,f52e66f,routed + ECO (8_route; views by transition; same layout as top24; clean make signoff),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both; flat A0 PASS +28.4 ps; flat B0 PASS +17.3 ps),28.4,,5.2,17.3,0,0,14411,,4.79,r18_release_1_0.rst
+r19a,bfc_pipe,6534efb,routed + ECO (8_route; spare cells 714; project checkout),func (sign-off; SIGNOFF PASS; B0 PASS),94.9,,3.7,57.9,0,0,23190,52.38,12.03,r19_spares_and_b1.rst
+r19b,bfc_rebuild,6534efb,routed + ECO (8_route; spare cells 406; project checkout),func (sign-off; SIGNOFF PASS; B0 PASS),45.7,,5.3,29.2,0,0,18424,54.34,17.02,r19_spares_and_b1.rst
+top26,bfc_top,6534efb,routed + ECO (8_route; spare cells 425; B1 by the metal-only stage on its B0 round),func (sign-off; SIGNOFF PASS; B0 PASS; B1 all but power and ir; flat A0 PASS +45.7 ps; flat B0 PASS +23.5 ps; flat B1 PASS +21.4 ps),65.8,,19.4,28.8,0,0,15225,,4.35,r19_spares_and_b1.rst

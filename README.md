@@ -18,7 +18,12 @@ in runs/bfc_top_routed.png and the routed engine in runs/bfc_rebuild_routed.png.
 built and judged in the project's checkout but not released.** Release 1.1 puts spare cells into every
 level and adds revision B1 (ECO-1: saturating hit and miss counters and the CLEAR_COUNTERS command) as a
 metal-only change on B0's routed top. Its first build (run record runs/r19_spares_and_b1.rst, commits faee5fc
-to 6534efb) gives SIGNOFF_SUMMARY. The one-invocation `make signoff` from a clean clone beside the
+to 6534efb) gives SIGNOFF PASS in the whole runs (--record) of six
+configurations (bfc_pipe, bfc_rebuild and bfc_top at A0 and at B0); bfc_top_b1 passes every item but power
+and ir, which a misstated workload in its configuration stopped and which pass in a run of their own after
+the fix. Flat timing passes at A0, B0 and B1, and so do scan shift, the four-state run, SLVT, utilization,
+channels, the IR sums, the B0 ECO budget, the unchanged grid, the counters' unit bench on B1's netlist and
+the hand-off of all three revisions. The one-invocation `make signoff` from a clean clone beside the
 specification lock, with release runs of all seven configurations, has not been made, so release 1.1 is not
 recorded. The metal-only stage and the cause of the pipe's non-converging ECO route are in
 runs/r20_metal_only_stage.rst. The RTL is frozen as of commit acc590c; B1's RTL is that RTL with
@@ -38,7 +43,26 @@ partitions.
 
 | Item | Target | A0 | B0 | B1 | Run |
 |---|---|---|---|---|---|
-TARGET_ROWS
+| Sign-off (whole run, --record) | SIGNOFF PASS at every level | pipe PASS, rebuild PASS, top PASS | pipe PASS, rebuild PASS, top PASS | top FAIL in power and ir alone, for a misstated power.workload (fixed; both pass in a --only run); every other item passes | r19 |
+| Release runs | SIGNOFF PASS (--release) | not made | not made | not made | |
+| Setup WNS | met at sign-off and flat | pipe +94.9 ps, rebuild +45.7 ps, top +65.8 ps; flat +45.7 ps (crossing +60.5 ps) | pipe +57.9 ps, rebuild +29.2 ps, top +28.8 ps; flat +23.5 ps (crossing) | top +26.7 ps; flat +21.4 ps (crossing; views +26.7 ps) | r19 |
+| Hold WNS | met at sign-off and flat | pipe +3.7 ps, rebuild +5.3 ps, top +19.4 ps; flat +3.7 ps (inside a pipe) | pipe +3.7 ps, rebuild +5.3 ps, top +20.0 ps; flat +3.7 ps | top +18.9 ps; flat +3.7 ps | r19 |
+| Lookup latency | at most 12 cycles | 8 | same RTL | 8 (B1's RTL) | bench, workload |
+| Throughput | one lookup a cycle, less one bubble per in-place insert | stall_excess 0 | same RTL | stall_excess 0 | bench, workload |
+| Rebuild of 1,024 rules | at most 12,000 cycles | 7,210 | same RTL | 7,210 | bench, workload |
+| SLVT | at most 28% of cells per level | pipe 12.03%, rebuild 17.02%, top 4.35% | the same | top 4.35% | r19 |
+| Utilization (routed) | pipe 52%, rebuild 54%, within one point | 52.38%, 54.34% | outlines frozen | outlines frozen | r19 |
+| Top channels | at most 10 um | 2.214 um between pipes, 2.376 um engine to pipe 0, south strip 9.72 um | outlines frozen | outlines frozen | r19 |
+| Static IR drop | at most 2% per rail; summed with a partition, A0 1.85%, B0 and B1 2% | pipe 0.70%, rebuild 0.98%, top 0.73% alone; worst sum 1.676% (VSS, engine and top) | pipe 0.73%, rebuild 1.02%, top 0.75%; worst sum 1.735% (VSS, engine and top) | top 0.75%; worst sum 1.735% (VSS, engine and top) | r19 |
+| Spare cells | 1 to 2% of each level's standard-cell area | pipe 714 (1.76%), rebuild 406 (1.61%), top 425 (**2.03%, over**) | the same | 89 of the top's taken by ECO-1 | r19 |
+| Cells as placed | about 116,000 in all (estimate) | pipe 23,190 x 4, rebuild 18,424, top 15,225 (routed standard cells, 126,409 in all, spares included) | top 15,228 | top 15,228 | r19 |
+| SRAMs | 48 | 48 (10 per pipe, 8 in the engine) | 48 | 48 | |
+| Added or moved cells | B0 at most 4% per level; B1 none (metal only) | | pipe 0, rebuild 2 Vt swaps, top 3 cells; 0.000%, 0.000%, 0.020% (3 of 15,225) | 0 added, moved, resized or removed (frozen base_layers) | r19 |
+| Power grid | unchanged from A0 | | the same special wires and vias at every level (46,228, 37,294 and 50,727 shapes) | B0's grid (frozen base_layers, grid) | r19 |
+| Scan shift | every chain shifts | pass at every level | pass | pass | make scan-shift, -b0, -b1 on r19 |
+| Four-state run | no unknown after reset | pass | same RTL | pass on B1's RTL | fourstate, fourstate-b1 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pipe 100%, 30/30 and 19/20; rebuild 29/30 and 18/20; top 27/30 and 20/20 (survivors 3, 18, 21, argued); every level above 99% lines and branches | same RTL | B1's RTL: top 27/30 and 20/20 (survivors 3, 18, 21, argued) | whole runs of r19 |
+| ECO-1 counters | stop at all ones, CLEAR restarts them | | | unit bench passes on B1's RTL and routed netlist; self-test fails four planted mutants | counters_tb.sh, counters-netlist-b1 |
 
 SPILL_N is 20, the top of its accepted range, which brings the placed pipe nearest its planned size (r02).
 The rebuild engine and the top stay below their planned sizes without padding; the specification records the
@@ -123,3 +147,6 @@ Figures below are from run r19 (runs/r19_spares_and_b1.rst) unless named otherwi
   the top's reference register.
 - About 1,170 of the pipe's hold buffers sit on input ports (r11), and the pipe's register skew comes from the
   tree builder's clustering of clock gates.
+- CI: .ci/run on a clean clone of 729b460 passed 15 of 15 steps in 2,648 s, at nice 19 beside three of the
+  top's sign-off runs and flat timing; on an idle machine it took 888 s for release 1.0's eleven steps, and
+  B1's sign-off steps add about one top's mutants run.
