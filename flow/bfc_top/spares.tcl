@@ -8,13 +8,21 @@ source $::env(PROJECT_ROOT)/flow/scripts/spares.tcl
 # variants here, to keep the groups within the top's share of area.
 set spare_top_kinds {NAND2xp5 NAND4xp25 NOR2xp33 NOR4xp25 AND2x2 AND4x1 INVx1 INVx2 BUFx2 BUFx3 AOI22xp5 OAI22xp5}
 
-# Each place needs twice the patch's cells of each kind. A counter group adds seven NOR4, an AND4, an
-# AND2 and a buffer to its base, so two groups hold 16 NOR4, 4 AND4 and 4 AND2 and buffers for the
-# counters and, at pipe 0, the reset head. The dispatch's two groups hold 8 AND2, 6 NOR2, 6 inverters
-# and 12 buffers for the command's wide fan-out, and the node's one group 8 AND4 and 4 NAND4.
+# Each place needs twice the patch's cells of each kind, counted within 20 um of the place's registers
+# (eco/b1/bfc_top.tcl prints taken against available). A pipe's counters take eight NOR4, two AND4, an
+# AOI22, an inverter, an AND2 and a buffer; pipe 0's also the reset head's AND2 and buffer and two
+# repeaters of the clear pulse (BUFx3), and the place boxes of pipes 0 and 1 overlap, so both read two
+# AND2 and two buffers taken. The first group by each pipe's counters adds seven NOR4, an AND4, an AND2
+# and a buffer to its base, at pipe 0 also a BUFx3; the second adds the same at pipes 0 and 1 and only
+# the NOR4 and the AND4 at pipes 2 and 3. The dispatch takes four AND2, four BUFx3, three inverters and
+# two NOR2, and its two groups each add two AND2, an inverter and two BUFx3. The node takes four AND4
+# and two NAND4, and its group adds six AND4, two NAND4, a NOR2, a NAND2 and an inverter. Release 1.1's
+# first build (r19) carried more (2.03% of the top's cells against the plan's 2%), and was one BUFx3
+# short of twice at pipe 0.
 set spare_counter_extra {NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 AND4x1 AND2x2 BUFx2}
-set spare_dispatch_extra {AND2x2 AND2x2 AND2x2 NOR2xp33 NOR2xp33 INVx1 INVx1 BUFx2 BUFx2 BUFx3 BUFx3}
-set spare_node_extra {NOR4xp25 AND4x1 AND4x1 AND4x1 AND4x1 AND4x1 AND4x1 AND4x1 NAND4xp25 NAND4xp25 NAND4xp25 NOR2xp33 NAND2xp5 AOI22xp5 INVx1}
+set spare_counter_lean_extra {NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 NOR4xp25 AND4x1}
+set spare_dispatch_extra {AND2x2 AND2x2 INVx1 BUFx3 BUFx3}
+set spare_node_extra {AND4x1 AND4x1 AND4x1 AND4x1 AND4x1 AND4x1 NAND4xp25 NAND4xp25 NOR2xp33 NAND2xp5 INVx1}
 
 proc spare_region_group {block x y} {
   foreach region [$block getRegions] {
@@ -84,10 +92,20 @@ proc spare_top_groups {block column_east strip_top strip_row} {
   set taken {}
   foreach index {0 1 2 3} {
     lassign [spare_register_span $block "g_counters\\\[$index\\\].u_counters."] low high
+    set first 1
     foreach x [spare_nearest $strip_x $taken [expr {($low + $high) / 2}] 2] {
-      dict set kinds $x [concat $::spare_top_kinds $::spare_counter_extra]
+      if {$first || $index < 2} {
+        set extra $::spare_counter_extra
+      } else {
+        set extra $::spare_counter_lean_extra
+      }
+      if {$first && $index == 0} {
+        lappend extra BUFx3
+      }
+      dict set kinds $x [concat $::spare_top_kinds $extra]
       dict set places $x "counters $index"
       lappend taken $x
+      set first 0
     }
   }
   lassign [spare_register_span $block u_core_dispatch.] low high mean_x
