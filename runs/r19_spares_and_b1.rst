@@ -93,6 +93,26 @@ counters, the ring node and the command crossing, and 554 more in chains of hold
 why the repair that placed 762 buffers for top25 places four times as many here. The buffers cost 0.2% of
 the top's area and are within every limit, but they are listed as open.
 
+Correction (run r21): the hold-buffer figures in this section and in the table above are the resizer's own
+messages (RSZ-0032, "Inserted N hold buffers"), which are not counts of cells. Counted in the databases
+(scripts/count_hold_buffers.tcl, cells whose names begin with "hold"):
+
+==========================  ====================  ====================
+Top database                top25 (release 1.0)   r19 (release 1.1)
+==========================  ====================  ====================
+tree stage (6_cts)          3,699 (message: 762)  3,452 (message: 3,452)
+after global route (7_grt)  4,534 (message: +66)  4,927 (message: +272)
+B0, routed (8_route)        4,536                 5,035
+==========================  ====================  ====================
+
+So 1.1's tree stage made 7% fewer hold buffers than 1.0's, not four times as many; 1.0's message counted
+fewer cells than it made where the repair built chains of buffers (903 of its 3,699 drive another hold
+buffer, against 554 in r19). 1.1's global route adds more (+1,475 against +835), and the routed B0 top holds
+11% more (5,035 against 4,536): 168 more before partition pins, 168 before other cells, 172 more in
+chains and 41 before scan-in pins. The partitions' figures above are
+messages too: r19's pipe database holds what its messages say (1,444 and 1,640), the engine's 746 and 884
+where the messages say 746 and 34 more; release 1.0's partition databases are gone and were not counted.
+
 B0
 --
 
@@ -222,6 +242,7 @@ What failed or went unchecked
 
 - The top's spare share is 2.03%, over the plan's 2% (above).
 - The top's tree stage inserted 3,452 hold buffers against 762 for top25, for a cause not yet found.
+  (Closed by run r21: a miscount, see Correction above.)
 - This is not the release: the one-invocation `make signoff` from a clean clone beside the specification
   lock, with release runs of all seven configurations, was not made.
 - The engine's rtl check paired e_rule, h1_rule and h1_kind, which synthesis merges, in 1.0 but not on this
