@@ -633,8 +633,9 @@ the top's spare share (2.03%) is over the plan's 2%. These items stay open:
   func SS setup: +71.6 ps on the views, +66.6 ps flat).
 * The top's key inputs run straight from the ports to the pipes' pins. Their hold rests on the pipes' clock
   arrival against the top's reference register (top25: +13.6 ps at FF on key3_tag[14] into u_pipe3, after
-  762 hold buffers at the tree stage and 66 at global route). A chip that drives these ports from registers clocked earlier than the block's
-  reference register must allow for the minimum input delay of 0.
+  3,699 hold buffers at the tree stage and 835 more at global route, counted in its databases). A chip
+  that drives these ports from registers clocked earlier than the block's reference register must allow
+  for the minimum input delay of 0.
 * The flow's final report of the top shows a long path from scan_en to a ring-domain clock gate in
   u_cmd_crossing (r12). Sign-off holds scan_en per mode and does not time it, and flat timing leaves scan_en
   static too.
