@@ -61,3 +61,6 @@ top25,bfc_top,f52e66f,routed + ECO (8_route; views by transition; same layout as
 r19a,bfc_pipe,6534efb,routed + ECO (8_route; spare cells 714; project checkout),func (sign-off; SIGNOFF PASS; B0 PASS),94.9,,3.7,57.9,0,0,23190,52.38,12.03,r19_spares_and_b1.rst
 r19b,bfc_rebuild,6534efb,routed + ECO (8_route; spare cells 406; project checkout),func (sign-off; SIGNOFF PASS; B0 PASS),45.7,,5.3,29.2,0,0,18424,54.34,17.02,r19_spares_and_b1.rst
 top26,bfc_top,6534efb,routed + ECO (8_route; spare cells 425; B1 by the metal-only stage on its B0 round),func (sign-off; SIGNOFF PASS; B0 PASS; B1 all but power and ir; flat A0 PASS +45.7 ps; flat B0 PASS +23.5 ps; flat B1 PASS +21.4 ps),65.8,,19.4,28.8,0,0,15225,,4.35,r19_spares_and_b1.rst
+r21a,bfc_pipe,f625725,routed + ECO (8_route; release 1.1; clean make signoff beside the lock; same layout as r19a),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),94.9,,3.7,57.9,0,0,23190,52.38,12.03,r21_release_1_1.rst
+r21b,bfc_rebuild,f625725,routed + ECO (8_route; release 1.1; clean make signoff beside the lock),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),51.1,,1.6,14.1,0,0,18423,54.34,17.01,r21_release_1_1.rst
+top27,bfc_top,f625725,routed + ECO (8_route; release 1.1; spare cells 406; B1 by the metal-only stage on its B0),func (sign-off; SIGNOFF PASS; B0 PASS; B1 PASS; release PASS all three; flat A0 PASS +51.0 ps; flat B0 PASS +14.0 ps; flat B1 PASS +14.0 ps),61.0,,2.9,24.0,0,0,13620,,5.07,r21_release_1_1.rst
