@@ -100,8 +100,9 @@ $(addprefix route-,$(PARTITIONS)): route-%: $(BUILD)/%/8_route.odb
 $(addprefix final-,$(PARTITIONS)): final-%: $(BUILD)/%/9_final.spef
 $(addprefix gds-,$(PARTITIONS)): gds-%: $(BUILD)/%/8_route.gds
 
-$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/scripts/cts.tcl flow/scripts/restitch.tcl
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/scripts/cts.tcl flow/scripts/cts_mirror.tcl flow/scripts/restitch.tcl
 	$(call stage,cts)
+	$(call stage,cts_mirror)
 
 $(BUILD)/%/7_grt.odb: $(BUILD)/%/6_cts.odb flow/scripts/global_route.tcl
 	$(call stage,global_route)

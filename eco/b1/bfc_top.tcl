@@ -18,6 +18,19 @@ proc register {name} {
   return [lindex [dict get $instance_names $name] 0]
 }
 
+# PLACES
+# Each part of the patch names its place when it is done, and the spares that it took are that
+# place's. Repeaters are no place's: they take a buffer from the groups on their way.
+set spare_place [dict create]
+proc place_done {place} {
+  global spares_used spare_place
+  foreach name [dict keys $spares_used] {
+    if {![dict exists $spare_place $name]} {
+      dict set spare_place $name $place
+    }
+  }
+}
+
 proc gate {kind near output inputs} {
   global cell_suffix
   set cell [eco_spare $kind$cell_suffix $near]
@@ -41,6 +54,7 @@ proc repeat {net from to name} {
     set x [expr {$x0 + ($x1 - $x0) * $k / double($count + 1)}]
     set y [expr {$y0 + ($y1 - $y0) * $k / double($count + 1)}]
     set cell [eco_spare_at BUFx3$cell_suffix $x $y]
+    dict set ::spare_place $cell repeaters
     eco_connect $cell A $net
     set net [eco_net eco1_${name}_$k]
     eco_connect $cell Y $net
@@ -163,6 +177,8 @@ set status_n [gate INVx1 $held held_status6_n [dict create A [eco_pin_net $held 
 set status_next [gate NOR2xp33 $held held_status6_next [dict create A $status_n B $idle]]
 eco_connect $held D $status_next
 
+place_done dispatch
+
 # COUNTER RESET HEAD
 # Synthesis merged pipe 0's counter reset flop into rebuild_rst_n_q, which drives the engine's
 # rst_n, pipe 0's counters and the next counter reset flop. rebuild_rst_n_q keeps the engine and its
@@ -184,6 +200,7 @@ eco_connect $head D $head_next
 set head_drive [eco_spare BUFx2$cell_suffix $engine_reset]
 eco_connect $head_drive A [eco_pin_net $head QN]
 eco_connect $head_drive Y $counter_reset
+place_done "counters 0"
 
 # SATURATING COUNTERS
 # A result is dropped at valid_q's D when its count will be all ones after this cycle, so the step
@@ -221,6 +238,7 @@ foreach pipe {0 1 2 3} {
     B1 [lindex $terms 2] B2 [lindex $terms 3]]]
   set valid_next [gate AND2x2 $valid pipe${pipe}_valid_next [dict create A [eco_pin_net $valid D] B $keep]]
   eco_connect $valid D $valid_next
+  place_done "counters $pipe"
 }
 
 # OPCODE CHECK IN THE RING NODE
@@ -266,10 +284,13 @@ set seen_cell [eco_spare NAND2xp5$cell_suffix $stored]
 eco_connect $seen_cell A $op1
 eco_connect $seen_cell B $not_clear
 eco_connect $seen_cell Y $seen
+place_done "ring node"
 
 # SPARES AT EACH PLACE
-# For each place the patch touches, the spares it took and all spares within 20 um of the place's
-# registers, by kind. The base should hold at least twice what the patch takes.
+# For each place the patch touches: the spares that its part took, and the spares within 20 um of the
+# place's registers that no other part took, by kind. A place should hold at least twice what its
+# part takes. Where two places' boxes overlap, a spare that one part took counts only at that place,
+# and a free one at both.
 proc place_box {prefix} {
   set block [ord::get_db_block]
   set margin [expr {20 * [$block getDbUnitsPerMicron]}]
@@ -288,26 +309,46 @@ proc place_box {prefix} {
   return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
 
-puts [format "%-12s %-12s %5s %9s %s" place kind taken available ""]
+proc spare_kind {inst} {
+  return [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]
+}
+
+puts [format "%-12s %-12s %5s %5s %s" place kind taken held ""]
+set short 0
 foreach {place prefix} [list "counters 0" "g_counters\\\[0\\\].u_counters." "counters 1" "g_counters\\\[1\\\].u_counters." \
     "counters 2" "g_counters\\\[2\\\].u_counters." "counters 3" "g_counters\\\[3\\\].u_counters." \
     dispatch u_core_dispatch. "ring node" u_ring_node.] {
   lassign [place_box $prefix] x0 y0 x1 y1
   set taken [dict create]
-  set available [dict create]
+  set held [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match spare_* [$inst getName]] || [string match TIE* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {![string match spare_* $name] || [string match TIE* [[$inst getMaster] getName]]} continue
+    set owner [expr {[dict exists $spare_place $name] ? [dict get $spare_place $name] : ""}]
+    if {$owner eq $place} {
+      dict incr taken [spare_kind $inst]
+    }
+    if {$owner ne "" && $owner ne $place} continue
     lassign [$inst getLocation] x y
     if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
-    set kind [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]
-    dict incr available $kind
-    if {[dict exists $::spares_used [$inst getName]]} {
-      dict incr taken $kind
-    }
+    dict incr held [spare_kind $inst]
   }
   foreach kind [lsort [dict keys $taken]] {
     set count [dict get $taken $kind]
-    set held [dict get $available $kind]
-    puts [format "%-12s %-12s %5d %9d %s" $place $kind $count $held [expr {2 * $count > $held ? "short of twice" : ""}]]
+    set available [expr {[dict exists $held $kind] ? [dict get $held $kind] : 0}]
+    if {2 * $count > $available} {
+      incr short
+    }
+    puts [format "%-12s %-12s %5d %5d %s" $place $kind $count $available [expr {2 * $count > $available ? "short of twice" : ""}]]
   }
 }
+set repeaters [dict create]
+dict for {name owner} $spare_place {
+  if {$owner eq "repeaters"} {
+    dict incr repeaters [spare_kind [[ord::get_db_block] findInst $name]]
+  }
+}
+dict for {kind count} $repeaters {
+  puts [format "%-12s %-12s %5d" repeaters $kind $count]
+}
+puts "eco-1 spares: $short kinds short of twice at their place"

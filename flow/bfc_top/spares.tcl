@@ -6,7 +6,15 @@ source $::env(PROJECT_ROOT)/flow/scripts/spares.tcl
 # ring node. Strip flops take clk, column flops ring_clk. A group that falls in a region joins the
 # region's group, so that the detailed placer keeps it there. The two-input NAND and NOR are the small
 # variants here, to keep the groups within the top's share of area.
-set spare_top_kinds {NAND2xp5 NAND4xp25 NOR2xp33 NOR4xp25 AND2x2 AND4x1 INVx1 INVx2 BUFx2 BUFx3 AOI22xp5 OAI22xp5}
+# Each group's variants are sized by what the patch takes near it (the plan's third attempt at the
+# top's share, after r19 and r21). A group away from every place holds the smallest AOI and OAI
+# (AOI21, OAI21) and its two inverters are INVxp67 and INVx1, all of one footprint. A group at a place
+# keeps the AOI22 that each place's part of the patch takes, with the small OAI, which the patch does
+# not take; only the four groups by the counters of pipes 0 and 1, where the counter reset head takes
+# an INVx2, keep INVx2 as their second inverter.
+set spare_top_plain_kinds {NAND2xp5 NAND4xp25 NOR2xp33 NOR4xp25 AND2x2 AND4x1 INVxp67 INVx1 BUFx2 BUFx3 AOI21xp5 OAI21xp5}
+set spare_top_kinds {NAND2xp5 NAND4xp25 NOR2xp33 NOR4xp25 AND2x2 AND4x1 INVxp67 INVx1 BUFx2 BUFx3 AOI22xp5 OAI21xp5}
+set spare_top_reset_kinds {NAND2xp5 NAND4xp25 NOR2xp33 NOR4xp25 AND2x2 AND4x1 INVx1 INVx2 BUFx2 BUFx3 AOI22xp5 OAI21xp5}
 
 # Each place needs twice the patch's cells of each kind, counted within 20 um of the place's registers
 # (eco/b1/bfc_top.tcl prints taken against available). A pipe's counters take eight NOR4, two AND4, an
@@ -102,7 +110,8 @@ proc spare_top_groups {block column_east strip_top strip_row} {
       if {$first && $index == 0} {
         lappend extra BUFx3
       }
-      dict set kinds $x [concat $::spare_top_kinds $extra]
+      set base [expr {$index < 2 ? $::spare_top_reset_kinds : $::spare_top_kinds}]
+      dict set kinds $x [concat $base $extra]
       dict set places $x "counters $index"
       lappend taken $x
       set first 0
@@ -119,7 +128,7 @@ proc spare_top_groups {block column_east strip_top strip_row} {
 
   set groups {}
   foreach x $strip_x {
-    set group_kinds [expr {[dict exists $kinds $x] ? [dict get $kinds $x] : $::spare_top_kinds}]
+    set group_kinds [expr {[dict exists $kinds $x] ? [dict get $kinds $x] : $::spare_top_plain_kinds}]
     set place [expr {[dict exists $places $x] ? [dict get $places $x] : "strip"}]
     lappend groups [list $x $strip_y clk $group_kinds $place]
   }
@@ -127,7 +136,7 @@ proc spare_top_groups {block column_east strip_top strip_row} {
     if {$y == $node_y} {
       lappend groups [list $column_x $y ring_clk [concat $::spare_top_kinds $::spare_node_extra] "ring node"]
     } else {
-      lappend groups [list $column_x $y ring_clk $::spare_top_kinds "column"]
+      lappend groups [list $column_x $y ring_clk $::spare_top_plain_kinds "column"]
     }
   }
 

@@ -160,13 +160,7 @@ if {$::env(SETUP_SCAN_EN_LOW)} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(REPAIR_UTILIZATION) -max_buffer_percent 40
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-global_connect
 
-estimate_parasitics -placement
-report_clock_skew
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-save_stage 6_cts
+# The mirroring step runs in a process of its own (cts_mirror.tcl), on this database as written.
+save_stage 6_1_cts
