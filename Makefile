@@ -195,8 +195,9 @@ check-ir-sum:
 	tclsh scripts/checks/ir_sum.tcl --stepping A0 --top $(BUILD)/signoff/bfc_top/report.json \
 	  --pipe $(BUILD)/signoff/bfc_pipe/report.json --rebuild $(BUILD)/signoff/bfc_rebuild/report.json
 
-# Stands in for the top's drc rule items at memories inside a partition, which the sign-off command does
-# not take as their LEF pins (the 'tool:' row of signoff/pending). Reads the top's whole sign-off run.
+# Stood in for the top's drc rule items at memories inside a partition, which the sign-off command did not
+# take as their LEF pins when top12 was routed (a 'tool:' row of signoff/pending until r13; the top's drc
+# check has passed in every release run). Kept as a check of its own; reads the top's whole run.
 NESTED_MEMORY_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeram_256x128.lef fakeram_256x64.lef)
 check-nested-drc:
 	python3 scripts/checks/nested_macro_drc.py --report $(BUILD)/signoff/bfc_top/report.json \

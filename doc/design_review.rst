@@ -163,8 +163,9 @@ with no part in it, who showed each fault with a failing case. That review gave 
      - The patch is written by hand in the spare types (flow/scripts/spares.tcl). Groups hold four-input
        gates, and the groups at each pipe's counters, the dispatch and the ring node carry extra gates so
        that each kind the patch uses is there at least twice (flow/bfc_top/spares.tcl).
-     - B1's metal-only stage log (cells by kind and distance, runs/r19 and runs/r21), bfc_top_b1 frozen with
-       base_layers, equiv and rtl
+     - B1's metal-only stage log (cells by kind and distance, runs/r19 and runs/r21; from r22 each place's
+       own takes against the spares that no other place took, 0 kinds short of twice, runs/r22),
+       bfc_top_b1 frozen with base_layers, equiv and rtl
    * - R3-2
      - serious
      - Four or five levels of AND ahead of the counters' step, with nets leaving the counter region to reach
@@ -174,7 +175,7 @@ with no part in it, who showed each fault with a failing case. That review gave 
        all ones after this cycle is not taken. The step path gains no gate. (The plan put the decision in a
        spare flop; synthesis flattens both counts' step logic onto valid_q and hit_q, so gating the tap is
        the one place that adds nothing to the step.)
-     - bfc_top_b1 sign-off and flat timing at 0.8889 ns, the worst counter path before and after (runs/r19 and runs/r21)
+     - bfc_top_b1 sign-off and flat timing at 0.8889 ns, the worst counter path before and after (runs/r19, runs/r21 and runs/r22, which also gives the step path without valid_q)
    * - R3-3
      - serious
      - With saturation alone, a miss counter reaches all ones after 69.5 h at one result a cycle, and from

@@ -9,7 +9,9 @@ shared ones.
 =============  ==================  ==============================================================
 Stage          Database            Work
 =============  ==================  ==============================================================
-cts            6_cts.odb           tree, SRAM or partition clock pins, repair_design, setup and hold repair
+cts            6_1_cts.odb         tree, SRAM or partition clock pins, repair_design, setup and hold repair,
+                                   detailed placement (a partition's; the top's stage goes on to 6_cts.odb)
+cts_mirror     6_cts.odb           a partition's mirroring step and the stage's reports, in a process of its own
 global_route   7_grt.odb           global route, repair on routed estimates in incremental mode
 route          8_0_route.odb       global route again, fill and decap, detailed route, DEF and netlist
 extract        8_0_route.spef      extraction of the detailed route with the kit's rules
@@ -17,6 +19,12 @@ eco            8_route.odb         timing ECO on the extracted layout, kept only
 final          9_final.spef        extraction with the kit's rules, reports at both corners
 gds            8_route.gds         KLayout stream of the DEF with the kit's cells and the partitions' GDS
 =============  ==================  ==============================================================
+
+A partition's tree stage ends with its detailed placement and writes 6_1_cts.odb; the mirroring step
+(optimize_mirroring) then runs in a new process on that database as read from the file
+(flow/scripts/cts_mirror.tcl). Run in the tree stage's own process, the step did not repeat: on one input
+database, the same to the byte, two runs of the engine mirrored 6,617 and 6,619 cells, and release 1.1's
+first build 6,618; in a process of its own it gave the same database every time (run record r22).
 
 Partition clock trees
 ---------------------

@@ -576,7 +576,7 @@ query.
    * - Level
      - Where
      - Groups, cells
-     - Share of the level's standard-cell area (r21, release 1.1)
+     - Share of the level's standard-cell area (r22, release 1.1)
    * - bfc_pipe
      - a square grid over the rows, 17 um pitch
      - 51, 714
@@ -589,11 +589,15 @@ query.
      - a 40 um lattice along the south strip (19) and up the ring column (3); two groups by each pipe's
        counters, two beside the core dispatch and one at the ring node carry extra gates
      - 22, 406
-     - 2.09% (over the plan's 2%, see open items; r19: 2.03%)
+     - 2.03% (over the plan's 2% and pending after three attempts, see open items; r21: 2.09%, r19: 2.03%)
 
-A group holds a TIELOx1, one each of NAND2, NAND4, NOR2, NOR4, AND2, AND4, INVx1, INVx2, BUFx2, BUFx3,
-AOI22 and OAI22 (LVT; the four-input gates, the AOI and the OAI are the small variants), and one SDFHx1
-scan flop. The gates' inputs are tied low through the group's tie cell and their outputs are open. Gates,
+A group holds a TIELOx1, one each of NAND2, NAND4, NOR2, NOR4, AND2, AND4, two inverters, BUFx2, BUFx3,
+an AOI and an OAI (LVT; the four-input gates, the AOI and the OAI are the small variants), and one SDFHx1
+scan flop. In the partitions the inverters are INVx1 and INVx2 and the AOI and OAI are AOI22 and OAI22. The
+top sizes them per place (release 1.1 as made in r22): a group away from every place that ECO-1 patches
+holds AOI21, OAI21, INVxp67 and INVx1, all of one footprint; a group at a place holds the AOI22 that the
+patch takes there and OAI21; only the four groups by the counters of pipes 0 and 1 keep INVx2, which the
+counter reset head takes. The gates' inputs are tied low through the group's tie cell and their outputs are open. Gates,
 tie cell and tie net are dont_touch. The flop has D tied, sits on its area's clock tree (ring_clk in the
 ring column, clk elsewhere) and is stitched into a scan chain like any other flop, so a flop put to use
 stays on its chain.
@@ -612,19 +616,23 @@ Revision B1
 
 B1 is ECO-1 (:doc:`spec`, section Revision B1) connected in spare cells on B0's routed top, by metal and vias
 only; its partitions are B0's. Its ports, pins, outline, grid and port budgets are B0's, and its clk period
-is B0's 0.8889 ns. The patch (eco/b1/bfc_top.tcl) takes 89 spares (r19, r21): per pipe 8 NOR4, 2 AND4, an AND2,
+is B0's 0.8889 ns. The patch (eco/b1/bfc_top.tcl) takes 89 spares (r19, r21, r22): per pipe 8 NOR4, 2 AND4, an AND2,
 an AOI22, an inverter and a buffer at the counters, about 20 cells at the dispatch, the response crossing and
-the counters' reset head with repeaters along the strip, and 12 at the ring node. Its hand-off views are
+the counters' reset head with repeaters along the strip, and 12 at the ring node. The stage's log gives,
+for each place, what that place's part of the patch took against the spares within 20 um of the place's
+registers that no other part took, by kind, and how many kinds are short of twice (none in r22); repeaters
+belong to no place. Its hand-off views are
 built by `make handoff` in build/handoff/B1, with B0's partition views. B1 is judged by
 signoff/bfc_top_b1.toml against its own reference, the frozen RTL with eco/b1/rtl.patch synthesized.
 
 Open items
 ----------
 
-Release 1.0 passes every whole and release run at A0 and B0, with flat timing (r18). Release 1.1 (r21, one
-`make signoff` from a clean clone of f625725 beside the specification lock) passes every whole and release
-run of all three levels at A0 and at B0 and of B1, with flat timing at A0, B0 and B1. The top's spare share
-(2.09%) is over the plan's 2%. These items stay open:
+Release 1.0 passes every whole and release run at A0 and B0, with flat timing (r18). Release 1.1 (r22, one
+`make signoff` from a clean clone of 5d1ac30 beside the specification lock; its first make r21 of f625725
+passed as well) passes every whole and release run of all three levels at A0 and at B0 and of B1, with flat
+timing at A0, B0 and B1. The top's spare share (2.03%) is over the plan's 2% after three attempts and is
+pending (signoff/pending). These items stay open:
 
 * The views agree with flat timing within 5 ps across a partition's boundary. Their clock-to-output arcs
   are found with an ideal edge at the partition's clock pin, where the top's tree gives about 30 ps, so a

@@ -64,3 +64,6 @@ top26,bfc_top,6534efb,routed + ECO (8_route; spare cells 425; B1 by the metal-on
 r21a,bfc_pipe,f625725,routed + ECO (8_route; release 1.1; clean make signoff beside the lock; same layout as r19a),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),94.9,,3.7,57.9,0,0,23190,52.38,12.03,r21_release_1_1.rst
 r21b,bfc_rebuild,f625725,routed + ECO (8_route; release 1.1; clean make signoff beside the lock),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),51.1,,1.6,14.1,0,0,18423,54.34,17.01,r21_release_1_1.rst
 top27,bfc_top,f625725,routed + ECO (8_route; release 1.1; spare cells 406; B1 by the metal-only stage on its B0),func (sign-off; SIGNOFF PASS; B0 PASS; B1 PASS; release PASS all three; flat A0 PASS +51.0 ps; flat B0 PASS +14.0 ps; flat B1 PASS +14.0 ps),61.0,,2.9,24.0,0,0,13620,,5.07,r21_release_1_1.rst
+r22a,bfc_pipe,5d1ac30,routed + ECO (8_route; release 1.1 made again; clean make signoff beside the lock; same layout as r21a),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),94.9,,3.7,57.9,0,0,23190,52.38,12.03,r22_release_1_1_remade.rst
+r22b,bfc_rebuild,5d1ac30,routed + ECO (8_route; release 1.1 made again; mirroring in a process of its own; clean make signoff beside the lock),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),53.6,,3.8,16.6,0,0,18316,54.30,17.11,r22_release_1_1_remade.rst
+top28,bfc_top,5d1ac30,routed + ECO (8_route; release 1.1 made again; spare cells 406 sized per place; B1 by the metal-only stage on its B0),func (sign-off; SIGNOFF PASS; B0 PASS; B1 PASS; release PASS all three; flat A0 PASS +53.6 ps; flat B0 PASS +16.6 ps; flat B1 PASS +16.6 ps),71.0,,12.1,34.0,0,0,13854,,4.99,r22_release_1_1_remade.rst

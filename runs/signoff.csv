@@ -32,78 +32,78 @@ bfc_pipe_b0,wire_length_um,230498
 bfc_rebuild,bench_lookup_latency,8
 bfc_rebuild,bench_rebuild_cycles,7210
 bfc_rebuild,bench_stall_excess,0
-bfc_rebuild,cell_area_um2,2497.63
+bfc_rebuild,cell_area_um2,2489.97
 bfc_rebuild,core_area_um2,20266.2
 bfc_rebuild,die_area_um2,20886.7
 bfc_rebuild,excepted_endpoints,0
 bfc_rebuild,exceptions,1
-bfc_rebuild,hold_slack_ns,0.00162
+bfc_rebuild,hold_slack_ns,0.003842
 bfc_rebuild,period_ns,0.9259
-bfc_rebuild,power_mw,55.9515
-bfc_rebuild,setup_slack_ns,0.05105
+bfc_rebuild,power_mw,55.9535
+bfc_rebuild,setup_slack_ns,0.053632
 bfc_rebuild,synth_cells,16991
 bfc_rebuild,timed_endpoints,11492
-bfc_rebuild,wire_length_um,175612
+bfc_rebuild,wire_length_um,175405
 bfc_rebuild_b0,bench_lookup_latency,8
 bfc_rebuild_b0,bench_rebuild_cycles,7210
 bfc_rebuild_b0,bench_stall_excess,0
-bfc_rebuild_b0,cell_area_um2,2497.63
+bfc_rebuild_b0,cell_area_um2,2489.97
 bfc_rebuild_b0,core_area_um2,20266.2
 bfc_rebuild_b0,die_area_um2,20886.7
 bfc_rebuild_b0,excepted_endpoints,0
 bfc_rebuild_b0,exceptions,1
-bfc_rebuild_b0,hold_slack_ns,0.00162
+bfc_rebuild_b0,hold_slack_ns,0.003842
 bfc_rebuild_b0,period_ns,0.8889
-bfc_rebuild_b0,power_mw,57.0891
-bfc_rebuild_b0,setup_slack_ns,0.01405
+bfc_rebuild_b0,power_mw,57.0912
+bfc_rebuild_b0,setup_slack_ns,0.016632
 bfc_rebuild_b0,synth_cells,16991
 bfc_rebuild_b0,timed_endpoints,11492
-bfc_rebuild_b0,wire_length_um,175612
+bfc_rebuild_b0,wire_length_um,175405
 bfc_top,bench_lookup_latency,8
 bfc_top,bench_rebuild_cycles,7210
 bfc_top,bench_stall_excess,0
-bfc_top,cell_area_um2,1804.7
+bfc_top,cell_area_um2,1822.72
 bfc_top,core_area_um2,127394
 bfc_top,die_area_um2,129429
 bfc_top,excepted_endpoints,852
 bfc_top,exceptions,8
-bfc_top,hold_slack_ns,0.002933
+bfc_top,hold_slack_ns,0.01205
 bfc_top,max_delays_ns,0.9259
 bfc_top,period_ns,0.9259
-bfc_top,power_mw,333.593
-bfc_top,setup_slack_ns,0.061017
+bfc_top,power_mw,333.581
+bfc_top,setup_slack_ns,0.070991
 bfc_top,synth_cells,7260
 bfc_top,timed_endpoints,12280
-bfc_top,wire_length_um,238532
+bfc_top,wire_length_um,237061
 bfc_top_b0,bench_lookup_latency,8
 bfc_top_b0,bench_rebuild_cycles,7210
 bfc_top_b0,bench_stall_excess,0
-bfc_top_b0,cell_area_um2,1804.7
+bfc_top_b0,cell_area_um2,1822.94
 bfc_top_b0,core_area_um2,127394
 bfc_top_b0,die_area_um2,129429
 bfc_top_b0,excepted_endpoints,852
 bfc_top_b0,exceptions,8
-bfc_top_b0,hold_slack_ns,0.002933
+bfc_top_b0,hold_slack_ns,0.01205
 bfc_top_b0,max_delays_ns,1.8148
 bfc_top_b0,period_ns,0.8889
-bfc_top_b0,power_mw,341.721
-bfc_top_b0,setup_slack_ns,0.024017
+bfc_top_b0,power_mw,341.709
+bfc_top_b0,setup_slack_ns,0.033992
 bfc_top_b0,synth_cells,7260
 bfc_top_b0,timed_endpoints,12280
-bfc_top_b0,wire_length_um,238532
+bfc_top_b0,wire_length_um,237061
 bfc_top_b1,bench_lookup_latency,8
 bfc_top_b1,bench_rebuild_cycles,7210
 bfc_top_b1,bench_stall_excess,0
-bfc_top_b1,cell_area_um2,1804.7
+bfc_top_b1,cell_area_um2,1822.94
 bfc_top_b1,core_area_um2,127394
 bfc_top_b1,die_area_um2,129429
 bfc_top_b1,excepted_endpoints,852
 bfc_top_b1,exceptions,8
-bfc_top_b1,hold_slack_ns,0.003028
+bfc_top_b1,hold_slack_ns,0.012218
 bfc_top_b1,max_delays_ns,1.8148
 bfc_top_b1,period_ns,0.8889
-bfc_top_b1,power_mw,341.727
-bfc_top_b1,setup_slack_ns,0.022434
+bfc_top_b1,power_mw,341.715
+bfc_top_b1,setup_slack_ns,0.033543
 bfc_top_b1,synth_cells,7350
 bfc_top_b1,timed_endpoints,12284
-bfc_top_b1,wire_length_um,242555
+bfc_top_b1,wire_length_um,240788

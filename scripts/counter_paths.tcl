@@ -11,6 +11,7 @@ read_sdc $::env(SDC_FILE)
 read_spef $::env(BUILD_DIR)/9_final.spef
 set_case_analysis 0 [get_ports scan_en]
 set counter_pins {}
+set step_pins {}
 set valid_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -18,6 +19,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach pin {D ENA} {
     if {[$inst findITerm $pin] ne "NULL"} {
       lappend counter_pins [get_pins -of_objects [get_cells $name] -filter "name == $pin"]
+      if {![string match {*valid_q*} $name]} {
+        lappend step_pins [get_pins -of_objects [get_cells $name] -filter "name == $pin"]
+      }
     }
   }
   if {[string match {*valid_q*} $name]} {
@@ -30,6 +34,9 @@ if {![llength $counter_pins] || ![llength $valid_pins]} {
 }
 puts "== worst counter path (D and ENA of every counter cell)"
 report_checks -path_delay max -to $counter_pins -digits 1 -corner slow
+# In B1 the lookahead into valid_q can be the worst of all, so the step path is also given without it.
+puts "== worst counter path other than valid_q D"
+report_checks -path_delay max -to $step_pins -digits 1 -corner slow -format end -group_path_count 1
 puts "== valid_q D"
 report_checks -path_delay max -to $valid_pins -digits 1 -corner slow -format end -group_path_count 8 -endpoint_path_count 1
 puts "== hold at the counters"

@@ -9,31 +9,36 @@ The pipe is hardened once and placed four times; the rebuild engine is a second 
 
 ![bfc_pipe as routed](runs/bfc_pipe_routed.png)
 
-The pipe as routed in release 1.1 (run r21, the same layout as r19's): key-table banks and the six table
-SRAMs in the middle band, the input flops, hash and spill compare to the north, the compare and result flops
-to the south, and the spare groups on a 17 um grid over the rows. The routed top (r21's top27, drawn from its
-merged GDS) is in runs/bfc_top_routed.png and the routed engine (r21b) in runs/bfc_rebuild_routed.png.
+The pipe as routed in release 1.1 (runs r22 and r21, the same layout as r19's): key-table banks and the six
+table SRAMs in the middle band, the input flops, hash and spill compare to the north, the compare and result
+flops to the south, and the spare groups on a 17 um grid over the rows. The routed top (r22's top28, drawn
+from its merged GDS) is in runs/bfc_top_routed.png and the routed engine (r22b) in runs/bfc_rebuild_routed.png.
 
-**Status: release 1.1 is signed off (commit f625725, run record runs/r21_release_1_1.rst).** One
-`make -j4 SIGNOFF_CORES=6 signoff` from a clean clone of f625725 beside the specification lock built A0 and
-B0 of all three levels with spare cells and revision B1 by its metal-only stage, and gave SIGNOFF VERDICTS
-PASS over fourteen runs: the whole run (--record) and the release run of bfc_pipe, bfc_rebuild and bfc_top at
-A0 and at B0 and of bfc_top_b1, with lock compared and passing in every one (3 h 45 min). Every project check
+**Status: release 1.1 is signed off as made in run r22 (commit 5d1ac30, run record
+runs/r22_release_1_1_remade.rst).** One `make -j4 SIGNOFF_CORES=6 signoff` from a clean clone of 5d1ac30
+beside the specification lock built A0 and B0 of all three levels with spare cells and revision B1 by its
+metal-only stage, and gave SIGNOFF VERDICTS PASS over fourteen runs: the whole run (--record) and the release
+run of bfc_pipe, bfc_rebuild and bfc_top at A0 and at B0 and of bfc_top_b1, with lock compared and passing
+in every one (4 h 23 min). Release 1.1's first make (r21, commit f625725, runs/r21_release_1_1.rst) passed
+the same fourteen runs; r22 adds the third attempt at the top's spare share, ECO-1's spare table by place and
+a tree stage that repeats. Every project check
 passed in that run at A0, B0 and B1: flat timing, scan shift through every chain, the four-state run, SLVT,
 utilization, channels, the IR sums, the B0 ECO budget, the unchanged grid, the counters' unit bench on B1's
 routed netlist and the hand-off of all three revisions. Release 1.1 puts spare cells into every level and adds
 revision B1 (ECO-1: saturating hit and miss counters and the CLEAR_COUNTERS command) as a metal-only change on
 B0's routed top (89 spare cells taken, 0 cells added, moved, resized or removed, 0 markers). One plan figure is
-missed: the top's spare cells take 2.09% of its standard-cell area against 1 to 2% (open items). Release 1.0
+missed and pending after three attempts: the top's spare cells take 2.03% of its standard-cell area against
+1 to 2% (signoff/pending, open items). Release 1.0
 (commit f52e66f, runs/r18_release_1_0.rst) is the base without spares. The RTL is frozen as of commit acc590c;
 B1's RTL is that RTL with eco/b1/rtl.patch applied by make to a copy.
 
 ## Targets against measured results
 
-A0 is 1.08 GHz (0.9259 ns); B0 and B1 are 1.125 GHz (0.8889 ns). Figures are from release 1.1
-(run r21 on commit f625725: partitions r21a and r21b, top top27, B0 on them and B1 on B0's top;
-runs/r21_release_1_1.rst) unless the Run column says otherwise; release 1.1's first build is in
-runs/r19_spares_and_b1.rst and release 1.0's in runs/r18_release_1_0.rst. Figures are the sign-off
+A0 is 1.08 GHz (0.9259 ns); B0 and B1 are 1.125 GHz (0.8889 ns). Figures are from release 1.1 as made
+in run r22 on commit 5d1ac30 (partitions r22a and r22b, top top28, B0 on them and B1 on B0's top;
+runs/r22_release_1_1_remade.rst) unless the Run column says otherwise; its first make is in
+runs/r21_release_1_1.rst, its first build in runs/r19_spares_and_b1.rst and release 1.0's in
+runs/r18_release_1_0.rst. Figures are the sign-off
 command's on the routed, extracted layout (5% derates, 10% on the SRAMs, 25 ps setup and 8 ps hold
 uncertainty); SRAM timing rests on the kit's typical-only fakeram views, so those figures are estimates.
 The top's are timed on the partitions' views, indexed by input transition with the partitions' derates
@@ -43,27 +48,27 @@ partitions.
 
 | Item | Target | A0 | B0 | B1 | Run |
 |---|---|---|---|---|---|
-| Sign-off (whole run, --record) | SIGNOFF PASS at every level | pipe PASS, rebuild PASS, top PASS | pipe PASS, rebuild PASS, top PASS | top PASS | r21, f625725 |
-| Release runs | SIGNOFF PASS (--release), lock compared | pipe PASS, rebuild PASS, top PASS | pipe PASS, rebuild PASS, top PASS | top PASS | r21, f625725 |
-| Setup WNS | met at sign-off and flat | pipe +94.9 ps, rebuild +51.1 ps, top +61.0 ps; flat +51.0 ps (inside the engine) | pipe +57.9 ps, rebuild +14.1 ps, top +24.0 ps; flat +14.0 ps (inside the engine) | top +22.4 ps; flat +14.0 ps (inside the engine) | r21, f625725 |
-| Hold WNS | met at sign-off and flat | pipe +3.7 ps, rebuild +1.6 ps, top +2.9 ps; flat +2.0 ps (key port into pipe 0) | pipe +3.7 ps, rebuild +1.6 ps, top +2.9 ps; flat +2.0 ps | top +3.0 ps; flat +2.1 ps | r21, f625725 |
+| Sign-off (whole run, --record) | SIGNOFF PASS at every level | pipe PASS, rebuild PASS, top PASS | pipe PASS, rebuild PASS, top PASS | top PASS | r22, 5d1ac30 |
+| Release runs | SIGNOFF PASS (--release), lock compared | pipe PASS, rebuild PASS, top PASS | pipe PASS, rebuild PASS, top PASS | top PASS | r22, 5d1ac30 |
+| Setup WNS | met at sign-off and flat | pipe +94.9 ps, rebuild +53.6 ps, top +71.0 ps; flat +53.6 ps (inside the engine) | pipe +57.9 ps, rebuild +16.6 ps, top +34.0 ps; flat +16.6 ps (inside the engine) | top +33.5 ps; flat +16.6 ps (inside the engine) | r22, 5d1ac30 |
+| Hold WNS | met at sign-off and flat | pipe +3.7 ps, rebuild +3.8 ps, top +12.1 ps; flat +3.7 ps (inside a partition) | pipe +3.7 ps, rebuild +3.8 ps, top +12.1 ps; flat +3.7 ps | top +12.2 ps; flat +3.7 ps | r22, 5d1ac30 |
 | Lookup latency | at most 12 cycles | 8 | same RTL | 8 (B1's RTL) | bench, workload |
 | Throughput | one lookup a cycle, less one bubble per in-place insert | stall_excess 0 | same RTL | stall_excess 0 | bench, workload |
 | Rebuild of 1,024 rules | at most 12,000 cycles | 7,210 | same RTL | 7,210 | bench, workload |
-| SLVT | at most 28% of cells per level | pipe 12.03%, rebuild 17.01%, top 5.07% | the same | top 5.07% | r21, f625725 |
-| Utilization (routed) | pipe 52%, rebuild 54%, within one point | 52.38%, 54.34% | outlines frozen | outlines frozen | r21, f625725 |
-| Top channels | at most 10 um | 2.214 um between pipes, 2.376 um engine to pipe 0, south strip 9.72 um | outlines frozen | outlines frozen | r21, f625725 |
-| Static IR drop | at most 2% per rail; summed with a partition, A0 1.85%, B0 and B1 2% | pipe 0.70%, rebuild 0.96%, top 0.73% alone; worst sum 1.660% (VSS, engine and top) | pipe 0.73%, rebuild 1.00%, top 0.75%; worst sum 1.719% (VSS, engine and top) | top 0.75%; worst sum 1.719% (VSS, engine and top) | r21, f625725 |
-| Power (workload run, sign-off's default corner) | reported | pipe 68.58 mW, rebuild 55.95 mW, top 333.59 mW (330.28 mW of it in the five partitions) | pipe 70.30 mW, rebuild 57.09 mW, top 341.72 mW | top 341.73 mW | r21, f625725 |
-| Spare cells | 1 to 2% of each level's standard-cell area | pipe 714 (1.76%), rebuild 406 (1.61%), top 406 (**2.09%, over**; r19: 2.03%) | the same | 89 of the top's taken by ECO-1 | r21, f625725 |
-| Cells as placed | about 116,000 in all (estimate) | pipe 23,190 x 4, rebuild 18,423, top 13,620 (routed standard cells, 124,803 in all, spares included) | the same | the same | r21, f625725 |
+| SLVT | at most 28% of cells per level | pipe 12.03%, rebuild 17.11%, top 4.99% | the same | top 4.99% | r22, 5d1ac30 |
+| Utilization (routed) | pipe 52%, rebuild 54%, within one point | 52.38%, 54.30% | outlines frozen | outlines frozen | r22, 5d1ac30 |
+| Top channels | at most 10 um | 2.214 um between pipes, 2.376 um engine to pipe 0, south strip 9.72 um | outlines frozen | outlines frozen | r22, 5d1ac30 |
+| Static IR drop | at most 2% per rail; summed with a partition, A0 1.85%, B0 and B1 2% | pipe 0.70%, rebuild 0.99%, top 0.73% alone; worst sum 1.686% (VSS, engine and top) | pipe 0.73%, rebuild 1.03%, top 0.75%; worst sum 1.746% (VSS, engine and top) | top 0.75%; worst sum 1.746% (VSS, engine and top) | r22, 5d1ac30 |
+| Power (workload run, sign-off's default corner) | reported | pipe 68.58 mW, rebuild 55.95 mW, top 333.58 mW | pipe 70.30 mW, rebuild 57.09 mW, top 341.71 mW | top 341.71 mW | r22, 5d1ac30 |
+| Spare cells | 1 to 2% of each level's standard-cell area | pipe 714 (1.76%), rebuild 406 (1.61%), top 406 (**2.03%, over; pending after three attempts**: r19 2.03%, r21 2.09%) | the same | 89 of the top's taken by ECO-1 | r22, 5d1ac30 |
+| Cells as placed | about 116,000 in all (estimate) | pipe 23,190 x 4, rebuild 18,316, top 13,854 (routed standard cells, 124,930 in all, spares included) | the same; top 13,857 | top 13,857 | r22, 5d1ac30 |
 | SRAMs | 48 | 48 (10 per pipe, 8 in the engine) | 48 | 48 | |
-| Added or moved cells | B0 at most 4% per level; B1 none (metal only) | | 0 at every level (0.000%): B0's rounds needed no change | 0 added, moved, resized or removed (frozen base_layers); 313 nets routed again | r21, f625725 |
-| Power grid | unchanged from A0 | | the same special wires and vias at every level (46,228, 37,294 and 50,727 shapes) | B0's grid (frozen base_layers, grid) | r21, f625725 |
-| Scan shift | every chain shifts | pass at every level | pass | pass | r21, f625725 |
-| Four-state run | no unknown after reset | pass | same RTL | pass on B1's RTL | r21, f625725 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pipe 100%, 30/30 and 19/20 (survivor 107, argued); rebuild 29/30 and 18/20 (survivors 6, 90, 112, argued); top 27/30 and 20/20 (survivors 3, 18, 21, argued); every level above 99% lines and branches | same RTL | B1's RTL: top 27/30 and 20/20 (survivors 3, 18, 21, argued) | r21, f625725 |
-| ECO-1 counters | stop at all ones, CLEAR restarts them | | | unit bench passes on B1's RTL (CI) and on B1's routed netlist; self-test fails four planted mutants | r21, f625725; CI |
+| Added or moved cells | B0 at most 4% per level; B1 none (metal only) | | pipe and rebuild 0 (0.000%); top 3 hold buffers added and 1 buffer swapped to a slower Vt (0.022%), routed with 0 markers | 0 added, moved, resized or removed (frozen base_layers); 329 nets routed again | r22, 5d1ac30 |
+| Power grid | unchanged from A0 | | the same special wires and vias at every level (46,228, 37,294 and 50,727 shapes) | B0's grid (frozen base_layers, grid) | r22, 5d1ac30 |
+| Scan shift | every chain shifts | pass at every level | pass | pass | r22, 5d1ac30 |
+| Four-state run | no unknown after reset | pass | same RTL | pass on B1's RTL | r22, 5d1ac30 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pipe 100%, 30/30 and 19/20 (survivor 107, argued); rebuild 28/30 and 18/20 in the whole run (survivors 6, 12, 90, 112, argued; the release run set 12 aside by the command's rule and caught 29/30, as r21's runs did); top 27/30 and 20/20 (survivors 3, 18, 21, argued); every level above 99% lines and branches | same RTL | B1's RTL: top 27/30 and 20/20 (survivors 3, 18, 21, argued) | r22, 5d1ac30 |
+| ECO-1 counters | stop at all ones, CLEAR restarts them | | | unit bench passes on B1's RTL (CI) and on B1's routed netlist; self-test fails four planted mutants | r22, 5d1ac30; CI |
 
 SPILL_N is 20, the top of its accepted range, which brings the placed pipe nearest its planned size (r02).
 The rebuild engine and the top stay below their planned sizes without padding; the specification records the
@@ -116,35 +121,35 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
 
 ## Open items
 
-Figures below are from run r21 (runs/r21_release_1_1.rst) unless named otherwise.
+Figures below are from run r22 (runs/r22_release_1_1_remade.rst) unless named otherwise.
 
-- The top's spare cells take 2.09% of its standard-cell area (37.7 of 1,804.7 um2), against the plan's 1 to
-  2%; release 1.1's first build (r19) read 2.03% (39.1 of 1,922.5 um2). Two attempts have missed: r19's, and
-  r21's, which cut the extra gates to what ECO-1's patch needs twice over at each place, while the top's cell
-  area fell by 118 um2 with 1,547 fewer hold buffers. What binds: spare groups at most 40 um apart over the
-  776 um strip and the 154 um column need 22 groups (29.2 um2, 1.62% of this top, before any extra gate), and
-  twice the patch at each pipe's counters needs about 52 extra NOR4; the floor is about 36 um2, 2% of a top of
-  1,800 um2. The partitions take 1.76% and 1.61%.
-- ECO-1's spare table (eco/b1/bfc_top.tcl) gives each place one box, its registers' bounds and 20 um. In r21
-  one ring-node register stands in the south strip, so the node's box covers the dispatch's, and the node's
-  row reads four kinds short of twice (AND2, NAND4, NOR4, INVx1) on takes of the dispatch's part. The node's
-  own part is held at least twice in every kind; a measure that gives each taken spare to one place is not
-  written.
-- The engine's tree stage did not repeat exactly at a fixed thread count: r19b and r21b part at its last
-  detailed placement (6,618 against 6,619 cells mirrored) from the same placement; the pipe repeated to the
-  byte. The cause was not found.
-- Hold margins are thin at the top and the engine: sign-off +2.9 ps (top, key0_data into pipe 0 at FF) and
-  +1.6 ps (inside the engine, from spare flop spare_26_flop to the scan-in of the next flop on its chain);
-  flat +2.0 ps on the same key port. All pass.
+- **Pending (signoff/pending, plan:bfc_top_spare_share): the top's spare cells take 2.03% of its
+  standard-cell area** (36.95 of 1,822.7 um2, r22), against the plan's 1 to 2%. Three attempts have missed:
+  r19 2.03% (39.1 of 1,922.5 um2), r21 2.09% (37.7 of 1,804.7 um2; the extra gates cut to twice what ECO-1's
+  patch takes at each place), r22 2.03% (the groups' variants sized per place: the smallest AOI, OAI and
+  inverter pair wherever the patch takes none). What binds: spare groups at most 40 um apart over the
+  776 um strip and the 154 um column need 22 groups, each with a scan flop (28.2 um2 at the smallest mix,
+  1.55% of this top), and twice the patch at each pipe's counters needs 16 NOR4 within 20 um of each counter
+  bank, where the lattice brings two or three, so 56 extra NOR4 and 8 extra AND4 (5.7 um2), and the
+  dispatch's and node's gates on top; the floor is about 36 um2, 2% of a top of 1,800 um2, and the top's cell
+  area moves by 6% from build to build with its hold buffers. The partitions take 1.76% and 1.61%.
+- Hold margins are thin inside the partitions: sign-off +3.7 ps in the pipe (l3_key_q[11] into the scan-in
+  of l5_bank_q[3]) and +3.8 ps in the engine (from spare flop spare_26_flop to the scan-in of the next flop
+  on its chain), both at FF; flat +3.7 ps inside a partition. The top's worst hold is +12.1 ps (r21: +2.9 ps,
+  a key port into pipe 0). All pass.
+- signoff's mutants check of the engine set mutant 12 (rtl/bfc_rebuild_ctrl.sv:650) aside by its rule in
+  r21's two runs and in r22's release run, but not in r22's whole run, where it survived (28 of 30); the RTL,
+  bench and configuration were the same. tb/README.rst argues it (no test at the ports can see it).
 - The engine's rtl check left the registers that synthesis merges (e_rule, h1_rule, h1_kind) unpaired on the
   1.1 layout, with the same netlist registers as 1.0, where it paired them. Its configurations list them under
   [[retimed]], so what they feed rests on the check's random runs.
 - flow/scripts/eco.tcl, the timing ECO's route, still reopens a routed database without the metal-only
   stage's handling of the tree's double-spacing rule (r20), and its count of nets that kept their wires
-  compares words, not segments. B0's rounds in r21 needed no change at any level; a round that needs a larger
-  route may meet the r14 markers again.
+  compares words, not segments. In r22 the top's B0 round added three hold buffers and routed them with 0
+  markers, every untouched wire kept; a round that needs a larger route in a partition may meet the r14
+  markers again.
 - Mutants that survive and are argued, not killed, in tb/README.rst (section Surviving mutants): pipe 107;
-  rebuild 6, 90 and 112; top 3, 18 and 21. The queue mutants (pipe 2, 12, 24) are killed by the one_bank
+  rebuild 6, 90 and 112 (and 12 in r22's whole run); top 3, 18 and 21. The queue mutants (pipe 2, 12, 24) are killed by the one_bank
   run's mixed-bank rebuilds, with a seed that was searched for.
 - The views of the partitions agree with flat timing within 5.5 ps on paths across a partition's boundary
   (func SS hold: crossing +12.5 ps flat against +18.0 ps on the views), not exactly; their clock-to-output
@@ -155,7 +160,13 @@ Figures below are from run r21 (runs/r21_release_1_1.rst) unless named otherwise
   the top's reference register.
 - About 1,170 of the pipe's hold buffers sit on input ports (r11), and the pipe's register skew comes from the
   tree builder's clustering of clock gates.
-- Closed in this release: the fourfold rise of the top's hold buffers listed after r19 was a miscount. The
+- Closed in r22: the engine's tree stage repeats. Its mirroring step (optimize_mirroring) gave different
+  results in the stage's own process from one input database (6,617, 6,618 and 6,619 cells mirrored); in a
+  process of its own (flow/scripts/cts_mirror.tcl) it gave one database in four runs, the release's among
+  them, and the engine's route repeated to the byte (run record r22).
+- Closed in r22: ECO-1's spare table gives each taken spare to the place whose part took it; every kind at
+  every place is held at least twice (0 short), and the ring node's row no longer counts the dispatch's takes.
+- Closed in r21: the fourfold rise of the top's hold buffers listed after r19 was a miscount. The
   resizer's message is not a count of cells; counted in the databases (scripts/count_hold_buffers.tcl), 1.0's
   tree stage made 3,699 and r19's 3,452 (run record r19, Correction).
 - CI: .ci/run on a clean clone of ca49029 (release 1.1 recorded) passed 15 of 15 steps in 1,506 s with the
