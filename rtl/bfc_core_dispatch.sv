@@ -76,7 +76,8 @@ module bfc_core_dispatch
 
   // DECODE
   logic        engine_pending_q;
-  logic        wanted_q;               // the running command still owes the host an answer
+  logic        wanted_engine_q;        // the engine command still owes the host an answer
+  logic        wanted_read_q;          // the counter read still owes the host an answer
   logic        engine_done;
   logic        read_done;
   logic        is_read;
@@ -102,7 +103,8 @@ module bfc_core_dispatch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_pending_q <= 1'b0;
-      wanted_q <= 1'b0;
+      wanted_engine_q <= 1'b0;
+      wanted_read_q <= 1'b0;
       engine_cmd_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
@@ -114,11 +116,18 @@ module bfc_core_dispatch
         engine_pending_q <= 1'b0;
       end
       if (!ring_rst_n) begin
-        wanted_q <= 1'b0;
-      end else if (start_engine || start_read) begin
-        wanted_q <= 1'b1;
-      end else if (engine_done || read_done) begin
-        wanted_q <= 1'b0;
+        wanted_engine_q <= 1'b0;
+      end else if (start_engine) begin
+        wanted_engine_q <= 1'b1;
+      end else if (engine_done) begin
+        wanted_engine_q <= 1'b0;
+      end
+      if (!ring_rst_n) begin
+        wanted_read_q <= 1'b0;
+      end else if (start_read) begin
+        wanted_read_q <= 1'b1;
+      end else if (read_done) begin
+        wanted_read_q <= 1'b0;
       end
     end
   end
@@ -140,11 +149,11 @@ module bfc_core_dispatch
       answer_load = ring_rst_n;
       answer_status = ST_DATA;
       answer_data = status_word;
-    end else if (engine_done && wanted_q) begin
+    end else if (engine_done && wanted_engine_q) begin
       answer_load = ring_rst_n;
       answer_status = rsp_status_q;
       answer_data = {16'd0, rsp_data_q};
-    end else if (read_done && wanted_q) begin
+    end else if (read_done && wanted_read_q) begin
       answer_load = ring_rst_n;
       answer_status = ST_DATA;
       answer_data = read_return_data;

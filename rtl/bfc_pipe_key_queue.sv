@@ -20,13 +20,15 @@ module bfc_pipe_key_queue
 
   localparam int ENTRY_W = KEY_W + 1 + RULE_W;
   localparam int WAIT_W = $clog2(KQ_WAIT);
+  localparam int TRAVEL = 6;                   // cycles from a forced bubble's request to its L5 cycle
 
   logic [KQ_DEPTH-1:0] valid_q;
   logic [ENTRY_W-1:0]  entry [KQ_DEPTH];
   logic [1:0]          entry_bank [KQ_DEPTH];
   logic [KQ_DEPTH-1:1] other_q;
   logic                other_found_q;
-  logic [WAIT_W-1:0]   wait_q;
+  logic [WAIT_W-1:0]   age_q [KQ_DEPTH];       // cycles in the queue, held at KQ_WAIT - 1
+  logic [TRAVEL-1:0]   bubble_q;               // forced bubbles on their way to L5, by cycles since the request
 
   logic [ENTRY_W-1:0]  push_entry;
   logic [ENTRY_W-1:0]  other_entry;
@@ -246,16 +248,59 @@ module bfc_pipe_key_queue
   end
 
   // FORCED BUBBLE
-  // The wait count belongs to the head and restarts when a new entry becomes the head.
-  assign force_bubble = valid_q[0] & ~take_head & (wait_q == WAIT_W'(KQ_WAIT - 1));
+  // Each word counts the cycles since it entered the queue, so the words' waits run side by side. A word that
+  // has waited KQ_WAIT cycles unwritten is due. The queue keeps push order, so the due words are the oldest
+  // ones, a run from entry 0. A bubble is forced while more words are due than forced bubbles are on their
+  // way to L5, counting the word written in this cycle as gone; so each word causes one forced bubble at most.
+  logic [KQ_DEPTH:0]   due;
+  logic [2:0]          travelling;
+  logic [WAIT_W-1:0]   age_next [KQ_DEPTH];
+
+  always_comb begin
+    for (int i = 0; i < KQ_DEPTH; i++) begin
+      due[i] = valid_q[i] & (age_q[i] == WAIT_W'(KQ_WAIT - 1));
+    end
+    due[KQ_DEPTH] = 1'b0;
+  end
+
+  // Requests of the last TRAVEL - 1 cycles; the one of TRAVEL cycles ago is at L5 in this cycle.
+  always_comb begin
+    travelling = '0;
+    for (int k = 0; k < TRAVEL - 1; k++) begin
+      travelling = travelling + 3'(bubble_q[k]);
+    end
+  end
+
+  assign force_bubble = removed ? due[travelling + 3'd1] : due[travelling];
+
+  // An age moves with its word when a gap closes, and stops at KQ_WAIT - 1.
+  function automatic logic [WAIT_W-1:0] older(input logic [WAIT_W-1:0] age);
+    return (age == WAIT_W'(KQ_WAIT - 1)) ? age : age + 1'b1;
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < KQ_DEPTH; i++) begin
+      if (i < KQ_DEPTH - 1 && shift[i] && valid_ext[i+1]) begin
+        age_next[i] = older(age_q[(i < KQ_DEPTH - 1) ? i + 1 : i]);
+      end else if (push_slot[i]) begin
+        age_next[i] = '0;
+      end else begin
+        age_next[i] = older(age_q[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < KQ_DEPTH; i++) begin
+      age_q[i] <= age_next[i];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_q <= '0;
-    end else if (~valid_q[0] | take_head | force_bubble) begin
-      wait_q <= '0;
+      bubble_q <= '0;
     end else begin
-      wait_q <= wait_q + 1'b1;
+      bubble_q <= {bubble_q[TRAVEL-2:0], force_bubble};
     end
   end
 
@@ -281,6 +326,7 @@ module bfc_pipe_key_queue
   always @(posedge clk) begin
     if (checks_armed && rst_n) begin
       queue_overflow: assert (!(push && valid_after[KQ_DEPTH-1]));
+      bubble_at_l5: assert (!(bubble_q[TRAVEL-1] && read));
     end
   end
 

@@ -237,7 +237,7 @@ module bfc_rebuild_ctrl
 
   // Entries that read the peel state are issued at most every other cycle, so each read is followed by a
   // free write slot.
-  assign peel_issue = issue_valid & (issue_kind != ENTRY_COMPARE) & (issue_kind != ENTRY_FETCH);
+  assign peel_issue = issue_valid & (issue_kind != ENTRY_COMPARE) & (issue_kind != ENTRY_CHECK) & (issue_kind != ENTRY_FETCH);
   assign can_issue = ~peel_issued_q & ~write_block;
   assign settled = ~pipe_busy & ~busy_q;
 
@@ -377,7 +377,7 @@ module bfc_rebuild_ctrl
           state_next = ST_RESPOND;
         end else begin
           issue_valid = lookup_hit_q;
-          issue_kind = ENTRY_COMPARE;
+          issue_kind = ENTRY_CHECK;
           issue_rule = lookup_value_q;
           state_next = ST_SPILL_COMPARE;
         end
@@ -388,7 +388,7 @@ module bfc_rebuild_ctrl
           state_next = ST_COMPARE_WAIT;
         end else begin
           issue_valid = spill_read_used;
-          issue_kind = ENTRY_COMPARE;
+          issue_kind = ENTRY_CHECK;
           issue_rule = spill_read_rule;
           index_next = index_q + 1'b1;
         end

@@ -49,10 +49,11 @@ package bfc_rebuild_pkg;
     ENTRY_SUSPECT,
     ENTRY_ASSIGN,
     ENTRY_LOOKUP,
-    ENTRY_COMPARE,
+    ENTRY_COMPARE,   // key compare with every valid word
     ENTRY_FETCH,
     ENTRY_DELETE,
-    ENTRY_INSERT
+    ENTRY_INSERT,
+    ENTRY_CHECK      // key compare with installed words only (ADD and INSERT)
   } entry_kind_t;
 
   // UPDATE TOKEN SOURCES

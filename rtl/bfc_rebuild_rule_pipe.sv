@@ -166,7 +166,8 @@ module bfc_rebuild_rule_pipe
     if (reset) begin
       match_valid <= 1'b0;
     end else begin
-      match_valid <= k_valid & (k_kind == ENTRY_COMPARE) & k_word.valid & (k_word.key == command_key);
+      match_valid <= k_valid & (k_kind == ENTRY_COMPARE | (k_kind == ENTRY_CHECK & k_word.state != STATE_STAGED))
+                     & k_word.valid & (k_word.key == command_key);
     end
   end
 
@@ -220,7 +221,7 @@ module bfc_rebuild_rule_pipe
 
   assign k_writes_back = (k_kind == ENTRY_ASSIGN) & (k_word.state != STATE_TABLE);
   // The key register loads for every hashing entry, valid or not, so its enable does not wait for the SRAM data.
-  assign key_load = k_valid & (k_kind != ENTRY_COMPARE) & (k_kind != ENTRY_FETCH);
+  assign key_load = k_valid & (k_kind != ENTRY_COMPARE) & (k_kind != ENTRY_CHECK) & (k_kind != ENTRY_FETCH);
 
   bfc_clock_gate u_key_gate (
     .clk       (clk),

@@ -97,6 +97,16 @@ module bfc_top
 
   (* keep *) always_ff @(posedge clk) rebuild_rst_n_q <= core_rst_n;
 
+  // KEY READY
+  // A pipe's ready flop drops at the first edge of the pipe's reset, which still takes a key. The pipe's
+  // reset register holds the port low from that edge on.
+  logic [3:0] pipe_key_ready;
+
+  assign key0_ready = pipe_key_ready[0] & pipe_rst_n_q[0];
+  assign key1_ready = pipe_key_ready[1] & pipe_rst_n_q[1];
+  assign key2_ready = pipe_key_ready[2] & pipe_rst_n_q[2];
+  assign key3_ready = pipe_key_ready[3] & pipe_rst_n_q[3];
+
   // SCAN
   assign scan_out[10] = 1'b0;
   assign scan_out[11] = 1'b0;
@@ -161,7 +171,7 @@ module bfc_top
     .key_valid  (key0_valid),
     .key_data   (key0_data),
     .key_tag    (key0_tag),
-    .key_ready  (key0_ready),
+    .key_ready  (pipe_key_ready[0]),
     .res_valid  (res0_valid),
     .res_hit    (res0_hit),
     .res_spill  (res0_spill),
@@ -188,7 +198,7 @@ module bfc_top
     .key_valid  (key1_valid),
     .key_data   (key1_data),
     .key_tag    (key1_tag),
-    .key_ready  (key1_ready),
+    .key_ready  (pipe_key_ready[1]),
     .res_valid  (res1_valid),
     .res_hit    (res1_hit),
     .res_spill  (res1_spill),
@@ -215,7 +225,7 @@ module bfc_top
     .key_valid  (key2_valid),
     .key_data   (key2_data),
     .key_tag    (key2_tag),
-    .key_ready  (key2_ready),
+    .key_ready  (pipe_key_ready[2]),
     .res_valid  (res2_valid),
     .res_hit    (res2_hit),
     .res_spill  (res2_spill),
@@ -242,7 +252,7 @@ module bfc_top
     .key_valid  (key3_valid),
     .key_data   (key3_data),
     .key_tag    (key3_tag),
-    .key_ready  (key3_ready),
+    .key_ready  (pipe_key_ready[3]),
     .res_valid  (res3_valid),
     .res_hit    (res3_hit),
     .res_spill  (res3_spill),

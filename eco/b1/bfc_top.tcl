@@ -126,8 +126,8 @@ set start_clear_nand [gate NAND4xp25 $walk start_clear_nand [dict create A $clea
   C [eco_pin_net $pending QN] D $clear_command]]
 set start_clear_n [gate BUFx3 $walk start_clear_n [dict create A $start_clear_nand]]
 
-# A CLEAR starts no engine command and leaves nothing wanted.
-foreach name [list $dispatch.engine_cmd_valid $dispatch.engine_pending_q $dispatch.wanted_q] {
+# A CLEAR starts no engine command.
+foreach name [list $dispatch.engine_cmd_valid $dispatch.engine_pending_q] {
   set flop [register $name]
   set next [gate AND2x2 $walk [string map {. _ [ _ ] {}} $name]_next [dict create A [eco_pin_net $flop D] B $start_clear_n]]
   eco_connect $flop D $next

@@ -19,7 +19,7 @@
    localparam logic [3:0] SELECT_STATUS = 4'd8;
  
    // ENGINE OUTPUT TAPS
-@@ -81,18 +85,22 @@
+@@ -82,18 +86,22 @@
    logic        read_done;
    logic        is_read;
    logic        is_status;
@@ -43,16 +43,7 @@
    assign status_word = {16'd0, 23'd0, busy_q, epoch, 2'd0, spill_used_q};
  
    // OUTSTANDING WORK
-@@ -117,7 +125,7 @@
-         wanted_q <= 1'b0;
-       end else if (start_engine || start_read) begin
-         wanted_q <= 1'b1;
--      end else if (engine_done || read_done) begin
-+      end else if (engine_done || read_done || start_clear) begin
-         wanted_q <= 1'b0;
-       end
-     end
-@@ -127,9 +135,12 @@
+@@ -136,9 +144,12 @@
      if (start_read) begin
        read_select <= command_select[2:0];
      end
@@ -65,7 +56,7 @@
    always_comb begin
      answer_load = 1'b0;
      answer_status = ST_BUSY;
-@@ -148,6 +159,9 @@
+@@ -157,6 +168,9 @@
        answer_load = ring_rst_n;
        answer_status = ST_DATA;
        answer_data = read_return_data;
@@ -135,7 +126,7 @@
    end
 --- a/bfc_top.sv
 +++ b/bfc_top.sv
-@@ -342,7 +342,9 @@
+@@ -352,7 +352,9 @@
    );
  
    // COUNTERS
@@ -146,7 +137,7 @@
    logic        result_valid [4];
    logic        result_hit   [4];
    logic        counter_rst_n  [5];
-@@ -361,7 +363,7 @@
+@@ -371,7 +373,7 @@
    assign result_hit[2] = res2_hit;
    assign result_hit[3] = res3_hit;
  
@@ -155,7 +146,7 @@
    assign return_valid[4] = request_valid[4];
    assign return_select[4] = request_select[4];
    assign return_data[4] = '0;
-@@ -483,7 +485,8 @@
+@@ -493,7 +495,8 @@
      .read_valid        (request_valid[0]),
      .read_select       (request_select[0]),
      .read_return_valid (return_valid[0]),
