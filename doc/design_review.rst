@@ -40,7 +40,7 @@ with no part in it, who showed each fault with a failing case. That review gave 
        SRAM words, with key ready low and commands answered BUSY. The wrappers hold ce low in shift. Result
        fields are zero while res_valid is low.
      - signoff gate simulation from random starts, the four-state run after reset (scripts/fourstate.sh), +test=core_reset,
-       +test=resets
+       +test=resets (key ready low at every edge at which a pipe is in reset)
    * - DR-3
      - serious
      - 1,024 ADDs and a REBUILD send 1,024 KEY_WRITE bubbles through each pipe, and each DELETE and spill
@@ -81,7 +81,8 @@ with no part in it, who showed each fault with a failing case. That review gave 
      - The rebuild budget left out the 1,024 KEY_WRITEs of staged rules and the edge restore of DR-1, which
        give 9,542 to 11,642 cycles against the stated 8,500.
      - Both are folded into the assign pass, and the budget is about 8,900 cycles.
-     - +test=workload (FIGURE rebuild_cycles at most 12,000)
+     - +test=workload (FIGURE rebuild_cycles at most 12,000), +test=one_bank (1,024 rules under one-bank
+       streams in bank runs, at most 12,000)
    * - DR-9
      - moderate
      - B0 raises dynamic power by 4.2% and may add 4% of the instances and SLVT leakage on a grid frozen at
@@ -112,8 +113,9 @@ with no part in it, who showed each fault with a failing case. That review gave 
        or a deleted rule still hits.
      - Credits. The engine holds 8 per pipe and sends a key-table token only with credit, and the pipe
        returns one for each word written. The queue is 8 words deep and a word takes a forced bubble after
-       16 cycles.
-     - +test=one_bank, the queue overflow assertion, murphi/update_protocol.m
+       16 cycles, the waits of the queued words running side by side.
+     - +test=one_bank (including a 1,024-rule rebuild with one bank per pipe and the staged rules in bank
+       runs, at most 12,000 cycles), the queue overflow assertion, murphi/update_protocol.m
    * - R2-3
      - serious
      - A DELETE's answer is lost to a ring reset and the host repeats it. The engine removes the rule's edges
@@ -136,8 +138,8 @@ with no part in it, who showed each fault with a failing case. That review gave 
      - Found by the update-protocol model. If a forced bubble is requested only when the oldest word's age
        equals KQ_WAIT, a second word of the same bank is already older than KQ_WAIT when it becomes the
        oldest, never gets a bubble, and its credit never returns, so REBUILD never finishes.
-     - The age counts from the moment a word becomes the oldest and restarts after each forced bubble, so
-       every word gets its bubble.
+     - Each word's age counts from its push, and a bubble is forced while more words are due than forced
+       bubbles are on their way to L5, so every word gets its bubble and none gets two.
      - murphi/update_protocol.m (one-bank configuration, and a broken copy with a one-shot bubble that
        fails), +test=one_bank
    * - P-2

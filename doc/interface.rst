@@ -230,15 +230,17 @@ per cycle.
    * - Cause
      - key{p}_ready low
    * - Core reset and the walk after it
-     - From at most four clk cycles after rst_n falls until the walk ends, at least 256 cycles after rst_n
-       rises. The four pipes raise key_ready on the same edge.
+     - From the third rising clk edge after rst_n falls, when the pipe's reset register goes low, until
+       the walk ends, at least 256 cycles after rst_n rises. key_ready is therefore low at every edge at
+       which the pipe is in reset. The four pipes raise key_ready on the same edge.
    * - In-place insert
      - One cycle in each pipe per INSERT_TABLE token. There is one such token per ACK_TABLE answer, and its
        bubble has passed all pipes before the answer leaves.
    * - Forced bubble
-     - One cycle in one pipe, when a word has been the oldest in that pipe's key-table queue for 16 cycles.
-       It needs lookups that read the word's bank at L5 in each of those cycles. A pipe takes no more forced
-       bubbles than it receives key-table tokens.
+     - One cycle in one pipe, when a word has waited 16 cycles unwritten in that pipe's key-table queue and
+       no earlier forced bubble is already on its way to L5 for it. It needs lookups that read the word's
+       bank at L5 in each of those cycles. A pipe takes no more forced bubbles than it receives key-table
+       tokens.
 
 Ring
 ----
@@ -550,8 +552,10 @@ Resets at the ports
 What each reset clears, and the minimum length of each, are given in :doc:`spec`. At the ports they look
 as follows.
 
-* key{p}_ready is low within four clk cycles after rst_n falls (two synchronizer flops, the registered
-  partition reset and the ready flop), and stays low as the table under Keys and results gives. The first
+* key{p}_ready is low from the third clk edge after rst_n falls (two synchronizer flops and the registered
+  partition reset, which also gates the port), so it is sampled low at every edge at which the pipe is in
+  reset, and stays low as the table under Keys and results gives. A key taken at one of the first three
+  edges may get no result. The first
   key taken after the walk is looked up in an empty rule set and misses.
 * res{p}_valid stays low while the pipe is in reset. A result due before rst_n falls is delivered. A later
   one may be missing, and is never wrong.
@@ -814,10 +818,10 @@ Each pipe queues key-table words in KQ_DEPTH = 8 entries of {bank, address, word
 
 * In each cycle the oldest entry whose bank is not read at L5 in that cycle is written, one entry per cycle.
   Words of one bank are written in queue order.
-* When an entry has been the oldest for KQ_WAIT = 16 cycles, key_ready goes low for one cycle, and the empty
-  slot gives an L5 cycle with no read. The wait count restarts with each forced bubble and with each new
-  oldest entry. A bubble reaches L5 well within 16 cycles, so each queued word causes one forced bubble at
-  most.
+* Each entry counts the cycles since it was pushed. An entry that has waited KQ_WAIT = 16 cycles unwritten
+  is due. While more entries are due than forced bubbles are on their way to L5, key_ready goes low for one
+  cycle, and the empty slot gives an L5 cycle with no read six cycles later. Each queued word causes one
+  forced bubble at most, and the waits of several words of one bank run side by side.
 * Each write pulses upd_credit for one cycle. The top registers each pipe's upd_credit once and delivers it
   to the engine's upd_credit[p].
 * The engine keeps a credit counter per pipe, 8 after reset. It sends a key-table token only when all four

@@ -217,12 +217,19 @@ Every word written pulses ``upd_credit`` in the cycle after the write edge. The 
 Forced bubble
 ^^^^^^^^^^^^^
 
-A stream that reads one bank without a break can hold a word of that bank for ever. We count the cycles in
-which the head stays unwritten, and the count restarts whenever a new word becomes the head. If the head
-became the oldest word at edge *h* and is not written at edges *h*\ +1 to *h*\ +16 (``KQ_WAIT``), then
-``key_ready`` is sampled low at edge *h*\ +17. The empty slot reaches L5 without a read and the head is
-written at edge *h*\ +22, with ``upd_credit`` sampled high at *h*\ +23. For a word pushed into an empty
-queue by a token sampled at *t*, *h* is *t*\ +1.
+A stream that reads one bank without a break can hold a word of that bank for ever. Each word counts the
+cycles since it entered the queue, and its count moves with it when a gap closes, so the waits of all
+queued words run side by side. A word that has waited ``KQ_WAIT`` (16) cycles unwritten is due. Because
+the queue keeps push order, the due words are always a run from entry 0. A bubble is forced while more
+words are due than forced bubbles are on their way to L5, and the word written in the same cycle counts as
+gone. Each word therefore causes one forced bubble at most.
+
+For a word pushed into an empty queue by a token sampled at *t*, with no gap in the lookups, the word
+enters at edge *h* = *t*\ +1, ``key_ready`` is sampled low at edge *h*\ +17, the empty slot reaches L5
+without a read and the word is written at edge *h*\ +22, with ``upd_credit`` sampled high at *h*\ +23. A
+second word of the same bank pushed one cycle later gets its bubble one cycle later and is written at
+*h*\ +23, not 22 cycles after the first. The ``bubble_at_l5`` assertion checks that each forced bubble
+reaches L5 without a read six cycles after its request.
 
 A forced bubble that falls in the same cycle as an INSERT_TABLE bubble merges with it, since that empty
 slot also passes L5 without a read.
@@ -238,8 +245,9 @@ queue and spill table are empty.
 
 The port flops (``key_ready``, L0 valid, ``res_*``, ``upd_credit``) are reset straight from ``rst_n``, so
 that from the first edge with ``rst_n`` low the pipe takes no key and drives ``res_valid`` and
-``upd_credit`` low. Note that ``key_ready`` itself is still high in that first cycle, and a key offered
-at that edge is dropped. Every other flop resets from a registered copy of ``rst_n``, one cycle later,
+``upd_credit`` low. The ``key_ready`` flop only falls at that edge, so the top holds its key ready port
+low with the reset register that drives the pipe's ``rst_n`` (Top, Resets), and no key is offered as taken
+at an edge at which the pipe is in reset. Every other flop resets from a registered copy of ``rst_n``, one cycle later,
 which keeps the wide reset tree inside the partition. A lookup in flight when reset starts returns no
 result. ``scan_en`` only reaches the clock gates and the SRAM wrappers, so it is not registered, and
 ``scan_in`` is left unread with ``scan_out`` tied low until the flow stitches the two chains.
@@ -267,6 +275,9 @@ The RTL holds immediate assertions that are checked only while the registered re
    * - ``queue_overflow``
      - ``bfc_pipe_key_queue``
      - A word is pushed into a full queue that writes nothing in that cycle
+   * - ``bubble_at_l5``
+     - ``bfc_pipe_key_queue``
+     - The L5 cycle of a forced bubble reads the key table
    * - (unlabelled)
      - ``bfc_pipe``
      - A table SRAM is read and written in one cycle

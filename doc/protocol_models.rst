@@ -8,7 +8,9 @@ which requests collide. Each model advances one clock edge per rule firing, so e
 queue and counter in it has the timing of the design. ``make model`` runs them outside CI through
 ``murphi/run.sh``, which compiles the generated C with ``cc -std=c11 -O2 -mcx16``, runs each
 configuration on two threads with a limit of 300 s, and fails on any error or time-out.
-MODEL_THREADS and MODEL_TIME_LIMIT override these two settings.
+MODEL_THREADS and MODEL_TIME_LIMIT override these two settings. The same script builds the broken
+copies listed under Results by editing a copy of a model with sed. Each copy must stop on its own
+error, and the run fails if a copy passes, stops on another error, or its edit matches nothing.
 
 Update protocol
 ---------------
@@ -70,11 +72,11 @@ puts both keys on the same three slots, so the second INSERT goes to spill and a
 seed 0 fails with PEEL_FAIL. Seed 1 shares only the table-0 slot. The reset state has seed 0 in
 epoch 0 and seed 1 in epoch 1.
 
-The model runs in three configurations. The base run places the two rules in different banks
+The model runs in four configurations. The base run places the two rules in different banks
 (rule indices 1 and 2), so a blocked word can be overtaken by a word of the other bank. The
 one-bank run uses rule indices 2 and 3, so both words of a rebuild wait behind the same stream.
 The credit run cuts the queue to one word, because with two rules and two words no command ever
-runs out of credits.
+runs out of credits. The fourth run is the base run with no acknowledge wait.
 
 Timing
 ~~~~~~
@@ -113,6 +115,12 @@ pipe 0 at e + 2 and by pipe 3 at e + 5. A queue word written at edge w returns i
 engine's counter at w + 3, through the pipe's upd_credit flop, the top's register and the engine's
 input flop.
 
+A queue word pushed at edge p is due from edge p + 16 (KQ_WAIT). A forced bubble requested at an
+edge holds key_ready low for the next cycle, and its hole reaches L5 six edges after the request,
+where the oldest queue word is written. The model requests a forced bubble at an edge while more
+words are due than forced holes are in L0 to L4. A word written at that edge counts as a due word
+gone, whether it was due or not, as in the RTL. INSERT_TABLE holes are not counted.
+
 Properties
 ~~~~~~~~~~
 
@@ -135,9 +143,12 @@ Properties
    * - No queue overflow
      - A push never finds KQ_DEPTH words, and the credits of each pipe, counted in the engine, the
        return path, the spine and the queue, always add up to KQ_DEPTH.
+   * - One forced bubble per word
+     - A forced bubble is requested only while more words are queued than forced holes are in L0
+       to L4 (assertion at the request).
    * - No deadlock
-     - No queue word waits more than KQ_WAIT + 5 x KQ_DEPTH edges. Every other wait of the engine
-       and the top is a fixed count, so every command ends. rumur's own deadlock check also passes.
+     - No queue word reaches an age above KQ_WAIT + 5 edges. Every other wait of the engine and
+       the top is a fixed count, so every command ends. rumur's own deadlock check also passes.
 
 Left out
 ~~~~~~~~
@@ -148,6 +159,10 @@ Left out
 - The duplicate checks, IN_USE and FULL. The host never sends a key or an index that a valid rule
   holds, and FULL needs a third rule.
 - Lookup results of pipe 0, and queue blocking in pipe 0.
+- A hole held for an INSERT_TABLE and a forced bubble in the same cycle. The RTL counts it as
+  forced. The model does not track this and asserts instead that no forced bubble is wanted in
+  the cycle of an INSERT_TABLE hold, which holds because every command waits for its credits
+  before the next.
 - A queue of more than two words and more than two rules. The bounds for KQ_DEPTH 8 below are
   derived, not checked.
 
@@ -197,6 +212,9 @@ either direction. The peel stack, the master key list and the hash are left out.
 Results
 -------
 
+The figures below come from one run of ``make model`` on the current tree with MODEL_THREADS=2,
+which took 11 min 41 s in all.
+
 .. list-table::
    :header-rows: 1
 
@@ -208,17 +226,22 @@ Results
    * - update_protocol
      - 7,377,768
      - 14,199,736
-     - 125 s
+     - 112 s
      - no error
    * - update_protocol_one_bank
-     - 7,565,816
-     - 14,569,024
-     - 123 s
+     - 7,555,776
+     - 14,547,152
+     - 114 s
      - no error
    * - update_protocol_credit
      - 7,409,696
      - 14,232,888
-     - 120 s
+     - 110 s
+     - no error
+   * - update_protocol_no_ack_wait
+     - 6,792,552
+     - 13,522,360
+     - 109 s
      - no error
    * - peel_rmw
      - 20,862
@@ -226,55 +249,70 @@ Results
      - below 1 s
      - no error
 
-We also checked that the models can fail. Each change below was made in a copy, and rumur found
-the counterexample named. The state counts at the first error vary a little between runs on two
-threads. The copy without any acknowledge wait passes (6,792,552 states, 119 s).
+Every broken copy below stopped on its named error in the same run. The state counts at the first
+error vary between runs on two threads, so they only show that each error is found early. Each copy
+runs from the configuration in the second column, and the update-protocol copies take at most 16 s.
 
 .. list-table::
    :header-rows: 1
 
-   * - Change
+   * - Copy and change
      - Run
      - Counterexample
-   * - Key-table tokens sent without credits
+   * - broken_no_credit_check: key-table tokens sent without a credit check
      - credit
-     - Queue overflow on the second KEY_WRITE of a rebuild (16,229 states)
-   * - flip_req raised before the credits are back
+     - The second KEY_WRITE of a rebuild takes the engine's credit counter below zero (4,386 states)
+   * - broken_early_flip: flip_req raised before the credits are back
      - base
-     - FLIP acts in pipe 3 while a KEY_WRITE waits behind a one-bank stream (16,674 states)
-   * - INSERT and DELETE answered without waiting for the credits
+     - FLIP acts in pipe 3 while a KEY_WRITE waits behind a one-bank stream (15,583 states)
+   * - broken_early_insert_answer: INSERT answered without waiting for the credits, and no
+       acknowledge wait
      - base
      - A lookup accepted after ACK_TABLE reads the table before the hole has written it, and misses
-       (107,419 states)
-   * - RETIRE one edge after FLIP
+       (22,312 states)
+   * - broken_early_delete_answer: DELETE answered without waiting for the credits
      - base
-     - The RETIRE assertion fires (18,804 states). With that assertion removed, a lookup accepted at
-       the toggle edge finds its spill entry retired and misses an installed spill rule
-       (472,153 states)
-   * - Forced bubble only when the age equals KQ_WAIT
+     - The cleared key-table word still waits behind a one-bank stream when the acknowledge wait
+       ends, and a later lookup hits the deleted rule (236,521 states)
+   * - broken_retire_after_one_edge: RETIRE one edge after FLIP
+     - base
+     - The RETIRE assertion fires (18,804 states)
+   * - broken_retire_after_one_edge_unchecked: the same, without the RETIRE assertion
+     - base
+     - A lookup of the old epoch finds its spill entry retired and misses an installed spill rule
+       (1,007,632 states)
+   * - broken_due_at_equal_age: a word is due only when its age equals KQ_WAIT
      - one bank
-     - The second word is already older than KQ_WAIT when the first is written, never gets a bubble,
-       and the rebuild never ends (29,253 states)
-   * - Wait limit KQ_WAIT + 5 x KQ_DEPTH - 1
+     - The second word of a rebuild is due in the edge after the first, finds the first word's hole
+       in flight, never gets a bubble and waits past the limit (28,003 states)
+   * - broken_one_bubble_in_flight: no forced bubble while another is in flight
      - one bank
-     - A word waits the full KQ_WAIT + 5 x KQ_DEPTH edges (26,540 states)
-   * - No forwarding
+     - The second word of a rebuild waits for the first word's hole to land and passes the limit
+       (25,846 states)
+   * - broken_bubbles_not_counted: forced holes in flight not counted
+     - base
+     - The single word of a DELETE behind a one-bank stream is given a second forced bubble
+       (80,708 states)
+   * - broken_wait_limit: wait limit KQ_WAIT + 4
+     - one bank
+     - The word of a DELETE reaches an age of KQ_WAIT + 5 (23,424 states)
+   * - broken_no_forwarding
      - peel
-     - Two edge adds on one slot two edges apart, the second reads the old degree (143 states)
-   * - Forwarding without the address compare
+     - Two edge adds on one slot two edges apart, the second reads the old degree (68 states)
+   * - broken_forwarding_without_address
      - peel
      - Edge adds of the two rules, the table-2 read of the other word takes the forwarded word
-       (144 states)
-   * - Accesses one edge apart
+       (270 states)
+   * - broken_accesses_one_edge_apart
      - peel
-     - The write register is loaded again before its word was written (107 states)
-   * - No degree report
+     - The write register is loaded again before its word was written (152 states)
+   * - broken_no_degree_report
      - peel
      - An edge removal on a slot of degree 0 wraps silently (17 states)
-   * - Assign takes the other tables' shadows from rd_out
+   * - broken_shadows_from_read_data: assign takes the other tables' shadows from rd_out
      - peel
      - Two assigns of one rule with different owners, the second uses a shadow that is still in the
-       write register (192 states)
+       write register (119 states)
 
 Findings
 --------
@@ -282,16 +320,25 @@ Findings
 No counterexample was found with the rules as specified. The models led to these decisions and
 figures:
 
-- The forced bubble must be requested whenever the oldest queue word has an age of at least
-  KQ_WAIT, counted from its push, and no hole is in L0 to L4. A request made only when the age
-  equals KQ_WAIT starves the second word of a one-bank pair. A hole that is already in flight
-  frees an L5 slot for the oldest word, so no second bubble is requested for it, and every word
-  costs at most one forced bubble.
-- A queue word waits at most KQ_WAIT + 5 x KQ_DEPTH edges. The model reaches the bound of 26 at
-  KQ_DEPTH 2 and never exceeds it. At KQ_DEPTH 8 the bound is 56 edges, derived but not checked.
+- Every queue word needs its own forced bubble, counted against the forced holes in flight, so
+  the waits of queued words run side by side. A word must count as due from the age of KQ_WAIT
+  until it is written. If it counts only at that age, the first word of a one-bank pair drops out
+  while its hole is in flight, and that hole then seems to cover the second word. A rule that
+  allows one forced hole in flight at a time holds the second word until the first has landed,
+  and a rule that ignores the holes in flight gives one word two bubbles.
+- A queue word is written at most KQ_WAIT + 6 edges after its push. The model reaches an age of
+  KQ_WAIT + 5 (21) at KQ_DEPTH 2 and never exceeds it.
+- At KQ_DEPTH 8 the bound is KQ_WAIT + 6 + KQ_DEPTH - 1 = 29 edges, derived but not checked.
+  Because any word written in an edge counts as a due word gone, a write from another bank in the
+  edge at which a word falls due holds its request back by one edge, and so does each such write
+  that follows without a gap. At most KQ_DEPTH - 1 can follow one another, because the due word
+  holds one credit and a credit takes at least eight edges to come back to a queue (pipe 0). The
+  model cannot show this, since with two rules the other word of a pair is written long before the
+  first falls due. Counting only a due word as gone would keep the bound at KQ_WAIT + 6.
 - The model passes with no acknowledge wait at all, because the three-edge credit return already
   outlasts the last lookup that read the old word. The wait of PIPE_LATENCY + 8 is margin and we
-  keep it. Answering before the credits are back fails.
+  keep it. An answer must still wait for the credits. A DELETE answered after the acknowledge wait
+  alone is seen hitting, because its word can wait KQ_WAIT + 6 edges behind a one-bank stream.
 - RETIRE must act in a pipe at least two edges after FLIP, and FILL at least four. SEED must act
   at least one edge after FLIP in the RTL, where hash stage 1 takes the seed. The model reads the
   seed at the table read instead and asserts four edges. The waits of 16 and 32 cycles
@@ -308,16 +355,17 @@ Testbench cases
 Each counterexample gives one directed case. Pipe 3 is the pipe to watch because updates reach it
 last.
 
-#. One-bank rebuild stream. Stage two rules whose indices share a key-table bank and REBUILD while
-   every lookup of pipe 3 reads that bank in L5 without a break. Both KEY_WRITE words must land,
-   each within KQ_WAIT + 5 x KQ_DEPTH cycles of its push with at most one forced bubble, and DONE
-   must follow.
+#. One-bank rebuild stream. Stage two rules whose indices share a key-table bank, and then more
+   than KQ_DEPTH such rules, and REBUILD while every lookup of pipe 3 reads that bank in L5 without
+   a break. Every KEY_WRITE word must land within KQ_WAIT + 6 cycles of its push with one forced
+   bubble at most, and DONE must follow.
 #. Flip after the queues. Stage a rule, REBUILD under a stream that blocks its bank, and look up
    its key in pipe 3 in every cycle from FLIP on. No FLIP may pass a pipe with a queued word, and
    every lookup accepted after DONE hits.
 #. Acknowledge after the table write. INSERT a rule in place and look up its key in pipe 3 in the
    first cycle after the response and every cycle after. Every such lookup hits. The same for
-   DELETE with a spill rule, where no result after the response may hit.
+   DELETE with a spill rule, and with a table rule while pipe 3 streams its bank, where no result
+   after the response may hit.
 #. Spill rule across a flip. Make an INSERT go to spill (all three slots in use), REBUILD, and look
    up the spill key in pipe 3 in every cycle around FLIP and RETIRE. Every lookup hits.
 #. Credit stall. REBUILD with more staged rules than KQ_DEPTH while their bank is blocked. The

@@ -263,8 +263,10 @@ cycle. A command response that would meet a BUSY answer waits one cycle.
 
 The duplicate check of ADD and INSERT looks the key up in the shadows under the active seed. If the check
 field matches, the decoded rule's master word is compared with the key. Then every spill entry in use is
-compared the same way. A match answers DUPLICATE with ``rsp_data = {22'b0, rule}``. Staged rules are not
-checked here. Two staged rules with one key are caught by REBUILD.
+compared the same way. These compares (entry kind ``ENTRY_CHECK``) match only a word in state table or
+spill, so a staged rule never answers DUPLICATE here, whatever the tables decode its key to. A match answers
+DUPLICATE with ``rsp_data = {22'b0, rule}``. Two staged rules with one key are caught by REBUILD, whose
+search after a failed peel compares every valid word (``ENTRY_COMPARE``).
 
 INSERT writes in place if one of the key's three slots has degree 0 (the lowest table first) and none has
 degree 63. It adds the rule's three edges, sets the own shadow, and sends INSERT_TABLE with the whole new
@@ -321,10 +323,13 @@ cycles.
 
 The flip costs 36 cycles here with an epoch controller that waits 16 cycles after FLIP and 16 after RETIRE.
 
-With a pipe model in which every key-table word of bank 0 waits for a forced bubble (the one-bank lookup
-stream), the KEY_WRITE tokens of the assign phase wait for credits and the total rose to 7,788 to 7,916
-cycles. Both figures are within the limit of 12,000 cycles for 1,024 rules (Requirements, Function). The figure that counts is
-the testbench's rebuild_cycles of the whole block.
+Under lookup streams that read one bank in every pipe, the KEY_WRITE tokens of the assign phase wait for
+credits, because every token takes a credit from all four pipes and a word of the streamed bank needs a
+forced bubble. The worst order puts the staged rules in runs of one bank along the assign order, so that
+the pipes need their bubbles one after another. The testbench's one_bank run measures 9,557 cycles for
+1,024 rules in that order, with pipe p on bank p, and about 8,200 in random order. Both are within the
+limit of 12,000 cycles (Requirements, Function). The figure of the normal workload is the testbench's
+rebuild_cycles.
 
 Clear and add
 ~~~~~~~~~~~~~

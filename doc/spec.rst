@@ -292,6 +292,9 @@ Rebuild phases
      - about 8,900
 
 The limit is 12,000 cycles (Requirements, Function), so the estimate leaves about 3,100 cycles of margin.
+The worst case measured is a rebuild in which each pipe looks up one bank in every cycle and the staged rules
+come in runs of one bank along the assign order, so that each pipe in turn needs a forced bubble for every
+word. The testbench's one_bank run measures 9,557 cycles for it.
 
 Peeling removes all edges, so the assign pass adds each rule's edges back in the same read-modify-write.
 When the flip lands, the peel state describes the new active epoch, and a later in-place insert sees the true
@@ -385,7 +388,8 @@ the pins. Each passes through a bfc_reset_sync of its own and is then used synch
 scan flop has an asynchronous reset. The top registers the core reset once more for each partition's rst_n
 pin. Each reset also passes through a bfc_sync into the other clock domain, so that each side of a crossing
 learns when the other side is in reset. While a domain is in reset its ports accept nothing, and the other
-domain's side of each crossing is cleared.
+domain's side of each crossing is cleared. Each key{p}_ready is held low by the reset register of pipe p, so
+no key is taken at an edge at which that pipe is in reset.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -411,7 +415,8 @@ A ring reset keeps the rule set, the epoch and the counters.
 * The ring node drops the frame it is receiving and stops forwarding, and words in its elastic buffer are
   lost. After the reset it discards words until it has seen an idle word.
 * The core side clears its side of both crossings. A command still running in the core completes and
-  takes effect, and its response is dropped. A response already on its way to the ring is lost.
+  takes effect, and its response is dropped. A response already on its way to the ring is lost. A READ
+  that reaches the core after the reset is answered DATA while that command still runs.
 
 The host repeats a command whose response it did not get. The outcome of each repeat is given in
 :doc:`interface`.
@@ -709,7 +714,8 @@ Budgets
        forced bubbles.
    * - Rebuild of 1,024 rules
      - at most 12,000 core cycles
-     - testbench FIGURE rebuild_cycles, the DONE count of the 1,024-rule rebuild
+     - testbench FIGURE rebuild_cycles, the DONE count of the 1,024-rule rebuild, and the one_bank run's
+       1,024-rule rebuild with each pipe on one bank and the staged rules in bank runs along the assign order
    * - Peel-state update
      - one cycle
      - signoff timing with no multicycle exception on the path, and murphi/peel_rmw.m for the forwarding
@@ -798,7 +804,8 @@ which model/gen_cases.py generates.
      - After a 1,024-rule rebuild and deletes, INSERT until FULL, then all installed rules hit.
    * - +test=duplicate
      - Installed and staged duplicates answer DUPLICATE, busy indices IN_USE, and a rebuild after the
-       DELETE succeeds.
+       DELETE succeeds. An INSERT of a key that only a staged rule holds is placed, and the next REBUILD
+       reports the pair.
    * - +test=delete_repeat
      - A repeated DELETE answers ACK and leaves the degrees of a shared slot intact.
    * - +test=peel_fail
@@ -810,13 +817,17 @@ which model/gen_cases.py generates.
        frames, and a ring reset at each word position of a frame.
    * - +test=core_reset
      - Core reset in mid-traffic and mid-command, the RESET answer, and a lookup in the first cycle that key
-       ready is high.
+       ready is high. A ring reset while a REBUILD runs, then a counter READ whose data returns as the
+       engine finishes: DATA for the READ and no answer for the REBUILD.
    * - +test=one_bank
      - A lookup stream to one key-table bank with key-table writes: forced bubbles, no queue overflow and
-       the DELETE acknowledge.
+       the DELETE acknowledge. A 1,024-rule rebuild with pipe p on a rule of bank p in every cycle, once
+       with the staged rules in bank runs along the assign order and once in random order, within 12,000
+       cycles.
    * - +test=resets
      - Each reset at its minimum length, alone and together, from random start states and in each cycle of
-       a transfer between the clocks.
+       a transfer between the clocks. Core resets at three phases of a clk period under full traffic: key
+       ready low at every edge at which a pipe is in reset.
 
 The update protocol and the peel-state read-modify-write are model-checked in Murphi
 (murphi/update_protocol.m and murphi/peel_rmw.m, run by make model). What they cover, what they leave out

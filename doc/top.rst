@@ -203,6 +203,10 @@ synchronously. Each is also synchronized into the other domain by ``bfc_sync``, 
 of the crossings learns of the other side's reset. One top flop per partition, fed by the
 synchronized core reset, drives each partition's ``rst_n`` pin.
 
+Each ``key{p}_ready`` port is the pipe's ``key_ready`` ANDed with the reset flop of that pipe. The pipe's
+ready flop falls at the first edge at which its ``rst_n`` pin is low, and that edge would still take a key
+that the pipe then drops. With the gate the port is low at every edge at which the pipe is in reset.
+
 While either reset is seen, the ring side sets ``req`` and its seen copy of ``ack`` to the
 synchronized ``ack``, and the core side sets its seen copy of ``req`` to the synchronized ``req``
 without capturing. After six cycles of either reset the core side also clears ``ack``. The delay
@@ -292,8 +296,10 @@ The dispatch takes a captured command in the cycle after capture and decides at 
 
 ``cmd_op``, ``cmd_rule`` and ``cmd_key`` come straight from the core capture register, which holds
 still from capture until the next command. The engine's response and status outputs are taken into
-top flops before use. An answer owed to the host is forgotten when the ring reset is seen, so a
-late engine response is then dropped.
+top flops before use. The dispatch keeps one flag for an answer owed by the engine and one for an answer
+owed by the counter read chain. Both are cleared when the ring reset is seen, so a late engine response is
+then dropped, while a READ taken after the ring reset is answered when its data returns, even in the
+cycle in which the engine finishes.
 
 Epoch controller
 ----------------

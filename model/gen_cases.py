@@ -387,6 +387,36 @@ def spill():
     return scenario
 
 
+def staged_duplicate():
+    scenario = Scenario("staged_duplicate")
+    rng = random.Random(0x5EED000A)
+    for _ in range(2):
+        scenario.command("SEED", key=rng.getrandbits(KEY_W), expect="ACK")
+        scenario.command("REBUILD", expect="DONE")
+
+    # The all-zero tables decode a key whose check is 0 to rule 0, which holds it staged
+    zero_check = find_key(rng, lambda key: HASH.fields(key, scenario.model.active_seed)[1] == 0)
+    scenario.command("ADD", 0, zero_check, expect="ACK")
+    scenario.command("INSERT", 9, zero_check, expect="ACK_TABLE")
+    scenario.lookup(zero_check, expect_hit=1)
+    scenario.command("REBUILD", expect="DUPLICATE")
+    scenario.command("DELETE", 0, expect="ACK")
+
+    # The tables still decode a deleted rule's key to its index, where the same key is staged again
+    key = find_key(rng, lambda key: not all(scenario.used_slots(key)))
+    scenario.command("INSERT", 11, key, expect="ACK_TABLE")
+    scenario.command("DELETE", 11, expect="ACK")
+    scenario.command("ADD", 11, key, expect="ACK")
+    scenario.command("INSERT", 12, key, expect="ACK_TABLE")
+    scenario.lookup(key, expect_hit=1)
+    scenario.command("REBUILD", expect="DUPLICATE")
+    scenario.command("DELETE", 11, expect="ACK")
+    scenario.command("REBUILD", expect="DONE")
+    scenario.lookup(zero_check, expect_hit=1)
+    scenario.lookup(key, expect_hit=1)
+    return scenario
+
+
 # REVISION B1
 
 def clear():
@@ -435,7 +465,7 @@ def clear():
     return scenario
 
 
-SCENARIOS = (workload, product, dr1, duplicate, delete_repeat, peel_fail, spill)
+SCENARIOS = (workload, product, dr1, duplicate, delete_repeat, peel_fail, spill, staged_duplicate)
 B1_SCENARIOS = (clear,)
 
 

@@ -7,7 +7,7 @@ const
   RULE_B: 2;
   KQ_DEPTH: 2;
   KQ_WAIT: 16;
-  AGE_LIMIT: KQ_WAIT + 5 * KQ_DEPTH;
+  AGE_LIMIT: KQ_WAIT + 5;    -- bubble requested at age KQ_WAIT, in L5 six edges later
   AGE_CAP: AGE_LIMIT + 1;
   ACK_WAIT: 16;             -- PIPE_LATENCY + 8
   FLIP_WAIT: 16;
@@ -40,6 +40,7 @@ type
   age_t: 0..AGE_CAP;
   stage_t: 0..LAST_STAGE;
   hole_index_t: 0..4;
+  hole_count_t: 0..5;
   wait_t: 0..31;
   cursor_t: 0..3;
   input_t: 0..13;
@@ -641,8 +642,9 @@ procedure step_pipe(p: pipe_t; read_bank: 0..2);
 var
   written: boolean;
   chosen: queue_index_t;
-  oldest_waits: boolean;
-  hole_in_flight: boolean;
+  due: queue_count_t;
+  forced: hole_count_t;
+  covered: 0..6;
   flip_age: 0..FLIP_AGE_CAP;
   ready: ready_t;
   pending: boolean;
@@ -659,6 +661,18 @@ begin
     undefine pipe.pending;
     pipe.pending.valid := false;
   endif;
+
+  -- due words
+  -- Ages are taken before this edge's ageing, as the RTL's age flops are, so a word is due from the
+  -- edge at which its age reaches KQ_WAIT.
+  due := 0;
+  for i: queue_index_t do
+    if i < pipe.count then
+      if pipe.queue[i].age >= KQ_WAIT - 1 then
+        due := due + 1;
+      endif;
+    endif;
+  endfor;
 
   -- key-table queue, oldest entry whose bank L5 does not read
   written := false;
@@ -765,24 +779,27 @@ begin
   endswitch;
 
   -- key ready for the next cycle
-  -- The forced bubble is requested while the oldest word is at or past KQ_WAIT, not only when its
-  -- age equals KQ_WAIT, because the next word is often past KQ_WAIT by the time it becomes oldest.
-  -- A hole already in L0 to L4 frees an L5 slot for it, so no second request is made.
-  hole_in_flight := false;
+  -- Each forced hole in L0 to L4 will write one due word at L5, so a bubble is requested only for a
+  -- due word that no hole covers. As in the RTL, a word written at this edge counts as a due word
+  -- gone even when it is not due, so a write from another bank holds a request back for that edge.
+  forced := 0;
   for i: hole_index_t do
-    if pipe.hole[i] != NO_HOLE then
-      hole_in_flight := true;
+    if pipe.hole[i] = FORCED_HOLE then
+      forced := forced + 1;
     endif;
   endfor;
-  oldest_waits := false;
-  if pipe.count > 0 then
-    if pipe.queue[0].age >= KQ_WAIT then
-      oldest_waits := true;
-    endif;
+  covered := forced;
+  if written then
+    covered := covered + 1;
   endif;
+
+  -- The RTL counts a hole that is held for both reasons as forced, which the model does not track,
+  -- so the model checks that the two never meet.
   if pipe.upd.valid & pipe.upd.op = INSERT_TABLE then
+    assert due <= covered "forced bubble due in the cycle of an insert hole";
     pipe.ready := HOLD_INSERT;
-  elsif oldest_waits & !hole_in_flight then
+  elsif due > covered then
+    assert forced < pipe.count "more forced bubbles than key-table words";
     pipe.ready := HOLD_FORCED;
   else
     pipe.ready := READY;

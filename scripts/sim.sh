@@ -56,5 +56,6 @@ for run in "${runs[@]}"; do
 done
 
 grep -h '^FIGURE' "$out/workload.log" 2>/dev/null
+grep -h '^one_bank: rebuild of' "$out/one_bank.log" 2>/dev/null
 echo "total cpu $total s, $failed of ${#runs[@]} runs failed"
 [ $failed -eq 0 ]

@@ -10,6 +10,7 @@ module bfc_tb;
   localparam int WALK_CYCLES = 256;
   localparam int WALK_SLACK = 16;
   localparam int CORE_SETTLE = 5;              // edges sampling a reset low before the outputs must show it
+  localparam int PIPE_RESET_EDGE = 4;          // edge sampling rst_n low from which the pipes are in reset
   localparam int RING_SETTLE = 5;
   localparam int PASS_MIN = 2;
   localparam int PASS_MAX = 8;
@@ -21,7 +22,11 @@ module bfc_tb;
   localparam longint REBUILD_LIMIT = 80000;
   localparam longint LOST_LIMIT = 1500;        // wait for an answer that a reset may have lost
   localparam int FIXED_RULES = 128;
-  localparam longint FIXED_CYCLES [5] = '{3595, 4164, 5022, 4615, 4294};  // DONE counts of the fixed rebuilds, recorded
+  localparam longint FIXED_CYCLES [6] = '{3595, 4123, 4385, 4425, 4258, 9557};  // DONE counts, recorded
+  localparam longint REBUILD_MAX = 12000;      // core cycles for a rebuild of 1,024 rules
+  localparam int BANK_RULES = 255;             // staged rules per bank in the bank-run rebuilds
+  localparam int READ_OFFSET_FIRST = -5;       // ring cycles of the READ's last word around the engine's end
+  localparam int READ_OFFSET_LAST = 5;
   localparam logic [7:0] CLEAR_COUNTERS = 8'h07;  // revision B1 only; ERROR before it
   localparam longint COUNT_MAX = 64'hffff_ffff_ffff;
 
@@ -64,6 +69,7 @@ module bfc_tb;
     logic [31:0] data [2] = '{default: '0};
     longint sent_cycle = 0;
     longint answer_cycle = 0;
+    longint answer_ring = 0;                   // ring cycle in which the answer's header was sampled
     int reset_mark = 0;
     int rules = 0;
     longint count_low = 0;
@@ -448,6 +454,9 @@ module bfc_tb;
   longint stalls [4] = '{default: 0};
   longint last_stall [4] = '{default: 0};
   longint stall_cycles [4][$];
+  bit bubble_log_on = 1'b0;
+  longint bubble_log [4][$];                   // cycles with key_ready low while bubble_log_on is set
+  int reset_keys = 0;                          // keys taken at the edges of a core reset before the pipes are in it
   longint lookups_done = 0;
   int latency_worst = 0;
 
@@ -592,7 +601,9 @@ module bfc_tb;
   endfunction
 
   function automatic void track_ready(int p);
-    if (core_in_reset && key_ready[p]) error($sformatf("pipe %0d: key_ready high during core reset", p));
+    if (core_low >= PIPE_RESET_EDGE && key_ready[p]) begin
+      error($sformatf("pipe %0d: key_ready high at edge %0d of a core reset, with the pipe in reset", p, core_low));
+    end
     if (!rst_n || !core_judged) return;
     if (walk_wait[p]) begin
       if (key_ready[p]) begin
@@ -617,6 +628,7 @@ module bfc_tb;
       stalls[p]++;
       last_stall[p] = cycle;
       stall_cycles[p].push_back(cycle);
+      if (bubble_log_on) bubble_log[p].push_back(cycle);
       if (!update_in_flight() && !engine_may_run) begin
         error($sformatf("pipe %0d: key_ready low with no INSERT, DELETE or REBUILD in progress", p));
       end
@@ -630,7 +642,8 @@ module bfc_tb;
     lookup.key = key_data[p];
     lookup.tag = key_tag[p];
     lookup.cycle = cycle;
-    lookup.optional = !rst_n;
+    lookup.optional = !rst_n && core_low < PIPE_RESET_EDGE;
+    if (!rst_n) reset_keys++;
     lookup.directed = presented_directed[p];
     lookup.expected = presented_expected[p];
     pending[p].push_back(lookup);
@@ -798,6 +811,7 @@ module bfc_tb;
     command.data[0] = rx_words.size() > 1 ? rx_words[1] : '0;
     command.data[1] = rx_words.size() > 2 ? rx_words[2] : '0;
     command.answer_cycle = rx_header_core;
+    command.answer_ring = rx_first;
     command.answered = 1'b1;
   endfunction
 
@@ -1041,6 +1055,21 @@ module bfc_tb;
     end
   endfunction
 
+  // Every staged and spill rule moves into the tables of the new epoch.
+  function automatic void rebuild_done();
+    foreach (rule_state[r]) begin
+      if (rule_state[r] == STAGED) key_tokens++;
+      if (rule_state[r] == STAGED || rule_state[r] == IN_SPILL) begin
+        rule_state[r] = IN_TABLE;
+        installed[rule_key[r]] = r;
+      end
+    end
+    spill_used = 0;
+    epoch = ~epoch;
+    foreach (degree[t, slot]) degree[t][slot] = 0;
+    foreach (rule_state[r]) if (rule_state[r] == IN_TABLE) place_in_table(r);
+  endfunction
+
   function automatic void apply_response(Command command);
     int rule;
     int other;
@@ -1114,17 +1143,7 @@ module bfc_tb;
             rebuild_rules = command.rules;
             rebuild_cycles = command.data[0];
           end
-          foreach (rule_state[r]) begin
-            if (rule_state[r] == STAGED) key_tokens++;
-            if (rule_state[r] == STAGED || rule_state[r] == IN_SPILL) begin
-              rule_state[r] = IN_TABLE;
-              installed[rule_key[r]] = r;
-            end
-          end
-          spill_used = 0;
-          epoch = ~epoch;
-          foreach (degree[t, slot]) degree[t][slot] = 0;
-          foreach (rule_state[r]) if (rule_state[r] == IN_TABLE) place_in_table(r);
+          rebuild_done();
         end
       end
 
@@ -1454,6 +1473,15 @@ module bfc_tb;
     if (name == "spill") spill_duplicates();
     if (name == "peel_fail") restore_after_failure();
     if (name == "delete_repeat") zero_key();
+    if (name == "duplicate") begin
+      restart_core();
+      play_case("staged_duplicate", 0);
+    end
+  endtask
+
+  task automatic restart_core();
+    pulse_reset(1'b1, 1'b0, RESET_CYCLES);
+    wait_walk();
   endtask
 
   // Rules 0 to 8 go in place, each onto one slot of one of three target keys whose slots were free. After a
@@ -1859,6 +1887,62 @@ module bfc_tb;
     command_finish(running);
     retry(OP_DELETE, target, '0, probe);
     sweep();
+    restart_core();
+    read_at_engine_end();
+  endtask
+
+  // After a ring reset the engine still runs a REBUILD whose answer must be dropped. A READ of a counter
+  // whose return meets the end of that REBUILD must still be answered DATA. The delays of a REBUILD and of a
+  // READ, from the last word to the answer, give the ring cycle at which a READ's answer would meet the
+  // REBUILD's, and the READ's last word is moved across it one ring cycle at a time.
+  task automatic read_at_engine_end();
+    Command done;
+    Command running;
+    Command reading;
+    logic [SEED_W-1:0] seed;
+    longint rebuild_delay;
+    longint read_delay;
+    longint meet;
+    set_traffic(PIPE_RANDOM);
+    add_rules(0, 40, 25);
+    seed = random_key();
+    for (int i = 0; i < 2; i++) begin
+      exchange(OP_SEED, 0, seed, done);
+      exchange(OP_REBUILD, 0, '0, done);
+      expect_status(done, ST_DONE);
+    end
+    rebuild_delay = done.answer_ring - done.frame.last_cycle;
+    exchange(OP_READ, 0, '0, done);
+    read_delay = done.answer_ring - done.frame.last_cycle;
+
+    for (int offset = READ_OFFSET_FIRST; offset <= READ_OFFSET_LAST; offset++) begin
+      exchange(OP_SEED, 0, seed, done);
+      running = new_command(OP_REBUILD, 0, '0);
+      running.may_lose = 1'b1;
+      command_start(running);
+      while (!running.frame.sent) @(posedge ring_clk);
+      meet = running.frame.last_cycle + rebuild_delay - read_delay;
+      at_ring_cycle(running.frame.last_cycle + 12);
+      hold_reset(1'b0, 1'b1, 1'b0);
+      repeat (RESET_CYCLES + (offset - READ_OFFSET_FIRST) % 3) @(negedge ring_clk);
+      hold_reset(1'b0, 1'b1, 1'b1);
+
+      reading = new_command(OP_READ, offset & 7, '0);
+      reading.frame.start_at = meet + offset - 1;
+      command_start(reading);
+      command_finish(reading);
+      if (trace) $display("trace: READ %0d ring cycles from the meeting point answered %h", offset, reading.status);
+      while (ring_cycle < running.frame.last_cycle + rebuild_delay + 16) @(posedge ring_clk);
+      if (running.answered) begin
+        error($sformatf("REBUILD answered %h after a ring reset, its answer must be dropped", running.status));
+      end
+      if (outstanding.exists(running.seq) && outstanding[running.seq] == running) outstanding.delete(running.seq);
+
+      // the engine has answered DONE to no one, and the status READ below checks the epoch
+      rebuild_done();
+    end
+    exchange(OP_READ, STATUS_SELECT, '0, done);
+    sweep();
   endtask
 
   // A host repeats a command that the core side answers BUSY while the engine finishes an earlier one.
@@ -1937,6 +2021,7 @@ module bfc_tb;
     set_traffic(PIPE_RANDOM);
     repeat (200) @(posedge clk);
     fixed_rebuild();
+    bank_runs();
   endtask
 
   // FIXED REBUILDS
@@ -2031,6 +2116,121 @@ module bfc_tb;
     $display("one_bank: fixed rebuild %0d took %0d cycles, %0d recorded", step, probe.data[0], FIXED_CYCLES[step]);
     if (probe.status == ST_DONE && probe.data[0] != FIXED_CYCLES[step]) begin
       error($sformatf("fixed rebuild %0d took %0d cycles, not the recorded %0d", step, probe.data[0], FIXED_CYCLES[step]));
+    end
+    sweep();
+  endtask
+
+  // REBUILDS UNDER ONE-BANK STREAMS
+  // Bank of each staged rule of the bank-run rebuild, by key number. The engine's assign phase sends the
+  // staged rules' KEY_WRITE tokens in an order that depends only on the keys and the seed. This table was
+  // recorded from that order in an RTL simulation, so that the rules of bank 0 come first, then those of
+  // bank 1, 2 and 3. It must be recorded again when the hash or the peel phase changes, which the check of
+  // the runs in stream_rebuild reports.
+  localparam string ASSIGN_BANKS = {
+    "3121102302101011000201013013010301303003021222321000332333321131",
+    "0301332302022002131320313333311002120321011300312012121031132022",
+    "3330313030030220221010110030333030331331103103120132201002331230",
+    "3223113203332000000022223113202002131301111012103332211311313032",
+    "2332321102023313010311102010002200333012011110300311303032022200",
+    "0131121203033110121222212231211222031132313211303231011100302113",
+    "3212300322322030233330313332313003200230311123201131223021322101",
+    "2021211121310111212320032321121232230303211331001132020222320103",
+    "0002312132201310311100001233331333121020003130130130132320030233",
+    "3300201231222120000130122132100112023100222232213203201302200231",
+    "1203231021130332113320322022010212212310313120023120100202132303",
+    "1023323121100033300201220110022202300321131112021202332332000101",
+    "1032313330303130122332303212210100220123222113320220321211032023",
+    "2031130311111220203322232221032202111331332120020111133201310302",
+    "0002132231132012320333122113013320212013200122202213333031212233",
+    "100312012012002310300111300010112320120002211031202233113110"
+  };
+  localparam logic [SEED_W-1:0] RUN_SEEDS [2] = '{120'h5eed02_0f1e2d3c4b5a6978_8796a5b4,
+                                                  120'h5eed03_c3b4a59687786950_4b3c2d1e};
+
+  // Pipe p looks up the bank-p rule in every cycle, so each staged rule of bank p costs pipe p exactly one
+  // forced bubble. With the staged rules in bank runs the pipes take their forced bubbles in turn.
+  task automatic bank_runs();
+    for (int pass = 0; pass < 2; pass++) begin
+      drain_lookups();
+      if (valid_rules() != 0) restart_core();
+      stage_bank_runs(pass == 0);
+      stream_rebuild(pass == 0);
+    end
+  endtask
+
+  // Two empty rebuilds, a rule in place at the top of each bank, and 1,020 staged rules whose indices come
+  // in bank runs along the assign order, or in random order.
+  task automatic stage_bank_runs(bit in_runs);
+    Command done;
+    int used [4];
+    int indices [$];
+    int bank;
+    used = '{default: 0};
+    for (int i = 0; i < 2; i++) begin
+      exchange(OP_SEED, 0, RUN_SEEDS[i], done);
+      exchange(OP_REBUILD, 0, '0, done);
+    end
+    for (bank = 0; bank < 4; bank++) begin
+      exchange(OP_INSERT, 256 * bank + 255, fixed_key(8000 + bank), done);
+      expect_status(done, ST_ACK_TABLE);
+    end
+    for (int n = 0; n < 4 * BANK_RULES; n++) begin
+      bank = int'(ASSIGN_BANKS[n]) - 48;
+      indices.push_back(256 * bank + used[bank]);
+      used[bank]++;
+    end
+    foreach (used[b]) begin
+      if (used[b] != BANK_RULES) error($sformatf("the bank table gives %0d rules to bank %0d", used[b], b));
+    end
+    if (!in_runs) indices.shuffle();
+    foreach (indices[n]) exchange(OP_ADD, indices[n], fixed_key(6000 + n), done);
+  endtask
+
+  task automatic stream_rebuild(bit in_runs);
+    Command probe;
+    int words [4];
+    int late;
+    string order;
+    words = '{default: 0};
+    foreach (rule_state[r]) if (rule_state[r] == STAGED) words[r / 256]++;
+    for (int p = 0; p < 4; p++) begin
+      bank_key[p] = rule_key[256 * p + 255];
+      one_key[p] = bank_key[p];
+      pipe_mode[p] = PIPE_ONE_KEY;
+      bubble_log[p].delete();
+    end
+    repeat (PIPE_LATENCY) @(posedge clk);
+    bubble_log_on = 1'b1;
+    exchange(OP_REBUILD, 0, '0, probe);
+    bubble_log_on = 1'b0;
+    expect_status(probe, ST_DONE);
+    order = in_runs ? "bank runs" : "random order";
+    $display("one_bank: rebuild of %0d rules in %s took %0d cycles, forced bubbles %0d %0d %0d %0d", probe.rules,
+             order, probe.data[0], bubble_log[0].size(), bubble_log[1].size(), bubble_log[2].size(),
+             bubble_log[3].size());
+    if (probe.status == ST_DONE && probe.data[0] > REBUILD_MAX) begin
+      error($sformatf("rebuild of %0d rules took %0d cycles, more than %0d", probe.rules, probe.data[0], REBUILD_MAX));
+    end
+    if (in_runs && probe.status == ST_DONE && probe.data[0] != FIXED_CYCLES[5]) begin
+      error($sformatf("rebuild in bank runs took %0d cycles, not the recorded %0d", probe.data[0], FIXED_CYCLES[5]));
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (bubble_log[p].size() != words[p]) begin
+        error($sformatf("pipe %0d: %0d forced bubbles for %0d staged rules of bank %0d", p, bubble_log[p].size(),
+                        words[p], p));
+      end
+    end
+
+    // A pipe's queue holds at most KQ_DEPTH words when the next bank's run reaches the pipes.
+    for (int p = 0; p < 3 && in_runs; p++) begin
+      late = 0;
+      if (bubble_log[p + 1].size() != 0) begin
+        foreach (bubble_log[p][i]) if (bubble_log[p][i] > bubble_log[p + 1][0]) late++;
+      end
+      if (words[p] != BANK_RULES || bubble_log[p + 1].size() == 0 || late > KQ_DEPTH) begin
+        error($sformatf("staged rules not in bank runs: pipe %0d took %0d forced bubbles after the first of pipe %0d",
+                        p, late, p + 1));
+      end
     end
     sweep();
   endtask
@@ -2145,8 +2345,29 @@ module bfc_tb;
         exchange(OP_INSERT, free_rule(), random_key(), probe);
       end
     end
+    reset_between_edges();
     exchange(OP_READ, STATUS_SELECT, '0, probe);
     sweep();
+  endtask
+
+  // Core resets that fall a quarter, a half and three quarters of a clk period after an edge, with keys
+  // offered in every cycle on all pipes. A key taken at the first three edges may lose its result, and none
+  // may be taken from the fourth on, where the pipes are in reset.
+  task automatic reset_between_edges();
+    int taken;
+    for (int quarter = 1; quarter <= 3; quarter++) begin
+      for (int i = 0; i < 4; i++) insert_rules(free_rule(), 1, 1);
+      repeat (64) @(posedge clk);
+      taken = reset_keys;
+      @(posedge clk);
+      #(clk_period * quarter / 4.0);
+      hold_reset(1'b1, 1'b0, 1'b0);
+      #(RING_PERIOD * RESET_CYCLES);
+      hold_reset(1'b1, 1'b0, 1'b1);
+      wait_walk();
+      $display("resets: core reset %0d/4 of a clk period after an edge, %0d keys taken at its first edges",
+               quarter, reset_keys - taken);
+    end
   endtask
 
   // RUN: CLEAR COUNTERS
@@ -2262,6 +2483,24 @@ module bfc_tb;
         run_clear_busy();
       end
       "clear_busy": run_clear_busy();
+      "staged_duplicate": begin
+        start_run();
+        set_traffic(PIPE_RANDOM);
+        play_case("staged_duplicate", 0);
+      end
+      "bank_runs": begin
+        start_run();
+        bank_runs();
+      end
+      "reset_between_edges": begin
+        start_run();
+        set_traffic(PIPE_RANDOM);
+        reset_between_edges();
+      end
+      "read_at_engine_end": begin
+        start_run();
+        read_at_engine_end();
+      end
       default: begin
         error({"unknown test ", test_name});
         start_run();
