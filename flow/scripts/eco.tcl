@@ -234,6 +234,10 @@ proc def_routes {path} {
   return $routes
 }
 
+proc untapered {segments} {
+  return [lsort [lmap segment $segments {string map {" TAPER" ""} $segment}]]
+}
+
 set instances_before [dict create]
 foreach inst [$block getInsts] {
   dict set instances_before [$inst getName] [inst_state $inst]
@@ -967,6 +971,24 @@ if {$route_needed} {
   # column and the south strip), the same 48 after their nets were routed again twice, and sign-off's
   # routing check passed that layout. They are counted here and left to sign-off.
   set_thread_count $::env(NUM_CORES)
+
+  # CLOCK TREE RULES
+  # The tree's nets carry a double-spacing rule, and their pin vias were drawn tapered to the default
+  # rule. The detailed router reads those wires back without the taper and does not close on the spacing
+  # markers at the pin vias (the pipe's A0 round of 9cc7189 kept about 700 after three passes). As in the
+  # metal-only stage, untouched tree nets are routed without their rule, and each gets its own wire back
+  # where the route left its shapes as they were.
+  set held {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getWire] eq "NULL" || [dict exists $touched_nets [$net getName]]} continue
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    lappend held $net $rule $copy
+    $net setNonDefaultRule NULL
+  }
+  puts "eco: [expr {[llength $held] / 3}] untouched nets routed without their clock tree rule"
+
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(BUILD_DIR)/logs/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
@@ -1007,6 +1029,28 @@ if {$route_needed} {
       }
     }
   }
+
+  # TREE WIRES BACK
+  write_def $::env(BUILD_DIR)/logs/eco_routed.def
+  set routes_input [def_routes $::env(BUILD_DIR)/$::env(ECO_INPUT).def]
+  set routes_routed [def_routes $::env(BUILD_DIR)/logs/eco_routed.def]
+  set restored 0
+  foreach {net rule copy} $held {
+    set name [$net getName]
+    if {[dict exists $routes_routed $name] && [dict exists $routes_input $name] &&
+        [untapered [dict get $routes_routed $name]] eq [untapered [dict get $routes_input $name]]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $copy attach $net
+      incr restored
+    } else {
+      puts "eco: $name was routed again and keeps its new wire"
+      odb::dbWire_destroy $copy
+    }
+    $net setNonDefaultRule $rule
+  }
+  puts "eco: $restored tree nets have their own wires back"
 } else {
   # VT SWAPS ALONE
   # No cell moved and no net changed its pins, so every wire stands and no route is needed. The same
