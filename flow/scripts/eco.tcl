@@ -234,8 +234,9 @@ proc def_routes {path} {
   return $routes
 }
 
-proc untapered {segments} {
-  return [lsort [lmap segment $segments {string map {" TAPER" ""} $segment}]]
+# def_routes gives each net's words, so the taper marks are words of their own.
+proc untapered {words} {
+  return [lsearch -all -inline -not -exact $words TAPER]
 }
 
 set instances_before [dict create]
