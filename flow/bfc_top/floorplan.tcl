@@ -26,8 +26,9 @@ foreach name $partitions slot $partition_slots {
 }
 
 # KEY AND RESULT PORTS
-# Each key or result port goes straight to one pipe pin. The port takes that pin's x on the die edge
-# that the pin faces, so the two are joined by a short M5 wire across the north band or the strip.
+# Each key or result port goes straight to one pipe pin, key ready through one gate. The port takes
+# that pin's x on the die edge that the pin faces, so the two are joined by a short M5 wire across the
+# north band or the strip.
 suppress_message PPL 70
 set pin_size {0.024 0.192}
 set placed_ports 0
@@ -37,6 +38,20 @@ foreach port [$block getBTerms] {
   foreach iterm [[$port getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       set pin $iterm
+    }
+  }
+  # key{p}_ready passes the gate with the pipe's reset register, so its pipe pin is one cell back.
+  if {$pin eq ""} {
+    foreach driver [[$port getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      foreach input [[$driver getInst] getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        foreach iterm [[$input getNet] getITerms] {
+          if {[[[$iterm getInst] getMaster] isBlock]} {
+            set pin $iterm
+          }
+        }
+      }
     }
   }
   if {$pin eq ""} {
