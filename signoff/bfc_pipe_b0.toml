@@ -65,6 +65,13 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x128"
 
+# WAIT COUNTS
+# Yosys's memory pass stores the key-table queue's eight 4-bit wait counts as two 16-bit words, so the
+# netlist's age_q registers do not pair with the RTL's by name.
+[[retimed]]
+registers = ["u_key_queue.age_q*"]
+reason = "Yosys stores the eight 4-bit wait counts of the key-table queue as two 16-bit words, so their names do not pair"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
