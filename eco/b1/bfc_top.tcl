@@ -151,17 +151,18 @@ set send [register u_rsp_crossing.send_q]
 set ring_reset [eco_pin_net [register u_ring_reset_to_core.q] QN]
 set load_driver [[[[[ord::get_db_block] findNet [eco_pin_net $load_gate ENA]] getFirstOutput] getInst] getName]
 set send_driver [[[[[ord::get_db_block] findNet [eco_pin_net $send D]] getFirstOutput] getInst] getName]
+# The idle term is the one input net that the two NORs share. It may have other loads, which keep it.
 set idle_pins {}
 foreach driver [list $load_driver $send_driver] {
   foreach pin {A B} {
     set net [eco_pin_net $driver $pin]
-    if {[string match NOR2* [[[[ord::get_db_block] findInst $driver] getMaster] getName]] && $net ne $ring_reset &&
-        [llength [[[ord::get_db_block] findNet $net] getITerms]] == 3} {
+    if {[string match NOR2* [[[[ord::get_db_block] findInst $driver] getMaster] getName]] && $net ne $ring_reset} {
       dict lappend idle_pins $net $driver $pin
     }
   }
 }
-if {[dict size $idle_pins] != 1 || [llength [lindex $idle_pins 1]] != 4} {
+set idle_pins [dict filter $idle_pins script {net pins} {expr {[llength $pins] == 4}}]
+if {[dict size $idle_pins] != 1} {
   utl::error FLW 112 "eco-1: no idle term shared by $load_driver and $send_driver ($idle_pins)"
 }
 set idle [lindex $idle_pins 0]
