@@ -67,3 +67,6 @@ top27,bfc_top,f625725,routed + ECO (8_route; release 1.1; spare cells 406; B1 by
 r22a,bfc_pipe,5d1ac30,routed + ECO (8_route; release 1.1 made again; clean make signoff beside the lock; same layout as r21a),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),94.9,,3.7,57.9,0,0,23190,52.38,12.03,r22_release_1_1_remade.rst
 r22b,bfc_rebuild,5d1ac30,routed + ECO (8_route; release 1.1 made again; mirroring in a process of its own; clean make signoff beside the lock),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),53.6,,3.8,16.6,0,0,18316,54.30,17.11,r22_release_1_1_remade.rst
 top28,bfc_top,5d1ac30,routed + ECO (8_route; release 1.1 made again; spare cells 406 sized per place; B1 by the metal-only stage on its B0),func (sign-off; SIGNOFF PASS; B0 PASS; B1 PASS; release PASS all three; flat A0 PASS +53.6 ps; flat B0 PASS +16.6 ps; flat B1 PASS +16.6 ps),71.0,,12.1,34.0,0,0,13854,,4.99,r22_release_1_1_remade.rst
+r23a,bfc_pipe,9cc7189,routed + ECO (8_route; mended RTL; clean clone; tree nets kept by the ECO stage),func (sign-off; SIGNOFF PASS with the age_q [[retimed]] of c467355; B0 PASS),61.7,,1.1,24.7,0,0,23507,52.54,,r23_rtl_mends.rst
+r23b,bfc_rebuild,9cc7189,routed + ECO (8_route; mended RTL; clean clone),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS at A0),58.8,,8.6,21.8,0,0,17698,53.95,,r23_rtl_mends.rst
+top29,bfc_top,9cc7189,routed + ECO (8_route; mended RTL; key ready gated; on r23a and r23b),flow's final report (sign-off not run; B1 not made),19.5,,18.6,18.0,0,0,,,,r23_rtl_mends.rst

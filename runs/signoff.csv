@@ -2,63 +2,63 @@ name,figure,value
 bfc_pipe,bench_lookup_latency,8
 bfc_pipe,bench_rebuild_cycles,7210
 bfc_pipe,bench_stall_excess,0
-bfc_pipe,cell_area_um2,4015.38
+bfc_pipe,cell_area_um2,4051.94
 bfc_pipe,core_area_um2,22625.2
 bfc_pipe,die_area_um2,23279.7
 bfc_pipe,excepted_endpoints,0
 bfc_pipe,exceptions,1
-bfc_pipe,hold_slack_ns,0.003727
+bfc_pipe,hold_slack_ns,0.001143
 bfc_pipe,period_ns,0.9259
-bfc_pipe,power_mw,68.5833
-bfc_pipe,setup_slack_ns,0.094862
-bfc_pipe,synth_cells,18608
-bfc_pipe,timed_endpoints,23992
-bfc_pipe,wire_length_um,230498
+bfc_pipe,power_mw,68.8178
+bfc_pipe,setup_slack_ns,0.061672
+bfc_pipe,synth_cells,18783
+bfc_pipe,timed_endpoints,24124
+bfc_pipe,wire_length_um,234089
 bfc_pipe_b0,bench_lookup_latency,8
 bfc_pipe_b0,bench_rebuild_cycles,7210
 bfc_pipe_b0,bench_stall_excess,0
-bfc_pipe_b0,cell_area_um2,4015.38
+bfc_pipe_b0,cell_area_um2,4051.94
 bfc_pipe_b0,core_area_um2,22625.2
 bfc_pipe_b0,die_area_um2,23279.7
 bfc_pipe_b0,excepted_endpoints,0
 bfc_pipe_b0,exceptions,1
-bfc_pipe_b0,hold_slack_ns,0.003727
+bfc_pipe_b0,hold_slack_ns,0.001143
 bfc_pipe_b0,period_ns,0.8889
-bfc_pipe_b0,power_mw,70.2991
-bfc_pipe_b0,setup_slack_ns,0.057862
-bfc_pipe_b0,synth_cells,18608
-bfc_pipe_b0,timed_endpoints,23992
-bfc_pipe_b0,wire_length_um,230498
+bfc_pipe_b0,power_mw,70.5436
+bfc_pipe_b0,setup_slack_ns,0.024672
+bfc_pipe_b0,synth_cells,18783
+bfc_pipe_b0,timed_endpoints,24124
+bfc_pipe_b0,wire_length_um,234089
 bfc_rebuild,bench_lookup_latency,8
 bfc_rebuild,bench_rebuild_cycles,7210
 bfc_rebuild,bench_stall_excess,0
-bfc_rebuild,cell_area_um2,2489.97
+bfc_rebuild,cell_area_um2,2419.29
 bfc_rebuild,core_area_um2,20266.2
 bfc_rebuild,die_area_um2,20886.7
 bfc_rebuild,excepted_endpoints,0
 bfc_rebuild,exceptions,1
-bfc_rebuild,hold_slack_ns,0.003842
+bfc_rebuild,hold_slack_ns,0.008603
 bfc_rebuild,period_ns,0.9259
-bfc_rebuild,power_mw,55.9535
-bfc_rebuild,setup_slack_ns,0.053632
-bfc_rebuild,synth_cells,16991
+bfc_rebuild,power_mw,56.0085
+bfc_rebuild,setup_slack_ns,0.058795
+bfc_rebuild,synth_cells,16768
 bfc_rebuild,timed_endpoints,11492
-bfc_rebuild,wire_length_um,175405
+bfc_rebuild,wire_length_um,169444
 bfc_rebuild_b0,bench_lookup_latency,8
 bfc_rebuild_b0,bench_rebuild_cycles,7210
 bfc_rebuild_b0,bench_stall_excess,0
-bfc_rebuild_b0,cell_area_um2,2489.97
+bfc_rebuild_b0,cell_area_um2,2419.29
 bfc_rebuild_b0,core_area_um2,20266.2
 bfc_rebuild_b0,die_area_um2,20886.7
 bfc_rebuild_b0,excepted_endpoints,0
 bfc_rebuild_b0,exceptions,1
-bfc_rebuild_b0,hold_slack_ns,0.003842
+bfc_rebuild_b0,hold_slack_ns,0.008603
 bfc_rebuild_b0,period_ns,0.8889
-bfc_rebuild_b0,power_mw,57.0912
-bfc_rebuild_b0,setup_slack_ns,0.016632
-bfc_rebuild_b0,synth_cells,16991
+bfc_rebuild_b0,power_mw,57.1489
+bfc_rebuild_b0,setup_slack_ns,0.021795
+bfc_rebuild_b0,synth_cells,16768
 bfc_rebuild_b0,timed_endpoints,11492
-bfc_rebuild_b0,wire_length_um,175405
+bfc_rebuild_b0,wire_length_um,169444
 bfc_top,bench_lookup_latency,8
 bfc_top,bench_rebuild_cycles,7210
 bfc_top,bench_stall_excess,0

@@ -9,30 +9,57 @@ The pipe is hardened once and placed four times; the rebuild engine is a second 
 
 ![bfc_pipe as routed](runs/bfc_pipe_routed.png)
 
-The pipe as routed in release 1.1 (runs r22 and r21, the same layout as r19's): key-table banks and the six
-table SRAMs in the middle band, the input flops, hash and spill compare to the north, the compare and result
-flops to the south, and the spare groups on a 17 um grid over the rows. The routed top (r22's top28, drawn
-from its merged GDS) is in runs/bfc_top_routed.png and the routed engine (r22b) in runs/bfc_rebuild_routed.png.
+The pipe as routed in run r23 (the mended RTL): key-table banks and the six table SRAMs in the middle band,
+the input flops, hash and spill compare to the north, the compare and result flops to the south, and the
+spare groups on a 17 um grid over the rows. The routed top of r23 (top29, drawn from its merged GDS) is in
+runs/bfc_top_routed.png and the routed engine (r23b) in runs/bfc_rebuild_routed.png.
 
-**Status: release 1.1 is signed off as made in run r22 (commit 5d1ac30, run record
-runs/r22_release_1_1_remade.rst).** One `make -j4 SIGNOFF_CORES=6 signoff` from a clean clone of 5d1ac30
-beside the specification lock built A0 and B0 of all three levels with spare cells and revision B1 by its
-metal-only stage, and gave SIGNOFF VERDICTS PASS over fourteen runs: the whole run (--record) and the release
-run of bfc_pipe, bfc_rebuild and bfc_top at A0 and at B0 and of bfc_top_b1, with lock compared and passing
-in every one (4 h 23 min). Release 1.1's first make (r21, commit f625725, runs/r21_release_1_1.rst) passed
-the same fourteen runs; r22 adds the third attempt at the top's spare share, ECO-1's spare table by place and
-a tree stage that repeats. Every project check
-passed in that run at A0, B0 and B1: flat timing, scan shift through every chain, the four-state run, SLVT,
-utilization, channels, the IR sums, the B0 ECO budget, the unchanged grid, the counters' unit bench on B1's
-routed netlist and the hand-off of all three revisions. Release 1.1 puts spare cells into every level and adds
-revision B1 (ECO-1: saturating hit and miss counters and the CLEAR_COUNTERS command) as a metal-only change on
-B0's routed top (89 spare cells taken, 0 cells added, moved, resized or removed, 0 markers). One plan figure is
-missed and pending after three attempts: the top's spare cells take 2.03% of its standard-cell area against
-1 to 2% (signoff/pending, open items). Release 1.0
-(commit f52e66f, runs/r18_release_1_0.rst) is the base without spares. The RTL is frozen as of commit acc590c;
-B1's RTL is that RTL with eco/b1/rtl.patch applied by make to a copy.
+**Status: the RTL was mended at four faults seen at the top's ports (commit 9cc7189, run record
+runs/r23_rtl_mends.rst), and the mended design is laid out again but not yet signed off at every level.**
+The faults: ADD and INSERT answered DUPLICATE for a key that only a staged rule held; a 1,024-rule rebuild
+took up to 27,154 cycles when each pipe looked up one bank and the staged rules came in bank runs; key ready
+was still high at the first edge of a pipe's reset, and the key taken there was lost; after a ring reset, a
+READ whose data returned as the engine finished was answered with the engine's DONE. Each mend has a
+testbench test that fails on the earlier RTL, and B1's RTL patch was rebased on the mended dispatch. In run
+r23, a clean clone beside the specification lock laid out A0 and B0 of the pipe, the engine and the top
+again from synthesis, with 0 router markers at every level. The whole sign-off runs of both partitions at A0
+and at B0 and the engine's A0 release run gave SIGNOFF PASS. Not yet done: the top's sign-off runs at A0 and
+B0, revision B1 (ECO-1's hand patch stops on this run's netlist of the counters, open items), the other
+release runs, the project checks (flat timing, scan shift, SLVT, the IR sums and the rest) and the hand-off
+views.
+
+Release 1.1 (run r22, commit 5d1ac30, runs/r22_release_1_1_remade.rst) was signed off over fourteen runs
+(SIGNOFF VERDICTS PASS) on the earlier RTL, which has the four faults, and is superseded. Its figures below
+stand for the layout of that RTL until r23's sign-off runs are complete. Release 1.1 puts spare cells into
+every level and adds revision B1 (ECO-1: saturating hit and miss counters and the CLEAR_COUNTERS command) as
+a metal-only change on B0's routed top. One plan figure is missed and pending after three attempts: the top's
+spare cells take 2.03% of its standard-cell area against 1 to 2% (signoff/pending, open items). Release 1.0
+(commit f52e66f, runs/r18_release_1_0.rst) is the base without spares. The RTL as mended at commit 9cc7189 is
+the frozen RTL; B1's RTL is that RTL with eco/b1/rtl.patch applied by make to a copy. Every ECO script and
+patch in eco/ is used by the present layout.
 
 ## Targets against measured results
+
+### Mended RTL (run r23)
+
+Figures are the sign-off command's on run r23's routed, extracted layouts (commit 9cc7189's RTL; flow and
+configurations as of commit c467355), except the bench rows (scripts/sim.sh on the same RTL) and the top's
+rows, which are the flow's own reports.
+
+| Item | Target | r23 |
+|---|---|---|
+| Faults at the ports | none | staged_duplicate, bank_runs, reset_between_edges and read_at_engine_end pass; each fails on the earlier RTL |
+| Rebuild of 1,024 rules | at most 12,000 cycles | workload 7,210; each pipe on one bank with the staged rules in bank runs 9,557 (27,154 on the earlier RTL), in random order about 8,200 |
+| Lookup latency, throughput | at most 12 cycles; stall_excess 0 | 8; 0 |
+| bfc_pipe A0 | SIGNOFF PASS | whole run PASS: setup +61.7 ps, hold +1.1 ps, 23,507 cells, utilization 52.54%, IR 0.47%, 68.82 mW, lines and branches 100%, mutants 28/30 and 19/20 (survivors 2, 24, 107) |
+| bfc_pipe B0 | SIGNOFF PASS | whole run PASS: setup +24.7 ps, hold +1.1 ps, 0 cells added or moved, IR 0.49%, 70.54 mW |
+| bfc_rebuild A0 | SIGNOFF PASS | whole run and release run PASS: setup +58.8 ps, hold +8.6 ps, 17,698 cells, utilization 53.95%, IR 0.62%, 56.01 mW, mutants 28/30 and 18/20 (survivors 6, 12, 90, 112) |
+| bfc_rebuild B0 | SIGNOFF PASS | whole run PASS: setup +21.8 ps, hold +8.6 ps, 0 cells added or moved, IR 0.65%, 57.15 mW |
+| bfc_top A0 | SIGNOFF PASS | routed with 0 markers; flow's report setup +19.5 ps, hold +18.6 ps; not signed off yet |
+| bfc_top B0 | SIGNOFF PASS | routed with 0 markers (2 cells added or moved, 7 swapped in Vt); flow's report setup +18.0 ps, hold +20.1 ps; not signed off yet |
+| bfc_top_b1 | SIGNOFF PASS, metal only | not made: ECO-1's hand patch stopped (FLW-0110) |
+
+### Release 1.1 (run r22, the earlier RTL)
 
 A0 is 1.08 GHz (0.9259 ns); B0 and B1 are 1.125 GHz (0.8889 ns). Figures are from release 1.1 as made
 in run r22 on commit 5d1ac30 (partitions r22a and r22b, top top28, B0 on them and B1 on B0's top;
@@ -121,6 +148,22 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
 
 ## Open items
 
+- **The mended design is not signed off at every level** (run r23, runs/r23_rtl_mends.rst). Still to run:
+  the top's whole runs at A0 and B0, every release run but the engine's A0, the project checks of A0 and B0
+  and the hand-off. `make signoff` runs all of them.
+- **Revision B1 is not made on the mended design.** ECO-1's hand patch (eco/b1/bfc_top.tcl) finds the
+  counters' segment registers by name, as segment_q[3][bit]. In r23's top netlist Yosys stored each
+  counter's four 12-bit segments as one 48-bit word (segment_q[0][0..47]), so the stage stopped with
+  FLW-0110. Either the patch must find those bits by the new names, or the counters' segments must be
+  declared so that synthesis keeps them apart; then B1's stage, its sign-off runs and its checks follow.
+- The pipe's sign-off configurations list the key-table queue's wait counts (u_key_queue.age_q) under
+  [[retimed]]: Yosys stores the eight 4-bit counts as two 16-bit words, and the rtl check could not pair
+  them by name and failed the first whole run. What they feed now rests on the check's random runs.
+- The pipe's hold margin is +1.1 ps at sign-off at A0 and B0 (r22: +3.7 ps). Flat timing, where a
+  partition's hold read 4 to 6 ps worse than alone in earlier runs, has not been run on r23.
+- Mutants 2 and 24 of the pipe (the key-table queue's write select) survive on the mended RTL: the waits
+  that now run side by side no longer hold a queue in the states that killed them (tb/README.rst).
+
 Figures below are from run r22 (runs/r22_release_1_1_remade.rst) unless named otherwise.
 
 - **Pending (signoff/pending, plan:bfc_top_spare_share): the top's spare cells take 2.03% of its
@@ -143,14 +186,12 @@ Figures below are from run r22 (runs/r22_release_1_1_remade.rst) unless named ot
 - The engine's rtl check left the registers that synthesis merges (e_rule, h1_rule, h1_kind) unpaired on the
   1.1 layout, with the same netlist registers as 1.0, where it paired them. Its configurations list them under
   [[retimed]], so what they feed rests on the check's random runs.
-- flow/scripts/eco.tcl, the timing ECO's route, still reopens a routed database without the metal-only
-  stage's handling of the tree's double-spacing rule (r20), and its count of nets that kept their wires
-  compares words, not segments. In r22 the top's B0 round added three hold buffers and routed them with 0
-  markers, every untouched wire kept; a round that needs a larger route in a partition may meet the r14
-  markers again.
+- flow/scripts/eco.tcl's count of nets that kept their wires compares each net's words, not its segments.
+  Since r23 it routes untouched tree nets without their double-spacing rule and gives them their own wires
+  back, as the metal-only stage does; the pipe's A0 round of r23 did not converge without that.
 - Mutants that survive and are argued, not killed, in tb/README.rst (section Surviving mutants): pipe 107;
-  rebuild 6, 90 and 112 (and 12 in r22's whole run); top 3, 18 and 21. The queue mutants (pipe 2, 12, 24) are killed by the one_bank
-  run's mixed-bank rebuilds, with a seed that was searched for.
+  rebuild 6, 90 and 112 (and 12 in r22's whole run and r23's); top 3, 18 and 21. Of the queue mutants, pipe 12 is
+  killed by the one_bank run's fixed rebuilds, and pipe 2 and 24 survive on the mended RTL (above).
 - The views of the partitions agree with flat timing within 5.5 ps on paths across a partition's boundary
   (func SS hold: crossing +12.5 ps flat against +18.0 ps on the views), not exactly; their clock-to-output
   arcs assume an ideal edge at the partition's clock pin.
