@@ -210,6 +210,6 @@ Figures below are from run r22 (runs/r22_release_1_1_remade.rst) unless named ot
 - Closed in r21: the fourfold rise of the top's hold buffers listed after r19 was a miscount. The
   resizer's message is not a count of cells; counted in the databases (scripts/count_hold_buffers.tcl), 1.0's
   tree stage made 3,699 and r19's 3,452 (run record r19, Correction).
-- CI: .ci/run on a clean clone of f6c09ca (release 1.1 made again, recorded) passed 15 of 15 steps in about
-  1,414 s with the machine otherwise idle, over the 20 minutes aimed at: B1's sign-off steps add about one
-  top's mutants run to release 1.0's eleven steps (888 s).
+- CI: .ci/run on a clean clone of 8bf9937 (the mends and their tests) passed 15 of 15 steps, in about
+  2,500 s with r23's flows and sign-off runs beside it (the longest step, B1's bench, coverage and mutants,
+  2,235 s). On an idle machine a clean clone of f6c09ca took about 1,414 s, over the 20 minutes aimed at.
