@@ -22,7 +22,7 @@ module bfc_tb;
   localparam longint REBUILD_LIMIT = 80000;
   localparam longint LOST_LIMIT = 1500;        // wait for an answer that a reset may have lost
   localparam int FIXED_RULES = 128;
-  localparam longint FIXED_CYCLES [6] = '{3595, 4123, 4385, 4425, 4258, 9557};  // DONE counts, recorded
+  localparam longint FIXED_CYCLES [7] = '{3595, 4123, 4385, 4425, 4258, 3242, 9557};  // DONE counts, recorded
   localparam longint REBUILD_MAX = 12000;      // core cycles for a rebuild of 1,024 rules
   localparam int BANK_RULES = 255;             // staged rules per bank in the bank-run rebuilds
   localparam int READ_OFFSET_FIRST = -5;       // ring cycles of the READ's last word around the engine's end
@@ -2068,6 +2068,7 @@ module bfc_tb;
 
     mixed_banks(3, 0, 3);
     mixed_banks(4, 3, 2);
+    queue_states();
     sweep();
   endtask
 
@@ -2116,6 +2117,83 @@ module bfc_tb;
     $display("one_bank: fixed rebuild %0d took %0d cycles, %0d recorded", step, probe.data[0], FIXED_CYCLES[step]);
     if (probe.status == ST_DONE && probe.data[0] != FIXED_CYCLES[step]) begin
       error($sformatf("fixed rebuild %0d took %0d cycles, not the recorded %0d", step, probe.data[0], FIXED_CYCLES[step]));
+    end
+    sweep();
+  endtask
+
+  // QUEUE STATES
+  // Bank of each staged rule of the queue-state rebuild, by key number, recorded like ASSIGN_BANKS. Along the
+  // assign order the words come as one of bank 0, twelve of bank 3, six of bank 0, one of bank 1, one of
+  // bank 2 and eight of bank 3.
+  localparam string QUEUE_BANKS = "23030333333130333303300330333";
+  localparam int QUEUE_FIRST = 11;             // key numbers of the bank-1 and bank-2 rules
+  localparam int QUEUE_SECOND = 0;
+  localparam int QUEUE_GAP = 20;               // cycles from the first forced bubble on pipe 0 to pipe 0's gap
+
+  // Six bank-0 words wait in every pipe when the bank-1 word arrives, and the bank-2 word follows two cycles
+  // later. Each pipe writes two heads while it looks up the bank-1 rule twice. The gaps step by two cycles from
+  // pipe to pipe and the spine by one, so they start one cycle before the bank-1 word arrives in pipe 0, as it
+  // arrives in pipe 1, and one and two cycles after it in pipes 2 and 3. The two rules are installed and
+  // deleted first, so the active tables decode their keys to their own rules and a lookup hits once the
+  // staged word has been written.
+  task automatic queue_states();
+    Command probe;
+    logic [KEY_W-1:0] keys [2];
+    int rules [2];
+    int bank;
+    longint previous;
+    drain_lookups();
+    pulse_reset(1'b1, 1'b0, RESET_CYCLES);
+    wait_walk();
+
+    keys[0] = fixed_key(5100 + QUEUE_FIRST);
+    keys[1] = fixed_key(5100 + QUEUE_SECOND);
+    for (bank = 0; bank < 4; bank++) begin
+      bank_key[bank] = fixed_key(4000 + bank);
+      exchange(OP_ADD, 256 * bank + 7, bank_key[bank], probe);
+    end
+    foreach (rules[n]) begin
+      rules[n] = first_free_in_bank(1 + n);
+      exchange(OP_ADD, rules[n], keys[n], probe);
+    end
+    exchange(OP_REBUILD, 0, '0, probe);
+    expect_status(probe, ST_DONE);
+    foreach (rules[n]) exchange(OP_DELETE, rules[n], '0, probe);
+
+    for (int n = 0; n < QUEUE_BANKS.len(); n++) begin
+      bank = int'(QUEUE_BANKS[n]) - 48;
+      exchange(OP_ADD, first_free_in_bank(bank), fixed_key(5100 + n), probe);
+    end
+    foreach (rules[n]) begin
+      if (rule_state[rules[n]] != STAGED || rule_key[rules[n]] != keys[n]) error("queue-state rule not staged at its old index");
+    end
+    for (int p = 0; p < 4; p++) begin
+      one_key[p] = bank_key[0];
+      pipe_mode[p] = PIPE_ONE_KEY;
+    end
+    repeat (PIPE_LATENCY) @(posedge clk);
+
+    previous = stalls[0];
+    probe = new_command(OP_REBUILD, 0, '0);
+    command_start(probe);
+    while (stalls[0] == previous && cycle < probe.sent_cycle + REBUILD_LIMIT) @(negedge clk);
+    if (stalls[0] == previous) error("no forced bubble on pipe 0 during the queue-state rebuild");
+
+    // bank-1 word written before the gaps of pipes 2 and 3
+    for (int step = 0; step < QUEUE_GAP + 12; step++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (step == QUEUE_GAP + 2 * p || step == QUEUE_GAP + 2 * p + 1) begin
+          look_up(p, keys[0], p < 2 ? 12'h000 : {2'b10, 10'(rules[0])});
+        end
+        if (step == QUEUE_GAP + 2 * p + 5) look_up(p, keys[1], {2'b10, 10'(rules[1])});
+      end
+      @(negedge clk);
+    end
+    command_finish(probe);
+    expect_status(probe, ST_DONE);
+    $display("one_bank: fixed rebuild 5 took %0d cycles, %0d recorded", probe.data[0], FIXED_CYCLES[5]);
+    if (probe.status == ST_DONE && probe.data[0] != FIXED_CYCLES[5]) begin
+      error($sformatf("fixed rebuild 5 took %0d cycles, not the recorded %0d", probe.data[0], FIXED_CYCLES[5]));
     end
     sweep();
   endtask
@@ -2211,8 +2289,8 @@ module bfc_tb;
     if (probe.status == ST_DONE && probe.data[0] > REBUILD_MAX) begin
       error($sformatf("rebuild of %0d rules took %0d cycles, more than %0d", probe.rules, probe.data[0], REBUILD_MAX));
     end
-    if (in_runs && probe.status == ST_DONE && probe.data[0] != FIXED_CYCLES[5]) begin
-      error($sformatf("rebuild in bank runs took %0d cycles, not the recorded %0d", probe.data[0], FIXED_CYCLES[5]));
+    if (in_runs && probe.status == ST_DONE && probe.data[0] != FIXED_CYCLES[6]) begin
+      error($sformatf("rebuild in bank runs took %0d cycles, not the recorded %0d", probe.data[0], FIXED_CYCLES[6]));
     end
     for (int p = 0; p < 4; p++) begin
       if (bubble_log[p].size() != words[p]) begin
