@@ -161,8 +161,9 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
   them by name and failed the first whole run. What they feed now rests on the check's random runs.
 - The pipe's hold margin is +1.1 ps at sign-off at A0 and B0 (r22: +3.7 ps). Flat timing, where a
   partition's hold read 4 to 6 ps worse than alone in earlier runs, has not been run on r23.
-- Mutants 2 and 24 of the pipe (the key-table queue's write select) survive on the mended RTL: the waits
-  that now run side by side no longer hold a queue in the states that killed them (tb/README.rst).
+- Mutants 2 and 24 of the pipe (the key-table queue's write select) survived r23's pipe runs. The one_bank
+  run's sixth fixed rebuild (commit b4fe44a) now holds a queue in their states and fails both in scratch
+  copies of the RTL; the sign-off mutants check has not yet run with it.
 
 Figures below are from run r22 (runs/r22_release_1_1_remade.rst) unless named otherwise.
 
@@ -190,8 +191,8 @@ Figures below are from run r22 (runs/r22_release_1_1_remade.rst) unless named ot
   Since r23 it routes untouched tree nets without their double-spacing rule and gives them their own wires
   back, as the metal-only stage does; the pipe's A0 round of r23 did not converge without that.
 - Mutants that survive and are argued, not killed, in tb/README.rst (section Surviving mutants): pipe 107;
-  rebuild 6, 90 and 112 (and 12 in r22's whole run and r23's); top 3, 18 and 21. Of the queue mutants, pipe 12 is
-  killed by the one_bank run's fixed rebuilds, and pipe 2 and 24 survive on the mended RTL (above).
+  rebuild 6, 90 and 112 (and 12 in r22's whole run and r23's); top 3, 18 and 21. Of the queue mutants, pipe 2, 12
+  and 24 are killed by the one_bank run's fixed rebuilds (2 and 24 since b4fe44a, above).
 - The views of the partitions agree with flat timing within 5.5 ps on paths across a partition's boundary
   (func SS hold: crossing +12.5 ps flat against +18.0 ps on the views), not exactly; their clock-to-output
   arcs assume an ideal edge at the partition's clock pin.
