@@ -18,6 +18,23 @@ proc register {name} {
   return [lindex [dict get $instance_names $name] 0]
 }
 
+# A counter's four 12-bit segments are an unpacked array. Synthesis keeps them as four words
+# (segment_q[k][bit]) or, for some counters, as one 48-bit word with segment k at bits 12k to 12k+11
+# (segment_q[0][12k+bit]): r23's B0 top has the second form for pipe 3's hit count alone, where the
+# cones of bits 12 to 23, 24 to 35 and 36 to 47 first take in full_q[0], full_q[1] and full_q[2].
+# Any other form stops the patch.
+proc segment_register {scope segment bit} {
+  global instance_names
+  if {[dict exists $instance_names $scope.segment_q\[3\]\[0\]]} {
+    return [register $scope.segment_q\[$segment\]\[$bit\]]
+  }
+  if {[dict exists $instance_names $scope.segment_q\[0\]\[47\]] &&
+      ![dict exists $instance_names $scope.segment_q\[0\]\[48\]]} {
+    return [register $scope.segment_q\[0\]\[[expr {12 * $segment + $bit}]\]]
+  }
+  utl::error FLW 113 "eco-1: $scope.segment_q is neither four 12-bit words nor one 48-bit word"
+}
+
 # PLACES
 # Each part of the patch names its place when it is done, and the spares that it took are that
 # place's. Repeaters are no place's: they take a buffer from the groups on their way.
@@ -224,7 +241,7 @@ foreach pipe {0 1 2 3} {
       if {$group < 3} {
         set segment [dict create]
         foreach bit_pin {A B C D} bit [lmap k {0 1 2 3} {expr {4 * $group + $k}}] {
-          dict set segment $bit_pin [eco_pin_net [register $scope.segment_q\[3\]\[$bit\]] QN]
+          dict set segment $bit_pin [eco_pin_net [segment_register $scope 3 $bit] QN]
         }
       } else {
         set segment [dict create A [eco_pin_net [register $scope.full_q\[1\]] QN] \
