@@ -239,7 +239,7 @@ per cycle.
    * - Forced bubble
      - One cycle in one pipe, when a word has waited 16 cycles unwritten in that pipe's key-table queue and
        no earlier forced bubble is already on its way to L5 for it. It needs lookups that read the word's
-       bank at L5 in each of those cycles. A pipe takes no more forced bubbles than it receives key-table
+       bank at L5 in each of those cycles in which no older queued word is written. A pipe takes no more forced bubbles than it receives key-table
        tokens.
 
 Ring
@@ -819,8 +819,8 @@ Each pipe queues key-table words in KQ_DEPTH = 8 entries of {bank, address, word
 * In each cycle the oldest entry whose bank is not read at L5 in that cycle is written, one entry per cycle.
   Words of one bank are written in queue order.
 * Each entry counts the cycles since it was pushed. An entry that has waited KQ_WAIT = 16 cycles unwritten
-  is due. While more entries are due than forced bubbles are on their way to L5, key_ready goes low for one
-  cycle, and the empty slot gives an L5 cycle with no read six cycles later. Each queued word causes one
+  is due. While more entries are due than forced bubbles are on their way to L5, counting a word written in
+  that cycle as gone, key_ready goes low for one cycle, and the empty slot gives an L5 cycle with no read six cycles later. Each queued word causes one
   forced bubble at most, and the waits of several words of one bank run side by side.
 * Each write pulses upd_credit for one cycle. The top registers each pipe's upd_credit once and delivers it
   to the engine's upd_credit[p].
