@@ -239,8 +239,8 @@ per cycle.
    * - Forced bubble
      - One cycle in one pipe, when a word has waited 16 cycles unwritten in that pipe's key-table queue and
        no earlier forced bubble is already on its way to L5 for it. It needs lookups that read the word's
-       bank at L5 in each of those cycles in which no older queued word is written. A pipe takes no more forced bubbles than it receives key-table
-       tokens.
+       bank at L5 in each of those cycles in which no older queued word is written. A pipe takes no more
+       forced bubbles than it receives key-table tokens.
 
 Ring
 ----
