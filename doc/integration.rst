@@ -334,6 +334,9 @@ clock targets hold at SS, 0.63 V and 100 C (Requirements, Clocks and modes). Cel
 5% early and late. The partitions run on clk alone, and each partition's clk pin is fed from the top's
 clk pin by a line of repeaters that the top's clock tree balances against the top's own registers.
 
+In func mode ring_clk may stop only while the ring is idle, no command waits for its answer and both resets
+are high.
+
 Resets
 ------
 

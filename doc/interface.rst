@@ -231,7 +231,8 @@ per cycle.
      - key{p}_ready low
    * - Core reset and the walk after it
      - From the third rising clk edge after rst_n falls, when the pipe's reset register goes low, until
-       the walk ends, at least 256 cycles after rst_n rises. key_ready is therefore low at every edge at
+       the walk ends. key_ready is first high at the 261st rising clk edge after rst_n rises (one edge
+       later if the reset synchronizer goes metastable). key_ready is therefore low at every edge at
        which the pipe is in reset. The four pipes raise key_ready on the same edge.
    * - In-place insert
      - One cycle in each pipe per INSERT_TABLE token. There is one such token per ACK_TABLE answer, and its
@@ -294,10 +295,10 @@ frame until it has taken that command's answer from the core. The answer may the
 and the answer to a later command stays in the core until it has left. A frame for this block that passes
 the framing checks is handled in this order:
 
+#. A frame with an unknown opcode, a length that does not match its opcode, or a READ select above 8 is
+   answered ERROR by the node and has no other effect, even while the node is busy or the core is in reset.
 #. If the node is busy, or the core domain is in reset, when the frame's header or its last word arrives,
    the frame is answered BUSY by the node and has no other effect.
-#. A frame with an unknown opcode, a length that does not match its opcode, or a READ select above 8 is
-   answered ERROR by the node and has no other effect.
 #. Otherwise the command crosses to the core, and the node is busy until its answer comes back.
 
 The node keeps up to four BUSY or ERROR answers waiting. A frame that needs such an answer while four are
@@ -468,9 +469,10 @@ REBUILD solves the inactive epoch under the inactive seed from all valid rules, 
   flips. All valid rules are then in table state and all spill entries are free. The answer is DONE, with the
   number of clk cycles from the engine taking the command to its answer. The seed that was active becomes
   the inactive seed.
-* If unpeeled rules share a key, the answer is DUPLICATE with two of them, rule_a the lower index and rule_b
-  the higher. When more than one key is shared, which pair is reported is free.
-* Otherwise the answer is PEEL_FAIL. This includes an edge that would take a degree past 63.
+* An edge that would take a degree past 63 answers PEEL_FAIL, even where rules share a key.
+* Otherwise, if unpeeled rules share a key, the answer is DUPLICATE with two of them, rule_a the lower index
+  and rule_b the higher. When more than one key is shared, which pair is reported is free.
+* Otherwise the answer is PEEL_FAIL.
 * After DUPLICATE or PEEL_FAIL nothing seen at the ports has changed.
 
 The answers to INSERT, DELETE and REBUILD leave the engine only after all writes of the command have landed in
@@ -567,7 +569,9 @@ as follows.
 * ring_out_valid is low within four ring_clk cycles after rst_ring_n falls, and a forwarded frame cut by the
   reset ends early.
 * Commands that complete while the core is in reset are answered BUSY by the node. During the walk they
-  cross to the core and are answered BUSY there, READ included.
+  cross to the core and are answered BUSY there, READ included. A command whose last word is sampled at
+  or after the clk edge at which key{p}_ready rises runs, and one whose last word is sampled three or more
+  ring_clk cycles before that edge is answered BUSY.
 
 Partition ports
 ---------------

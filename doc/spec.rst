@@ -168,7 +168,10 @@ The hash (module bfc_hash) is shared by the pipes and the rebuild engine, and th
 
 The masks are in rtl/bfc_pkg.sv and come from model/gen_hash_masks.py. Each seed is 120 bits, one per
 epoch. The pipes and the engine each hold both seeds. After a core reset epoch 0 has SEED_RESET0 and epoch 1
-has SEED_RESET1 (rtl/bfc_pkg.sv).
+has SEED_RESET1:
+
+* SEED_RESET0 = 120'h0123456789abcdef0123456789abcd
+* SEED_RESET1 = 120'hfedcba9876543210fedcba98765432
 
 The S-box layers are there because an XOR-only hash gives the same hypergraph, shifted, under any seed,
 so a new seed could not cure a failed rebuild. One S-box layer is not enough either. With one layer
