@@ -2587,11 +2587,16 @@ module bfc_tb;
 
     excess = stall_excess();
     finish_run();
+    // The throughput figure comes from the one_bank run, whose pipes stream one bank through inserts,
+    // deletes and rebuilds. The workload's lookups spread over all four banks.
     if (test_name == "workload") begin
       $display("FIGURE lookup_latency %0d", latency_worst);
-      $display("FIGURE stall_excess %0d", excess);
       $display("FIGURE rebuild_cycles %0d", rebuild_cycles);
-      $display("workload: rebuild of %0d rules took %0d cycles", rebuild_rules, rebuild_cycles);
+      $display("workload: rebuild of %0d rules took %0d cycles, stall excess %0d", rebuild_rules, rebuild_cycles,
+               excess);
+    end
+    if (test_name == "one_bank") begin
+      $display("FIGURE stall_excess %0d", excess);
     end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in %s", errors, test_name);
