@@ -47,8 +47,9 @@ with no part in it, who showed each fault with a failing case. That review gave 
        insert costs one more. The Requirements allow one bubble per in-place insert only.
      - Only INSERT_TABLE takes a bubble. Key-table words go through a queue into L5 cycles that read another
        bank or none, and answers and FLIP wait for empty queues. A word that waits too long takes a forced
-       bubble, the one listed exception.
-     - +test=workload (FIGURE stall_excess at most 0), +test=one_bank, murphi/update_protocol.m
+       bubble, which the Requirements do not allow. Open: under a stream to one bank the throughput target
+       is missed (255 forced bubbles per pipe in a 1,024-rule rebuild), listed in signoff/pending.
+     - +test=one_bank (FIGURE stall_excess at most 0, missed), +test=workload, murphi/update_protocol.m
    * - DR-4
      - serious
      - ADD r1 K then ADD r2 K, or ADD then INSERT of the same key, gives two rules with the same three slots

@@ -227,7 +227,8 @@ tables, or the key table.
 Key-table words go through a short write queue per pipe and are written in a cycle in which L5 reads
 another bank or none. Three of the four banks are idle in each cycle, so the queue drains without stalls in
 normal traffic. A word that has waited too long behind a stream of lookups to one bank takes a forced
-bubble, the one exception to the throughput rule. The token codes, the queue and the credits that keep it
+bubble. The Requirements allow no such bubble, so under a stream to one bank the design misses the
+throughput target (see Budgets). The token codes, the queue and the credits that keep it
 from overflowing are specified with the partition ports in :doc:`interface`. The stage logic is described
 in :doc:`pipe`.
 
@@ -710,11 +711,14 @@ Budgets
      - at most 12 core cycles, spill hit included
      - testbench FIGURE lookup_latency (worst accepting edge to res_valid)
    * - Throughput
-     - one lookup per cycle per pipe, less one bubble per in-place insert. Forced bubbles of the key-table
-       queue are the one exception and occur only under a stream of lookups to one bank.
-     - testbench FIGURE stall_excess, at most 0: for the worst pipe, the cycles after the walk with key
-       ready low, less the in-place inserts counted from ACK_TABLE responses. The one_bank run counts the
-       forced bubbles.
+     - one lookup per cycle per pipe, less one bubble per in-place insert. Not met under a stream of
+       lookups to one key-table bank: each key-table word of that bank costs a forced bubble, 255 per pipe
+       in a 1,024-rule rebuild. The key-table banks are single-port, and holding the words back instead
+       would stall the rebuild past its bound.
+     - testbench FIGURE stall_excess, at most 0, from the one_bank run, whose pipes stream one bank
+       through inserts, deletes and rebuilds: for the worst pipe, the cycles after the walk with key ready
+       low, less the in-place inserts counted from ACK_TABLE responses. The workload run reports its own
+       count (0) without a figure.
    * - Rebuild of 1,024 rules
      - at most 12,000 core cycles
      - testbench FIGURE rebuild_cycles, the DONE count of the 1,024-rule rebuild, and the one_bank run's
