@@ -153,7 +153,7 @@ with no part in it, who showed each fault with a failing case. That review gave 
    * - P-3
      - minor
      - After a failed peel, the engine compares the keys of every pair of unpeeled rules to find a
-       duplicate. With a large unpeeled set this can take up to about 500,000 cycles, during which commands
+       duplicate. With a large unpeeled set this can take up to 551,685 cycles, during which commands
        are answered BUSY. The Requirements bound only a successful rebuild.
      - None. A failing rebuild of 1,024 random rules leaves few rules unpeeled; the two-rule failure case
        answers in 10,868 to 11,948 cycles.

@@ -532,6 +532,54 @@ counted.
 stat_busy reads 1 only after a ring reset, while the core is still running a command taken before it. At
 any other time a READ during a command is answered BUSY by the node.
 
+Answer times
+~~~~~~~~~~~~
+
+The host sets its time-outs from the bounds below. Each is the longest time from the ring_clk edge that
+samples a command's last word on ring_in to the ring_clk edge at which its answer header can be sampled on
+ring_out, with no other frame on the ring. The bounds hold while every pipe takes a key in every cycle, also
+when every lookup reads one key-table bank, and they allow one metastable cycle in each synchronizer of the
+two crossings. At B0 only the clk period changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 20 16
+
+   * - Command
+     - Longest case
+     - Bound
+     - At A0
+   * - SEED
+     - every SEED
+     - 12 clk + 8 ring_clk
+     - 43.2 ns
+   * - ADD
+     - ACK with spill entry 19 in use
+     - 44 clk + 8 ring_clk
+     - 72.8 ns
+   * - INSERT
+     - ACK_SPILL with spill entry 19 in use, the key word behind a forced bubble in pipe 3
+     - 93 clk + 8 ring_clk
+     - 118.2 ns
+   * - DELETE
+     - a valid rule whose key word waits for a forced bubble in pipe 3
+     - 63 clk + 8 ring_clk
+     - 90.4 ns
+   * - READ
+     - a counter (a status READ takes 6 clk + 8 ring_clk)
+     - 15 clk + 8 ring_clk
+     - 45.9 ns
+   * - CLEAR_COUNTERS (B1)
+     - every CLEAR_COUNTERS
+     - 7 clk + 8 ring_clk
+     - 38.5 ns
+   * - REBUILD that fails
+     - all 1,024 rules valid and none peeled, as derived in :doc:`rebuild` under Failure handling
+     - 551,693 clk + 8 ring_clk
+     - 510.9 us
+
+A successful REBUILD answers within its DONE cycle count plus 8 clk + 8 ring_clk.
+
 Revision B1
 ~~~~~~~~~~~
 

@@ -398,11 +398,14 @@ In both cases the active epoch is untouched. Shadows were not written, no token 
 was changed. Before answering, the engine clears degree and edges again and adds the edges of every rule in
 state table under the active seed, which rebuilds the peel state of the active epoch exactly.
 
-The search costs about 2,048 cycles for the pass plus about 1,024 less the suspect's index for each suspect.
+The search takes two cycles for each rule index that is not a suspect and 1,045 cycles less its index for
+each suspect, which covers a compare with every later index. With all 1,024 rules valid and unpeeled and
+no two sharing a key, every rule is a suspect, and the failure takes 551,685 cycles from ``cmd_valid`` to
+``rsp_valid``. Of these, 2,828 come before the search, 546,291 are the search, and 2,566 rebuild the active
+epoch's peel state and answer. We take this as the longest failure, because a rule that peels costs a few
+cycles where a suspect costs at least 22. Only a hash that fails for the whole key set can cause it.
 Measured totals from ``cmd_valid`` to the answer were 8,139 to 9,313 cycles for a staged duplicate and
-10,868 to 11,948 cycles for two keys with identical slots, both with about 1,000 other rules. A stall with a
-large core of suspects can take up to about 500,000 cycles, which only a hash that fails for the whole key
-set would cause.
+10,868 to 11,948 cycles for two keys with identical slots, both with about 1,000 other rules.
 
 Credits and tokens
 ------------------
