@@ -2,6 +2,7 @@
 # Sign-off holds a port register to 5% of the period from the mean arrival, 44.4 ps at 888.9 ps, so
 # the ECO moves those over 38 ps.
 set ::env(ECO_MAX_PORT_SKEW_PS) 38
+set ::env(ECO_PORT_LOGIC) 1
 
 # SETUP AND HOLD REPAIR
 # The margins stay those of A0's top ECO. Only sizing, Vt swaps, buffering and moves are allowed, so

@@ -83,3 +83,6 @@ export SETUP_SCAN_EN_LOW = 1
 # (top19: +9.8 ps in sign-off, -1.5 ps flat at FF), so the ECO keeps 20 ps of hold in hand.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 20
+# Each key ready port comes from its pipe's reset register through an AND gate, so the ECO's search
+# for port registers passes logic gates here.
+export ECO_PORT_LOGIC = 1

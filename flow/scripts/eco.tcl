@@ -95,10 +95,18 @@ proc clock_slew_sinks {} {
   }
   return $sinks
 }
-# Port registers: those that a port reaches, or that reach a port, through buffers and inverters only.
-# Sign-off holds their clock arrival to the clock's mean register arrival (port_skew).
+# Port registers: those that a port reaches, or that reach a port, through buffers and inverters, and
+# with ECO_PORT_LOGIC set through logic gates too. Sign-off holds their clock arrival to the clock's mean
+# register arrival (port_skew). The top sets it, since its key ready ports come through a gate from the
+# pipes' reset registers.
 proc is_repeater {master} {
   return [regexp {^(BUF|INV|HB)} $master]
+}
+proc is_port_logic {master} {
+  if {[info exists ::env(ECO_PORT_LOGIC)] && $::env(ECO_PORT_LOGIC)} {
+    return [regexp {^(BUF|INV|HB|AND|OR|NAND|NOR|XOR|XNOR|AO|OA|MAJ)} $master]
+  }
+  return [is_repeater $master]
 }
 proc is_register {master} {
   return [regexp {^(SDFH|DFF)} $master]
@@ -124,7 +132,7 @@ proc port_registers {} {
         if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
           if {[is_register $master] && [[$iterm getMTerm] getName] in {D SI}} {
             dict set found [$inst getName] 1
-          } elseif {[is_repeater $master]} {
+          } elseif {[is_port_logic $master]} {
             foreach other [$inst getITerms] {
               if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
                 lappend queue [$other getNet]
@@ -134,7 +142,7 @@ proc port_registers {} {
         } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
           if {[is_register $master]} {
             dict set found [$inst getName] 1
-          } elseif {[is_repeater $master]} {
+          } elseif {[is_port_logic $master]} {
             foreach other [$inst getITerms] {
               if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
                 lappend queue [$other getNet]
