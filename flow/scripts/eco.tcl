@@ -611,6 +611,7 @@ foreach sink $clock_sinks_before {
   puts "eco: [$inst getName] moves from $from to [$inst getLocation], beside the other registers of [$leaf getName] (clock slew)"
   incr moved
 }
+set port_sinks_left [dict create]
 dict for {sink clock_means} $port_sinks_before {
   set inst [sta::sta_to_db_inst [[sta::find_pin $sink] instance]]
   # A register hung on a trunk net moves only if it misses sign-off's limit, 5% of the period. The trunk
@@ -636,13 +637,79 @@ dict for {sink clock_means} $port_sinks_before {
   # A tap no further than 60 um, or than its own leaf if that is further.
   lassign [nearest_tap $inst [lindex $clock_means 1] 20e-12 [expr {max(60.0, [leaf_distance $inst])}]] best distance
   if {$best eq ""} {
-    puts "eco: no tree buffer within reach arrives within 20 ps of the mean for $sink, left as it is"
+    puts "eco: no tree buffer within reach arrives within 20 ps of the mean for $sink"
+    dict set port_sinks_left $sink $clock_means
     continue
   }
   move_clock_pin $inst $best $distance "port skew"
   incr moved
 }
 puts "eco: $moved registers moved to another leaf or beside their leaf"
+
+# CLOCK DELAY IN FRONT OF EARLY PORT REGISTERS
+# A port register that arrives early and finds no later tap gets buffers in front of its clock pin, one
+# a round, while it is over 20 ps before the mean at some corner and the last buffer's delay once more
+# keeps it within 20 ps after the mean at every corner. In r24 the top's reset registers for the pipes
+# sat by the pipes' reset pins, 55 to 57 ps before the mean at SS, with no later leaf near them.
+proc insert_clock_delay {inst} {
+  set block [ord::get_db_block]
+  set name eco_port_delay_[incr ::port_delay_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_CLOCK_DELAY_CELL)] $name]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set iterm [$inst findITerm CLK]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  [$buffer findITerm Y] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  puts "eco: $name ([[$buffer getMaster] getName]) in front of [$inst getName]/CLK"
+}
+if {![info exists ::env(ECO_CLOCK_DELAY_CELL)]} {
+  set ::env(ECO_CLOCK_DELAY_CELL) BUFx2_ASAP7_75t_L
+}
+set port_delay_count 0
+set last_arrivals [dict create]
+for {set round 1} {$round <= 4 && [dict size $port_sinks_left]} {incr round} {
+  set next_left [dict create]
+  dict for {sink clock_means} $port_sinks_left {
+    set means [lindex $clock_means 1]
+    set arrivals [lindex [clock_arrivals $sink] 1]
+    set early 0
+    set fits 1
+    dict for {corner mean} $means {
+      if {![dict exists $arrivals $corner]} continue
+      set early [expr {max($early, $mean - [dict get $arrivals $corner])}]
+      if {[dict exists $last_arrivals $sink]} {
+        set step [expr {[dict get $arrivals $corner] - [dict get $last_arrivals $sink $corner]}]
+        if {[dict get $arrivals $corner] + $step > $mean + 20e-12} {
+          set fits 0
+        }
+      }
+    }
+    puts [format "eco: %s is %.1f ps before its clock's mean at worst, round %d" $sink [expr {$early * 1e12}] $round]
+    if {$early <= 20e-12 || !$fits} continue
+    dict set last_arrivals $sink $arrivals
+    insert_clock_delay [sta::sta_to_db_inst [[sta::find_pin $sink] instance]]
+    dict set next_left $sink $clock_means
+  }
+  set port_sinks_left $next_left
+  if {[dict size $port_sinks_left]} {
+    estimate_parasitics -placement
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  }
+}
+dict for {sink arrivals} $last_arrivals {
+  set report {}
+  dict for {corner time} [lindex [clock_arrivals $sink] 1] {
+    lappend report [format "%s %+.1f ps" $corner [expr {($time - [dict get [lindex [dict get $port_sinks_before $sink] 1] $corner]) * 1e12}]]
+  }
+  puts "eco: $sink from its clock's mean after the delay: [join $report {, }]"
+}
+puts "eco: $port_delay_count clock buffers put in front of port registers"
 
 # PARASITICS AFTER THE EDITS
 # A clock pin moved to another net leaves the estimator with pending nets, and the repair below then
