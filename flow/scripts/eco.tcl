@@ -653,7 +653,11 @@ puts "eco: $moved registers moved to another leaf or beside their leaf"
 # sat by the pipes' reset pins, 55 to 57 ps before the mean at SS, with no later leaf near them.
 proc insert_clock_delay {inst} {
   set block [ord::get_db_block]
+  # B0's round starts from A0's layout, which may hold such buffers already.
   set name eco_port_delay_[incr ::port_delay_count]
+  while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    set name eco_port_delay_[incr ::port_delay_count]
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_CLOCK_DELAY_CELL)] $name]
   lassign [$inst getLocation] x y
   $buffer setLocation $x $y
@@ -665,12 +669,14 @@ proc insert_clock_delay {inst} {
   [$buffer findITerm Y] connect $output
   $iterm disconnect
   $iterm connect $output
+  incr ::port_delays_inserted
   puts "eco: $name ([[$buffer getMaster] getName]) in front of [$inst getName]/CLK"
 }
 if {![info exists ::env(ECO_CLOCK_DELAY_CELL)]} {
   set ::env(ECO_CLOCK_DELAY_CELL) BUFx2_ASAP7_75t_L
 }
 set port_delay_count 0
+set port_delays_inserted 0
 set last_arrivals [dict create]
 for {set round 1} {$round <= 4 && [dict size $port_sinks_left]} {incr round} {
   set next_left [dict create]
@@ -709,7 +715,7 @@ dict for {sink arrivals} $last_arrivals {
   }
   puts "eco: $sink from its clock's mean after the delay: [join $report {, }]"
 }
-puts "eco: $port_delay_count clock buffers put in front of port registers"
+puts "eco: $port_delays_inserted clock buffers put in front of port registers"
 
 # PARASITICS AFTER THE EDITS
 # A clock pin moved to another net leaves the estimator with pending nets, and the repair below then
