@@ -653,9 +653,11 @@ puts "eco: $moved registers moved to another leaf or beside their leaf"
 # sat by the pipes' reset pins, 55 to 57 ps before the mean at SS, with no later leaf near them.
 proc insert_clock_delay {inst} {
   set block [ord::get_db_block]
-  # B0's round starts from A0's layout, which may hold such buffers already.
+  # B0's round starts from A0's layout, which may hold such buffers already. The output net takes a
+  # name of its own, since a netlist cannot give a net and a cell one name (sign-off then read the
+  # four nets of r24's first A0 round as unextracted).
   set name eco_port_delay_[incr ::port_delay_count]
-  while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_clk] ne "NULL"} {
     set name eco_port_delay_[incr ::port_delay_count]
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_CLOCK_DELAY_CELL)] $name]
@@ -663,7 +665,7 @@ proc insert_clock_delay {inst} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set iterm [$inst findITerm CLK]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [$iterm getNet]
   [$buffer findITerm Y] connect $output
