@@ -44,6 +44,16 @@ def find_flop(flops, rtl_name):
     return flops[rtl_name]
 
 
+def find_segment_flop(flops, base, segment, bit):
+    # Yosys keeps a count's four 12-bit segments as four words, or as one 48-bit word with segment k at
+    # bits 12k to 12k+11 (pipe 3's hit count in r23's top netlist).
+    if base + "segment_q[3][0]" in flops:
+        return find_flop(flops, base + f"segment_q[{segment}][{bit}]")
+    if base + "segment_q[0][47]" in flops and base + "segment_q[0][48]" not in flops:
+        return find_flop(flops, base + f"segment_q[0][{12 * segment + bit}]")
+    raise KeyError(f"{base}segment_q is neither four 12-bit words nor one 48-bit word in the netlist")
+
+
 def state_models(model_paths):
     # A flop model keeps its state in IQN and drives QN from it, as yosys writes the kit's Liberty cells.
     states = set()
@@ -145,7 +155,7 @@ def write_include(level, module, flops, states, head, path, netlist):
                     lines.append("      if (!preload_lower_only) begin")
                 indent = "        " if segment == 3 else "      "
                 for bit in range(12):
-                    flop = find_flop(flops, base + f"segment_q[{segment}][{bit}]")
+                    flop = find_segment_flop(flops, base, segment, bit)
                     lines.append(indent + deposit(flop, f"preload_value[{select}][{12 * segment + bit}]", states))
                 if segment == 3:
                     lines.append("      end")
