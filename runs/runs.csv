@@ -70,3 +70,6 @@ top28,bfc_top,5d1ac30,routed + ECO (8_route; release 1.1 made again; spare cells
 r23a,bfc_pipe,9cc7189,routed + ECO (8_route; mended RTL; clean clone; tree nets kept by the ECO stage),func (sign-off; SIGNOFF PASS with the age_q [[retimed]] of c467355; B0 PASS),61.7,,1.1,24.7,0,0,23507,52.54,,r23_rtl_mends.rst
 r23b,bfc_rebuild,9cc7189,routed + ECO (8_route; mended RTL; clean clone),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS at A0),58.8,,8.6,21.8,0,0,17698,53.95,,r23_rtl_mends.rst
 top29,bfc_top,9cc7189,routed + ECO (8_route; mended RTL; key ready gated; on r23a and r23b),flow's final report (sign-off not run; B1 not made),19.5,,18.6,18.0,0,0,,,,r23_rtl_mends.rst
+r24a,bfc_pipe,0e10914,routed + ECO (r23a's layout kept),func (sign-off; SIGNOFF OPEN on bench_stall_excess alone; B0 OPEN the same; mutants 30/30),61.7,,1.1,24.7,0,0,23507,52.54,,r24_signoff_and_b1.rst
+r24b,bfc_rebuild,fa9b5e1,routed + ECO (r23b's layout kept; whole runs made again for the new record),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),58.8,,8.6,21.8,0,0,17698,53.95,,r24_signoff_and_b1.rst
+top30,bfc_top,fc39252,routed + ECO (top29 with its A0 and B0 rounds made again: clock delay buffers for the pipes' reset registers; B1 by the metal-only stage),func (sign-off; SIGNOFF OPEN on goals and levels; B0 OPEN the same; B1 FAIL (rtl and equiv); flat A0 +13.3 ps; flat B0 +17.0 ps; flat B1 +16.0 ps),19.5,,16.1,23.2,0,0,15936,,4.09,r24_signoff_and_b1.rst

@@ -14,50 +14,73 @@ the input flops, hash and spill compare to the north, the compare and result flo
 spare groups on a 17 um grid over the rows. The routed top of r23 (top29, drawn from its merged GDS) is in
 runs/bfc_top_routed.png and the routed engine (r23b) in runs/bfc_rebuild_routed.png.
 
-**Status: the RTL was mended at four faults seen at the top's ports (commit 9cc7189, run record
-runs/r23_rtl_mends.rst), and the mended design is laid out again but not yet signed off at every level.**
-The faults: ADD and INSERT answered DUPLICATE for a key that only a staged rule held; a 1,024-rule rebuild
-took up to 27,154 cycles when each pipe looked up one bank and the staged rules came in bank runs; key ready
-was still high at the first edge of a pipe's reset, and the key taken there was lost; after a ring reset, a
-READ whose data returned as the engine finished was answered with the engine's DONE. Each mend has a
-testbench test that fails on the earlier RTL, and B1's RTL patch was rebased on the mended dispatch. In run
-r23, a clean clone beside the specification lock laid out A0 and B0 of the pipe, the engine and the top
-again from synthesis, with 0 router markers at every level. The whole sign-off runs of both partitions at A0
-and at B0 and the engine's A0 release run gave SIGNOFF PASS. Not yet done: the top's sign-off runs at A0 and
-B0, revision B1 (ECO-1's hand patch stops on this run's netlist of the counters, open items), the other
-release runs, the project checks (flat timing, scan shift, SLVT, the IR sums and the rest) and the hand-off
-views.
+**Status: the mended RTL (commit 9cc7189) is laid out at A0, B0 and B1 and has been through sign-off at
+every level (runs r23 and r24). It is not signed off. The bench's throughput figure, now measured under
+one-bank lookup streams, misses the Requirements' target and leaves the pipe and the top open, and B1's
+whole run fails its rtl and equiv checks.**
+Run r24 (runs/r24_signoff_and_b1.rst) made B1 on the mended top, moved the throughput figure to the run
+that streams one key-table bank, routed the top again at A0 and B0 for the port skew of the pipes' reset
+registers, and ran the whole sign-off of each configuration.
 
-Release 1.1 (run r22, commit 5d1ac30, runs/r22_release_1_1_remade.rst) was signed off over fourteen runs
-(SIGNOFF VERDICTS PASS) on the earlier RTL, which has the four faults, and is superseded. Its figures below
-stand for the layout of that RTL until r23's sign-off runs are complete. Release 1.1 puts spare cells into
-every level and adds revision B1 (ECO-1: saturating hit and miss counters and the CLEAR_COUNTERS command) as
-a metal-only change on B0's routed top. One plan figure is missed and pending after three attempts: the top's
-spare cells take 2.03% of its standard-cell area against 1 to 2% (signoff/pending, open items). Release 1.0
-(commit f52e66f, runs/r18_release_1_0.rst) is the base without spares. The RTL as mended at commit 9cc7189 is
-the frozen RTL; B1's RTL is that RTL with eco/b1/rtl.patch applied by make to a copy. Every ECO script and
-patch in eco/ is used by the present layout.
+- bfc_rebuild and bfc_rebuild_b0: SIGNOFF PASS, and their release runs PASS.
+- bfc_pipe and bfc_pipe_b0: SIGNOFF OPEN, on the stall_excess goal alone.
+- bfc_top and bfc_top_b0: SIGNOFF OPEN, on the same goal and on the levels check that the pipe's open runs
+  leave open.
+- bfc_top_b1: SIGNOFF FAIL. ECO-1's hand patch leaves one dispatch flag (wanted_engine_q) as A0 has it, so
+  the rtl check fails, and B1's freshly synthesized reference groups some counter registers otherwise than
+  A0's netlist does, so the equiv check fails (open items).
+- A release run admits no open item, so the release runs of the pipe and the top were not run. None of
+  them could pass while the miss stands.
+
+The miss: in the one_bank run a 1,024-rule rebuild with each pipe looking up one bank in every cycle costs
+each pipe 255 lookup slots beyond the in-place inserts, one forced bubble per staged word of its bank
+(FIGURE stall_excess 255, against 0). The key-table banks are single-port SRAMs read by every lookup, so a
+stream that reads one bank in every cycle leaves that bank no write cycle, and holding the words back
+instead would stall the rebuild past its 12,000-cycle bound. It stands in signoff/pending.
+
+The four faults that the mends cure, each with a test that fails on the earlier RTL: ADD and INSERT answered
+DUPLICATE for a key that only a staged rule held; a 1,024-rule rebuild took up to 27,154 cycles when each
+pipe looked up one bank and the staged rules came in bank runs; key ready was still high at the first edge
+of a pipe's reset, and the key taken there was lost; after a ring reset, a READ whose data returned as the
+engine finished was answered with the engine's DONE (run record runs/r23_rtl_mends.rst).
+
+Release 1.1 (run r22, commit 5d1ac30, runs/r22_release_1_1_remade.rst) was signed off over fourteen runs on
+the earlier RTL, which has the four faults, and with the throughput figure taken from the workload run; it
+is superseded. Release 1.1 put spare cells into every level and added revision B1 (ECO-1: saturating hit
+and miss counters and the CLEAR_COUNTERS command) as a metal-only change on B0's routed top. One plan
+figure is missed and pending after three attempts: the top's spare cells take 2.03% of its standard-cell
+area against 1 to 2% (signoff/pending, open items). The RTL as mended at commit 9cc7189 is the frozen RTL;
+B1's RTL is that RTL with eco/b1/rtl.patch applied by make to a copy. Every ECO script and patch in eco/
+is used by the present layout.
 
 ## Targets against measured results
 
-### Mended RTL (run r23)
+### Mended RTL (runs r23 and r24)
 
-Figures are the sign-off command's on run r23's routed, extracted layouts (commit 9cc7189's RTL; flow and
-configurations as of commit c467355), except the bench rows (scripts/sim.sh on the same RTL) and the top's
-rows, which are the flow's own reports.
+A0 is 1.08 GHz (0.9259 ns); B0 and B1 are 1.125 GHz (0.8889 ns). Figures are the sign-off command's whole
+runs of r24 on the routed, extracted layouts of commit 9cc7189's RTL (partitions as laid out in r23, the top
+routed again in r24), except the bench rows (scripts/sim.sh and the sign-off bench on the same RTL) and the
+flat-timing rows (the project's own script). SRAM timing rests on the kit's typical-only fakeram views, and
+the top is timed on the partitions' Liberty views, so those figures are estimates.
 
-| Item | Target | r23 |
-|---|---|---|
-| Faults at the ports | none | staged_duplicate, bank_runs, reset_between_edges and read_at_engine_end pass; each fails on the earlier RTL |
-| Rebuild of 1,024 rules | at most 12,000 cycles | workload 7,210; each pipe on one bank with the staged rules in bank runs 9,557 (27,154 on the earlier RTL), in random order about 8,200 |
-| Lookup latency, throughput | at most 12 cycles; stall_excess 0 | 8; 0 |
-| bfc_pipe A0 | SIGNOFF PASS | whole run PASS: setup +61.7 ps, hold +1.1 ps, 23,507 cells, utilization 52.54%, IR 0.47%, 68.82 mW, lines and branches 100%, mutants 28/30 and 19/20 (survivors 2, 24, 107) |
-| bfc_pipe B0 | SIGNOFF PASS | whole run PASS: setup +24.7 ps, hold +1.1 ps, 0 cells added or moved, IR 0.49%, 70.54 mW |
-| bfc_rebuild A0 | SIGNOFF PASS | whole run and release run PASS: setup +58.8 ps, hold +8.6 ps, 17,698 cells, utilization 53.95%, IR 0.62%, 56.01 mW, mutants 28/30 and 18/20 (survivors 6, 12, 90, 112) |
-| bfc_rebuild B0 | SIGNOFF PASS | whole run PASS: setup +21.8 ps, hold +8.6 ps, 0 cells added or moved, IR 0.65%, 57.15 mW |
-| bfc_top A0 | SIGNOFF PASS | routed with 0 markers; flow's report setup +19.5 ps, hold +18.6 ps; not signed off yet |
-| bfc_top B0 | SIGNOFF PASS | routed with 0 markers (2 cells added or moved, 7 swapped in Vt); flow's report setup +18.0 ps, hold +20.1 ps; not signed off yet |
-| bfc_top_b1 | SIGNOFF PASS, metal only | not made: ECO-1's hand patch stopped (FLW-0110) |
+| Item | Target | A0 | B0 | B1 |
+|---|---|---|---|---|
+| Sign-off (whole run, --record) | SIGNOFF PASS at every level | pipe OPEN (stall_excess goal), rebuild PASS, top OPEN (stall_excess goal, and the levels check that the pipe's open run leaves open) | pipe OPEN (stall_excess goal), rebuild PASS, top OPEN (the same two items) | top FAIL (rtl, equiv; open items), and the same two open items |
+| Release runs | SIGNOFF PASS (--release) | rebuild PASS; pipe and top not run (open item) | rebuild PASS; pipe and top not run | not run |
+| Throughput | one lookup a cycle, less one bubble per in-place insert | **missed**: stall_excess 255 per pipe in the one_bank run (forced bubbles under one-bank streams); 0 in the workload run | same RTL | same |
+| Rebuild of 1,024 rules | at most 12,000 cycles | workload 7,210; each pipe on one bank, staged rules in bank runs 9,557, in random order 8,213 | same RTL | same |
+| Lookup latency | at most 12 cycles | 8 | same RTL | 8 |
+| Faults at the ports (issue of r23) | none | staged_duplicate, bank_runs, reset_between_edges and read_at_engine_end pass; each fails on the earlier RTL | same RTL | same |
+| Setup WNS | met at sign-off and flat | pipe +61.7 ps, rebuild +58.8 ps, top +19.5 ps; flat +13.3 ps (a path into a partition) | pipe +24.7 ps, rebuild +21.8 ps, top +23.2 ps; flat +17.0 ps (a path into a partition) | top +16.0 ps; flat +16.0 ps |
+| Hold WNS | met at sign-off and flat | pipe +1.1 ps, rebuild +8.6 ps, top +16.1 ps; flat +2.1 ps (inside a partition, FF) | pipe +1.1 ps, rebuild +8.6 ps, top +16.1 ps; flat +2.1 ps (inside a partition, FF) | top +17.1 ps; flat +2.1 ps (inside a partition, FF) |
+| Port skew (registers on port paths) | within 5% of the period of the mean | top 39.7 ps of 46.3 ps | top 24.0 ps of 44.4 ps | top 23.0 ps of 44.4 ps |
+| Utilization (routed) | pipe 52%, rebuild 54%, within one point | 52.54%, 53.95% | outlines frozen | outlines frozen |
+| Static IR drop | at most 2% per rail, summed with a partition | pipe 0.47%, rebuild 0.62%, top 0.74%; summed with a partition at most 1.36% (VDD, engine) | pipe 0.49%, rebuild 0.65%, top 0.75%; summed at most 1.40% (VDD, engine) | top 0.75%; summed at most 1.40% |
+| Power (workload run, sign-off's default corner) | reported | pipe 68.82 mW, rebuild 56.01 mW, top 335.21 mW | pipe 70.54 mW, rebuild 57.15 mW, top 343.41 mW | top 343.41 mW |
+| Cells as placed | about 116,000 in all (estimate) | pipe 23,507 x 4, rebuild 17,698, top 15,936 (routed, spares and clock buffers included) | the same; top 15,938 | top 15,938 |
+| Added or moved cells | B0 at most 4% per level; B1 none | | pipe and rebuild 0; top 2 added (0.013%, one clock buffer), 7 swapped in Vt, routed with 0 markers | 0 added, moved, resized or removed (frozen base layers), 289 nets routed again, 0 markers |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pipe 30/30 and 19/20 (survivor 107, argued); rebuild 29/30 and 18/20 (survivors 6, 90, 112, argued); top 27/30 and 20/20 (survivors 3, 18, 21, argued) | pipe and rebuild the same; top 26/30 and 20/20 (survivors 2, 3, 18, 21) | top 27/30 and 20/20 (survivors 3, 18, 21) |
+| Project checks | pass | flat timing, scan shift, four-state run, SLVT (top 4.09%), utilization, channels, IR sums and the nested-macro DRC check pass | flat timing, scan shift, SLVT, IR sums, ECO budget and unchanged grid pass | flat timing, scan shift, SLVT, IR sums, the four-state run on B1's RTL and the counters' unit bench on B1's routed netlist pass |
 
 ### Release 1.1 (run r22, the earlier RTL)
 
@@ -148,22 +171,35 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
 
 ## Open items
 
-- **The mended design is not signed off at every level** (run r23, runs/r23_rtl_mends.rst). Still to run:
-  the top's whole runs at A0 and B0, every release run but the engine's A0, the project checks of A0 and B0
-  and the hand-off. `make signoff` runs all of them.
-- **Revision B1 is not made on the mended design.** ECO-1's hand patch (eco/b1/bfc_top.tcl) finds the
-  counters' segment registers by name, as segment_q[3][bit]. In r23's top netlist Yosys stored each
-  counter's four 12-bit segments as one 48-bit word (segment_q[0][0..47]), so the stage stopped with
-  FLW-0110. Either the patch must find those bits by the new names, or the counters' segments must be
-  declared so that synthesis keeps them apart; then B1's stage, its sign-off runs and its checks follow.
+- **Missed and pending (signoff/pending): throughput under one-bank lookup streams.** The one_bank run's
+  FIGURE stall_excess is 255 per pipe against 0 (Requirements, Function, Throughput): a 1,024-rule rebuild
+  with each pipe looking up one key-table bank in every cycle costs one forced bubble per staged word of
+  that bank. The single-port key-table banks leave a bank that every lookup reads no write cycle, and
+  holding the words back would stall the rebuild past 12,000 cycles; meeting both needs a second write path
+  into the key table, which the plan's 48 single-port SRAMs do not give. No fix was attempted in this
+  layout. The pipe's whole runs are OPEN on this goal alone, and the top's on it and on its levels check,
+  which the pipe's open runs leave open.
+- **B1 fails its rtl and equiv checks** (r24). The hand patch (eco/b1/bfc_top.tcl) gates engine_cmd_valid
+  and engine_pending_q with the CLEAR's decode but not wanted_engine_q's set term, which B1's RTL holds on a
+  CLEAR; the flag's D must keep its Q while the decode is high (two gates and an inverter at the dispatch).
+  By our reading of the RTL the difference is not seen at the ports, since a CLEAR runs only with no engine
+  command pending, but the check compares next states from any state. The equiv check compares the layout
+  with B1's RTL synthesized afresh, and Yosys groups some counters' 12-bit segments into one 48-bit word in
+  one synthesis and not in the other (pipe 1's and pipe 3's counters), so those registers cannot be paired.
+  Declaring the segments as separate registers in bfc_counters would remove it, but changes the frozen RTL
+  and needs a new A0 layout. Neither was mended in r24.
+- The top's B0 run left mutant 2 (rtl/bfc_ring_node.sv:322, send_active_q stuck at 0) alive, which its A0
+  run and B1 run of the same RTL and bench caught. No test kills it in every draw yet.
+- The release runs of the pipe and the top at A0, B0 and B1 were not run in r24: a release run admits no
+  open item, so none could pass while the miss stands. The engine's release runs at A0 and B0 passed.
+- B1's hand patch took 89 spares on r24's B0 top, and one kind at one place is held only once, not twice:
+  AOI22xp5 at the ring node (the one that the patch takes). The patch still routed with 0 markers.
 - The pipe's sign-off configurations list the key-table queue's wait counts (u_key_queue.age_q) under
   [[retimed]]: Yosys stores the eight 4-bit counts as two 16-bit words, and the rtl check could not pair
-  them by name and failed the first whole run. What they feed now rests on the check's random runs.
-- The pipe's hold margin is +1.1 ps at sign-off at A0 and B0 (r22: +3.7 ps). Flat timing, where a
-  partition's hold read 4 to 6 ps worse than alone in earlier runs, has not been run on r23.
-- Mutants 2 and 24 of the pipe (the key-table queue's write select) survived r23's pipe runs. The one_bank
-  run's sixth fixed rebuild (commit b4fe44a) now holds a queue in their states and fails both in scratch
-  copies of the RTL; the sign-off mutants check has not yet run with it.
+  them by name. What they feed rests on the check's random runs.
+- The pipe's hold margin is +1.1 ps at sign-off at A0 and B0 (FF corner). Flat timing reads +2.1 ps inside a partition at A0, B0 and B1 (r24).
+- Yosys stores one counter of the top (pipe 3's hit count in r23's netlist) as one 48-bit word and the others
+  as four 12-bit words; ECO-1's hand patch takes both forms and stops on any other.
 
 Figures below are from run r22 (runs/r22_release_1_1_remade.rst) unless named otherwise.
 
@@ -177,13 +213,11 @@ Figures below are from run r22 (runs/r22_release_1_1_remade.rst) unless named ot
   bank, where the lattice brings two or three, so 56 extra NOR4 and 8 extra AND4 (5.7 um2), and the
   dispatch's and node's gates on top; the floor is about 36 um2, 2% of a top of 1,800 um2, and the top's cell
   area moves by 6% from build to build with its hold buffers. The partitions take 1.76% and 1.61%.
-- Hold margins are thin inside the partitions: sign-off +3.7 ps in the pipe (l3_key_q[11] into the scan-in
-  of l5_bank_q[3]) and +3.8 ps in the engine (from spare flop spare_26_flop to the scan-in of the next flop
-  on its chain), both at FF; flat +3.7 ps inside a partition. The top's worst hold is +12.1 ps (r21: +2.9 ps,
-  a key port into pipe 0). All pass.
-- signoff's mutants check of the engine set mutant 12 (rtl/bfc_rebuild_ctrl.sv:650) aside by its rule in
-  r21's two runs and in r22's release run, but not in r22's whole run, where it survived (28 of 30); the RTL,
-  bench and configuration were the same. tb/README.rst argues it (no test at the ports can see it).
+- Hold margins are thin inside the partitions: in r22 sign-off read +3.7 ps in the pipe (l3_key_q[11] into
+  the scan-in of l5_bank_q[3]) and +3.8 ps in the engine, both at FF, and r24 reads +1.1 ps and +8.6 ps.
+- signoff's mutants check of the engine catches mutant 12 (rtl/bfc_rebuild_ctrl.sv:650) in some runs and
+  not in others on the same RTL, bench and configuration: r24's whole runs caught it (29 of 30) and its B0
+  release run did not (28 of 30). tb/README.rst argues it (no test at the ports can see it).
 - The engine's rtl check left the registers that synthesis merges (e_rule, h1_rule, h1_kind) unpaired on the
   1.1 layout, with the same netlist registers as 1.0, where it paired them. Its configurations list them under
   [[retimed]], so what they feed rests on the check's random runs.
@@ -191,8 +225,8 @@ Figures below are from run r22 (runs/r22_release_1_1_remade.rst) unless named ot
   Since r23 it routes untouched tree nets without their double-spacing rule and gives them their own wires
   back, as the metal-only stage does; the pipe's A0 round of r23 did not converge without that.
 - Mutants that survive and are argued, not killed, in tb/README.rst (section Surviving mutants): pipe 107;
-  rebuild 6, 90 and 112 (and 12 in r22's whole run and r23's); top 3, 18 and 21. Of the queue mutants, pipe 2, 12
-  and 24 are killed by the one_bank run's fixed rebuilds (2 and 24 since b4fe44a, above).
+  rebuild 6, 90 and 112 (and 12 in some runs, above); top 3, 18 and 21. Of the queue mutants, pipe 2, 12
+  and 24 are killed by the one_bank run's fixed rebuilds (r24's pipe runs: 30 of 30).
 - The views of the partitions agree with flat timing within 5.5 ps on paths across a partition's boundary
   (func SS hold: crossing +12.5 ps flat against +18.0 ps on the views), not exactly; their clock-to-output
   arcs assume an ideal edge at the partition's clock pin.
@@ -211,6 +245,6 @@ Figures below are from run r22 (runs/r22_release_1_1_remade.rst) unless named ot
 - Closed in r21: the fourfold rise of the top's hold buffers listed after r19 was a miscount. The
   resizer's message is not a count of cells; counted in the databases (scripts/count_hold_buffers.tcl), 1.0's
   tree stage made 3,699 and r19's 3,452 (run record r19, Correction).
-- CI: .ci/run on a clean clone of 8bf9937 (the mends and their tests) passed 15 of 15 steps, in about
-  2,500 s with r23's flows and sign-off runs beside it (the longest step, B1's bench, coverage and mutants,
-  2,235 s). On an idle machine a clean clone of f6c09ca took about 1,414 s, over the 20 minutes aimed at.
+- CI: .ci/run on a clean clone of fc39252 passed 15 of 15 steps in 2,429 s, with r24's sign-off runs beside
+  it (the longest step, B1's bench, coverage and mutants, 2,246 s). On an idle machine a clean clone of
+  f6c09ca took about 1,414 s, over the 20 minutes aimed at.
