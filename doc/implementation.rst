@@ -101,7 +101,11 @@ register whose clock pin reads over 60 ps at the slow corner lies far from the r
 leaf buffer does not help (top15: BUFx10 for BUFx8 left 67.2 ps at TT); its clock pin moves to a tree
 buffer under the same clock gate or port, at less than half the distance, that arrives within 15 ps of its
 own leaf, or the register itself moves beside the other registers of its leaf. A port register whose clock
-arrives more than 40 ps from its clock's mean moves to a tree buffer near the mean. Setup (scan_en low) and
+arrives more than 40 ps from its clock's mean moves to a tree buffer near the mean. Where none arrives
+within 20 ps of the mean nearby and the register is early, BUFx2 clock buffers go in front of its clock pin,
+one at a time, until it is within 20 ps before the mean. At the top the search for port registers also
+passes logic gates (ECO_PORT_LOGIC), since each key ready port comes from a pipe's reset register through an
+AND gate; those registers sit by the pipes' reset pins and took two buffers each in r24. Setup (scan_en low) and
 hold are then repaired, to 10 ps at the top and to 0 in the partitions, so that a partition that passes
 stays as routed. Only new, resized and moved cells are legalized; every other cell is locked.
 
