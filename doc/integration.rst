@@ -619,7 +619,7 @@ Revision B1
 
 B1 is ECO-1 (:doc:`spec`, section Revision B1) connected in spare cells on B0's routed top, by metal and vias
 only; its partitions are B0's. Its ports, pins, outline, grid and port budgets are B0's, and its clk period
-is B0's 0.8889 ns. The patch (eco/b1/bfc_top.tcl) takes 89 spares (r19, r21, r22): per pipe 8 NOR4, 2 AND4, an AND2,
+is B0's 0.8889 ns. The patch (eco/b1/bfc_top.tcl) takes 90 spares (r25): per pipe 8 NOR4, 2 AND4, an AND2,
 an AOI22, an inverter and a buffer at the counters, about 20 cells at the dispatch, the response crossing and
 the counters' reset head with repeaters along the strip, and 12 at the ring node. The stage's log gives,
 for each place, what that place's part of the patch took against the spares within 20 um of the place's
@@ -627,6 +627,9 @@ registers that no other part took, by kind, and how many kinds are short of twic
 belong to no place. Its hand-off views are
 built by `make handoff` in build/handoff/B1, with B0's partition views. B1 is judged by
 signoff/bfc_top_b1.toml against its own reference, the frozen RTL with eco/b1/rtl.patch synthesized.
+Yosys keeps a counter's segments as four 12-bit words or as one 48-bit word, and not for the same counters
+in every synthesis, so the reference takes the name that B0's routed top gives each segment register
+(flow/b1/register_names.py). Only names change, and the script stops on any other form of a counter.
 
 Open items
 ----------

@@ -4,9 +4,10 @@ design = "design_b1.json"
 power.workload = "+test=workload +revision=B1 +period_ns=0.8889"
 
 # B1 is B0's routed top with ECO-1 connected in spare cells by metal and vias alone. Its reference
-# is the frozen RTL with the patch under eco/b1, synthesized.
+# is the frozen RTL with the patch under eco/b1, synthesized, with the counters' segment registers
+# spelt as in B0's routed top (flow/b1/register_names.py).
 [files]
-synth = "build/b1/synth/1_2_yosys.v"
+synth = "build/b1/synth/1_2_yosys_named.v"
 odb = "build/b1/bfc_top/8_route.odb"
 gds = "build/b1/bfc_top/8_route.gds"
 

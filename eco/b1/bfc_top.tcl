@@ -151,6 +151,17 @@ foreach name [list $dispatch.engine_cmd_valid $dispatch.engine_pending_q] {
 }
 
 set start_clear [gate INVx1 $walk start_clear [dict create A $start_clear_n]]
+
+# Nor does it set the engine's claim on the answer. A CLEAR's decode holds every term of the old
+# start_engine and, with engine_pending_q low, no engine response, so the old next state of
+# wanted_engine_q is then its resets alone, where B1's is the resets ANDed with the flop's own value:
+# the old D ANDed with (not start_clear, or Q).
+set wanted [register $dispatch.wanted_engine_q]
+set wanted_keep [gate NAND2xp5 $wanted wanted_engine_keep [dict create A $start_clear B [eco_pin_net $wanted QN]]]
+set wanted_next [gate AND2x2 $wanted u_core_dispatch_wanted_engine_q_next \
+  [dict create A [eco_pin_net $wanted D] B $wanted_keep]]
+eco_connect $wanted D $wanted_next
+
 set clear [eco_spare SDFHx1$cell_suffix $walk]
 eco_connect $clear D $start_clear
 set clear_n [eco_pin_net $clear QN]

@@ -8,7 +8,7 @@ B1_RTL := $(B1_DIR)/rtl
 
 .PHONY: b1 b1-rtl b1-synth b1-bfc_top
 b1-rtl: $(B1_RTL)/.patched
-b1-synth: $(B1_DIR)/synth/1_2_yosys.v
+b1-synth: $(B1_DIR)/synth/1_2_yosys_named.v
 
 # PATCHED RTL
 # A hunk that needs an offset or fuzz means the frozen RTL is not the one the patch was written
@@ -38,6 +38,14 @@ $(B1_DIR)/synth/1_2_yosys.v: $(B1_RTL)/.patched flow/bfc_top/config.mk constrain
 	$(B1_ORFS) vars
 	touch $@
 
+# REGISTER NAMES
+# Yosys spells a counter's segment registers as four 12-bit words or as one 48-bit word, and not for
+# the same counters in every synthesis. The reference that B1's equivalence proof reads takes the
+# spelling of B0's routed top for each of them (flow/b1/register_names.py): names only.
+$(B1_DIR)/synth/1_2_yosys_named.v: $(B1_DIR)/synth/1_2_yosys.v $(B0_DIR)/bfc_top/8_route.v flow/b1/register_names.py
+	python3 flow/b1/register_names.py --reference $< --guide $(B0_DIR)/bfc_top/8_route.v --out $@.tmp
+	mv $@.tmp $@
+
 # METAL-ONLY STAGE
 # B0's routed top is the start, with B0's flow variables and partition views. The stage connects the
 # hand patch to spare cells, routes only the nets whose pins changed, and fails if any cell was added,
@@ -48,7 +56,7 @@ B1_OPENROAD = BUILD_DIR=$(B1_TOP) PROJECT_ROOT=$(CURDIR) CORE_PERIOD_PS=$(B0_COR
 	NUM_CORES=$(FLOW_THREADS_bfc_top) nice openroad -threads $(FLOW_THREADS_bfc_top) -no_init -exit
 
 b1: b1-bfc_top
-b1-bfc_top: $(B1_TOP)/8_route.gds $(B1_TOP)/9_final.spef $(B1_DIR)/synth/1_2_yosys.v
+b1-bfc_top: $(B1_TOP)/8_route.gds $(B1_TOP)/9_final.spef $(B1_DIR)/synth/1_2_yosys_named.v
 
 $(B1_TOP)/8_route.odb: $(B0_DIR)/bfc_top/8_route.odb flow/scripts/metal_eco.tcl eco/b1/bfc_top.tcl
 	mkdir -p $(B1_TOP)/synth/objects $(B1_TOP)/logs

@@ -157,6 +157,32 @@ run_case merge_views_unequal fail 'd setup_rising rise at 40: the nominal measur
 run_case merge_views_keep_unequal pass 'nominal values kept, d setup_rising rise at 40' \
   merge_measured --nominal "$views/nominal_t0.tsv,$views/nominal_t40_unequal.tsv" --keep-unequal
 
+# B1's reference names: counter segments in the other form are renamed to the guide's names, and a counter
+# that is short of a register, or absent from the guide, stops the script.
+python3 - "$work" <<'NETLISTS'
+import sys
+work = sys.argv[1]
+def counter(scope, form, skip=None):
+    keys = [(k, b) for k in range(4) for b in range(12)] if form == "four" else [(0, b) for b in range(48)]
+    return "".join(f"  DFFHQNx1_ASAP7_75t_L \\{scope}.segment_q[{w}][{b}]$_SDFFCE_PN0P_  (\n    .CLK(clk)\n  );\n"
+                   for w, b in keys if (w, b) != skip)
+def netlist(name, body):
+    with open(f"{work}/{name}.v", "w") as out:
+        out.write("module top (clk);\n  input clk;\n" + body + "endmodule\n")
+netlist("names_guide", counter("u.g_count[0]", "four") + counter("u.g_count[1]", "one"))
+netlist("names_reference", counter("u.g_count[0]", "one") + counter("u.g_count[1]", "four"))
+netlist("names_short", counter("u.g_count[0]", "one", skip=(0, 40)) + counter("u.g_count[1]", "four"))
+netlist("names_other", counter("u.g_count[0]", "one") + counter("v.g_count[1]", "four"))
+NETLISTS
+names() {
+  python3 flow/b1/register_names.py --guide "$work/names_guide.v" --out "$work/names_out.v" --reference "$@" &&
+    grep -c 'segment_q\[3\]\[11\]\|segment_q\[0\]\[47\]' "$work/names_out.v"
+}
+run_case names_renamed pass '96 registers renamed' names "$work/names_reference.v"
+run_case names_short fail 'u\.g_count\[0\]\.segment_q is neither four 12-bit words nor one 48-bit word \(47' \
+  names "$work/names_short.v"
+run_case names_no_counter fail 'v\.g_count\[1\]: no such counter' names "$work/names_other.v"
+
 # The four-state run plants its own fault and passes only when the bench finds it.
 run_case fourstate_self_test pass '^FOURSTATE SELF-TEST PASS' env FOURSTATE_OUT="$work/fourstate" scripts/fourstate.sh --self-test
 
