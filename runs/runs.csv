@@ -73,3 +73,4 @@ top29,bfc_top,9cc7189,routed + ECO (8_route; mended RTL; key ready gated; on r23
 r24a,bfc_pipe,0e10914,routed + ECO (r23a's layout kept),func (sign-off; SIGNOFF OPEN on bench_stall_excess alone; B0 OPEN the same; mutants 30/30),61.7,,1.1,24.7,0,0,23507,52.54,,r24_signoff_and_b1.rst
 r24b,bfc_rebuild,fa9b5e1,routed + ECO (r23b's layout kept; whole runs made again for the new record),func (sign-off; SIGNOFF PASS; B0 PASS; release PASS both),58.8,,8.6,21.8,0,0,17698,53.95,,r24_signoff_and_b1.rst
 top30,bfc_top,fc39252,routed + ECO (top29 with its A0 and B0 rounds made again: clock delay buffers for the pipes' reset registers; B1 by the metal-only stage),func (sign-off; SIGNOFF OPEN on goals and levels; B0 OPEN the same; B1 FAIL (rtl and equiv); flat A0 +13.3 ps; flat B0 +17.0 ps; flat B1 +16.0 ps),19.5,,16.1,23.2,0,0,15936,,4.09,r24_signoff_and_b1.rst
+r25,bfc_top_b1,8e676e7,metal-only ECO (ECO-1 on top30's B0 round; wanted_engine_q kept on a CLEAR; reference names from B0),func at B0's period (sign-off; SIGNOFF OPEN on goals and levels; equiv and rtl pass; flat +16.7 ps),17.1,,17.0,17.1,0,0,15938,,4.12,r25_b1_mended.rst

@@ -99,11 +99,11 @@ bfc_top_b1,core_area_um2,127394
 bfc_top_b1,die_area_um2,129429
 bfc_top_b1,excepted_endpoints,852
 bfc_top_b1,exceptions,8
-bfc_top_b1,hold_slack_ns,0.017143
+bfc_top_b1,hold_slack_ns,0.01702
 bfc_top_b1,max_delays_ns,1.8148
 bfc_top_b1,period_ns,0.8889
 bfc_top_b1,power_mw,343.414
-bfc_top_b1,setup_slack_ns,0.016037
+bfc_top_b1,setup_slack_ns,0.017104
 bfc_top_b1,synth_cells,7342
 bfc_top_b1,timed_endpoints,12288
-bfc_top_b1,wire_length_um,245228
+bfc_top_b1,wire_length_um,245342

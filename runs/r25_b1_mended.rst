@@ -1,0 +1,84 @@
+r25: B1's hand patch and reference mended
+=========================================
+
+Run r25 continues r24 in the same clean clone beside the specification lock (/var/cache/rel23/main),
+brought to commit 8e676e7. The partitions and the top at A0 and B0 are r24's layouts and sign-off runs.
+Only B1 was made again: its metal-only stage on B0's routed top, its final report and GDS, its whole
+sign-off run and its project checks.
+
+Cause
+-----
+
+r24's B1 run failed two checks, both in the way B1 was built and not in the RTL.
+
+- **rtl.** In B1's RTL a CLEAR_COUNTERS starts no engine command, so wanted_engine_q keeps its value, where
+  the frozen RTL sets it. The hand patch gated engine_cmd_valid and engine_pending_q with the CLEAR's decode
+  but left the flag's set term alone.
+- **equiv.** A counter's four 12-bit segments are an unpacked array, and Yosys keeps them as four words
+  (segment_q[k][bit]) or merges them into one 48-bit word (segment_q[0][12k+bit]). A0's synthesis merged
+  pipe 3's hit count, and B1's fresh synthesis of the patched RTL merged pipe 1's miss count instead. The
+  proof pairs registers by name, so 96 segment registers and the read-chain data behind them went unpaired
+  (69 of 2,264 registers differing or unmatched).
+
+Fix
+---
+
+- A CLEAR's decode holds every term of the frozen RTL's start_engine, and needs engine_pending_q low, so no
+  engine response can clear the flag in that cycle. The flag's old next state is then its resets alone,
+  and B1's is the resets ANDed with the flag. The patch now drives the flag's D with the old D ANDed with
+  NAND(start_clear, QN): a NAND2xp5 and an AND2x2 from the dispatch's spare group, 9.6 and 11.0 um from the
+  flag (commit 8e676e7).
+- B1's reference netlist takes the names that B0's routed top gives the segment registers of each counter
+  whose form differs (flow/b1/register_names.py, build/b1/synth/1_2_yosys_named.v). Only instance names
+  change. The script stops on a counter of any other form, on a counter missing from the guide and on a
+  name clash, and its self-tests show each stop. Declaring the segments as separate registers in the RTL
+  would have changed the frozen RTL and needed a new A0 layout.
+
+Before the stage was run again, the renamed reference was tried on r24's B1 layout with the equiv check
+alone (a scratch configuration): 1 of 2,268 registers differed, wanted_engine_q, as the rtl check had found.
+
+Results
+-------
+
+The metal-only stage took 90 spares (88 in r24), changed 266 nets and routed with 0 markers. Of 16,193
+untouched routed nets, 16,164 kept their wires and 29 were routed again beside the change. No cell was
+added, moved, resized or removed. The spare table is unchanged: AOI22xp5 at the ring node is held once,
+the other kinds at least twice.
+
+Whole run with --record in the clone (excerpt in runs/signoff/r25_bfc_top_b1_summary.txt)::
+
+    bfc_top_b1      SIGNOFF OPEN   28 passed; open: levels (bfc_pipe_b0 OPEN), goals (bench_stall_excess 255)
+
+    PASS  equiv   2268 of 2268 registers' next states proved equal to the synthesised netlist
+    PASS  rtl     2270 of 2271 registers' next states proved equal to the RTL; 0 differences in 64 random
+                  runs of 20000 cycles
+
+==================  ==========================  ==========================
+Figure              B1, r24 (commit bdd57a0)    B1, r25 (commit 8e676e7)
+==================  ==========================  ==========================
+verdict             FAIL (rtl, equiv)           OPEN (levels, goals)
+equiv registers     69 of 2,264 differ          2,268 of 2,268 proved
+rtl registers       1 of 2,271 differs          2,270 of 2,271 proved, 1 on random runs
+spares taken        88                          90
+nets routed again   289                         295
+setup slack         +16.0 ps                    +17.1 ps
+hold slack          +17.1 ps                    +17.0 ps
+port skew           23.0 ps                     23.1 ps (of 44.4)
+IR drop             0.75%                       0.75%
+power               343.41 mW                   343.41 mW
+mutants             27/30, 20/20                27/30, 20/20 (survivors 3, 18, 21; 2 and 15 set aside)
+==================  ==========================  ==========================
+
+B1's project checks passed on the new layout: flat timing (worst setup +16.7 ps at SS, u_pipe3/upd_credit
+to credit_q[3]; worst hold +2.1 ps inside a partition at FF; runs/signoff/flat_timing_r25_b1.txt), scan
+shift through every chain, SLVT (4.12% of the top's cells), IR sums (at most 1.404%, VDD with the engine),
+the four-state run on B1's RTL and the counters' unit bench on B1's routed netlist. The hand-off views of
+B1 were made again (make handoff-b1).
+
+CI on a clean clone of 8e676e7 passed 15 of 15 steps in 2,460 s, beside the whole run.
+
+Not run
+-------
+
+The release runs of the pipe and the top at A0, B0 and B1. A release run admits no open item, so none can
+pass while the throughput miss stands.

@@ -15,20 +15,19 @@ spare groups on a 17 um grid over the rows. The routed top of r23 (top29, drawn 
 runs/bfc_top_routed.png and the routed engine (r23b) in runs/bfc_rebuild_routed.png.
 
 **Status: the mended RTL (commit 9cc7189) is laid out at A0, B0 and B1 and has been through sign-off at
-every level (runs r23 and r24). It is not signed off. The bench's throughput figure, now measured under
-one-bank lookup streams, misses the Requirements' target and leaves the pipe and the top open, and B1's
-whole run fails its rtl and equiv checks.**
+every level (runs r23 to r25). It is not signed off. The bench's throughput figure, measured under
+one-bank lookup streams, misses the Requirements' target and leaves the pipe and the top open at A0, B0
+and B1. Every other check passes.**
 Run r24 (runs/r24_signoff_and_b1.rst) made B1 on the mended top, moved the throughput figure to the run
 that streams one key-table bank, routed the top again at A0 and B0 for the port skew of the pipes' reset
-registers, and ran the whole sign-off of each configuration.
+registers, and ran the whole sign-off of each configuration. Run r25 (runs/r25_b1_mended.rst) made B1
+again with its hand patch and its reference mended, and B1's rtl and equiv checks now pass.
 
 - bfc_rebuild and bfc_rebuild_b0: SIGNOFF PASS, and their release runs PASS.
 - bfc_pipe and bfc_pipe_b0: SIGNOFF OPEN, on the stall_excess goal alone.
 - bfc_top and bfc_top_b0: SIGNOFF OPEN, on the same goal and on the levels check that the pipe's open runs
   leave open.
-- bfc_top_b1: SIGNOFF FAIL. ECO-1's hand patch leaves one dispatch flag (wanted_engine_q) as A0 has it, so
-  the rtl check fails, and B1's freshly synthesized reference groups some counter registers otherwise than
-  A0's netlist does, so the equiv check fails (open items).
+- bfc_top_b1: SIGNOFF OPEN on the same two items (r25).
 - A release run admits no open item, so the release runs of the pipe and the top were not run. None of
   them could pass while the miss stands.
 
@@ -55,32 +54,32 @@ is used by the present layout.
 
 ## Targets against measured results
 
-### Mended RTL (runs r23 and r24)
+### Mended RTL (runs r23 to r25)
 
 A0 is 1.08 GHz (0.9259 ns); B0 and B1 are 1.125 GHz (0.8889 ns). Figures are the sign-off command's whole
 runs of r24 on the routed, extracted layouts of commit 9cc7189's RTL (partitions as laid out in r23, the top
-routed again in r24), except the bench rows (scripts/sim.sh and the sign-off bench on the same RTL) and the
+routed again in r24), and of r25 for B1, except the bench rows (scripts/sim.sh and the sign-off bench on the same RTL) and the
 flat-timing rows (the project's own script). SRAM timing rests on the kit's typical-only fakeram views, and
 the top is timed on the partitions' Liberty views, so those figures are estimates.
 
 | Item | Target | A0 | B0 | B1 |
 |---|---|---|---|---|
-| Sign-off (whole run, --record) | SIGNOFF PASS at every level | pipe OPEN (stall_excess goal), rebuild PASS, top OPEN (stall_excess goal, and the levels check that the pipe's open run leaves open) | pipe OPEN (stall_excess goal), rebuild PASS, top OPEN (the same two items) | top FAIL (rtl, equiv; open items), and the same two open items |
+| Sign-off (whole run, --record) | SIGNOFF PASS at every level | pipe OPEN (stall_excess goal), rebuild PASS, top OPEN (stall_excess goal, and the levels check that the pipe's open run leaves open) | pipe OPEN (stall_excess goal), rebuild PASS, top OPEN (the same two items) | top OPEN (the same two items; r25) |
 | Release runs | SIGNOFF PASS (--release) | rebuild PASS; pipe and top not run (open item) | rebuild PASS; pipe and top not run | not run |
 | Throughput | one lookup a cycle, less one bubble per in-place insert | **missed**: stall_excess 255 per pipe in the one_bank run (forced bubbles under one-bank streams); 0 in the workload run | same RTL | same |
 | Rebuild of 1,024 rules | at most 12,000 cycles | workload 7,210; each pipe on one bank, staged rules in bank runs 9,557, in random order 8,213 | same RTL | same |
 | Lookup latency | at most 12 cycles | 8 | same RTL | 8 |
 | Faults at the ports (issue of r23) | none | staged_duplicate, bank_runs, reset_between_edges and read_at_engine_end pass; each fails on the earlier RTL | same RTL | same |
-| Setup WNS | met at sign-off and flat | pipe +61.7 ps, rebuild +58.8 ps, top +19.5 ps; flat +13.3 ps (a path into a partition) | pipe +24.7 ps, rebuild +21.8 ps, top +23.2 ps; flat +17.0 ps (a path into a partition) | top +16.0 ps; flat +16.0 ps |
-| Hold WNS | met at sign-off and flat | pipe +1.1 ps, rebuild +8.6 ps, top +16.1 ps; flat +2.1 ps (inside a partition, FF) | pipe +1.1 ps, rebuild +8.6 ps, top +16.1 ps; flat +2.1 ps (inside a partition, FF) | top +17.1 ps; flat +2.1 ps (inside a partition, FF) |
-| Port skew (registers on port paths) | within 5% of the period of the mean | top 39.7 ps of 46.3 ps | top 24.0 ps of 44.4 ps | top 23.0 ps of 44.4 ps |
+| Setup WNS | met at sign-off and flat | pipe +61.7 ps, rebuild +58.8 ps, top +19.5 ps; flat +13.3 ps (a path into a partition) | pipe +24.7 ps, rebuild +21.8 ps, top +23.2 ps; flat +17.0 ps (a path into a partition) | top +17.1 ps; flat +16.7 ps (u_pipe3 to credit_q[3], out of a partition) |
+| Hold WNS | met at sign-off and flat | pipe +1.1 ps, rebuild +8.6 ps, top +16.1 ps; flat +2.1 ps (inside a partition, FF) | pipe +1.1 ps, rebuild +8.6 ps, top +16.1 ps; flat +2.1 ps (inside a partition, FF) | top +17.0 ps; flat +2.1 ps (inside a partition, FF) |
+| Port skew (registers on port paths) | within 5% of the period of the mean | top 39.7 ps of 46.3 ps | top 24.0 ps of 44.4 ps | top 23.1 ps of 44.4 ps |
 | Utilization (routed) | pipe 52%, rebuild 54%, within one point | 52.54%, 53.95% | outlines frozen | outlines frozen |
 | Static IR drop | at most 2% per rail, summed with a partition | pipe 0.47%, rebuild 0.62%, top 0.74%; summed with a partition at most 1.36% (VDD, engine) | pipe 0.49%, rebuild 0.65%, top 0.75%; summed at most 1.40% (VDD, engine) | top 0.75%; summed at most 1.40% |
 | Power (workload run, sign-off's default corner) | reported | pipe 68.82 mW, rebuild 56.01 mW, top 335.21 mW | pipe 70.54 mW, rebuild 57.15 mW, top 343.41 mW | top 343.41 mW |
 | Cells as placed | about 116,000 in all (estimate) | pipe 23,507 x 4, rebuild 17,698, top 15,936 (routed, spares and clock buffers included) | the same; top 15,938 | top 15,938 |
-| Added or moved cells | B0 at most 4% per level; B1 none | | pipe and rebuild 0; top 2 added (0.013%, one clock buffer), 7 swapped in Vt, routed with 0 markers | 0 added, moved, resized or removed (frozen base layers), 289 nets routed again, 0 markers |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pipe 30/30 and 19/20 (survivor 107, argued); rebuild 29/30 and 18/20 (survivors 6, 90, 112, argued); top 27/30 and 20/20 (survivors 3, 18, 21, argued) | pipe and rebuild the same; top 26/30 and 20/20 (survivors 2, 3, 18, 21) | top 27/30 and 20/20 (survivors 3, 18, 21) |
-| Project checks | pass | flat timing, scan shift, four-state run, SLVT (top 4.09%), utilization, channels, IR sums and the nested-macro DRC check pass | flat timing, scan shift, SLVT, IR sums, ECO budget and unchanged grid pass | flat timing, scan shift, SLVT, IR sums, the four-state run on B1's RTL and the counters' unit bench on B1's routed netlist pass |
+| Added or moved cells | B0 at most 4% per level; B1 none | | pipe and rebuild 0; top 2 added (0.013%, one clock buffer), 7 swapped in Vt, routed with 0 markers | 0 added, moved, resized or removed (frozen base layers), 295 nets routed again, 0 markers (r25) |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pipe 30/30 and 19/20 (survivor 107, argued); rebuild 29/30 and 18/20 (survivors 6, 90, 112, argued); top 27/30 and 20/20 (survivors 3, 18, 21, argued) | pipe and rebuild the same; top 26/30 and 20/20 (survivors 2, 3, 18, 21) | top 27/30 and 20/20 (survivors 3, 18, 21; r25) |
+| Project checks | pass | flat timing, scan shift, four-state run, SLVT (top 4.09%), utilization, channels, IR sums and the nested-macro DRC check pass | flat timing, scan shift, SLVT, IR sums, ECO budget and unchanged grid pass | flat timing, scan shift, SLVT, IR sums, the four-state run on B1's RTL and the counters' unit bench on B1's routed netlist pass (r25) |
 
 ### Release 1.1 (run r22, the earlier RTL)
 
@@ -179,27 +178,22 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
   into the key table, which the plan's 48 single-port SRAMs do not give. No fix was attempted in this
   layout. The pipe's whole runs are OPEN on this goal alone, and the top's on it and on its levels check,
   which the pipe's open runs leave open.
-- **B1 fails its rtl and equiv checks** (r24). The hand patch (eco/b1/bfc_top.tcl) gates engine_cmd_valid
-  and engine_pending_q with the CLEAR's decode but not wanted_engine_q's set term, which B1's RTL holds on a
-  CLEAR; the flag's D must keep its Q while the decode is high (two gates and an inverter at the dispatch).
-  By our reading of the RTL the difference is not seen at the ports, since a CLEAR runs only with no engine
-  command pending, but the check compares next states from any state. The equiv check compares the layout
-  with B1's RTL synthesized afresh, and Yosys groups some counters' 12-bit segments into one 48-bit word in
-  one synthesis and not in the other (pipe 1's and pipe 3's counters), so those registers cannot be paired.
-  Declaring the segments as separate registers in bfc_counters would remove it, but changes the frozen RTL
-  and needs a new A0 layout. Neither was mended in r24.
-- The top's B0 run left mutant 2 (rtl/bfc_ring_node.sv:322, send_active_q stuck at 0) alive, which its A0
-  run and B1 run of the same RTL and bench caught. No test kills it in every draw yet.
-- The release runs of the pipe and the top at A0, B0 and B1 were not run in r24: a release run admits no
+- The top's B0 run of r24 left mutant 2 (rtl/bfc_ring_node.sv:322, send_active_q stuck at 0 in buffer_push)
+  alive, and the A0, B1 and r25's B1 runs set it aside by the command's rule. No test can kill it: the first
+  forwarded word during an answer is always a header, which the other arms push too. The argument and a
+  scratch miter proof are in tb/README.rst (Surviving mutants, top 2).
+- The release runs of the pipe and the top at A0, B0 and B1 were not run in r24 or r25: a release run admits no
   open item, so none could pass while the miss stands. The engine's release runs at A0 and B0 passed.
-- B1's hand patch took 89 spares on r24's B0 top, and one kind at one place is held only once, not twice:
+- B1's hand patch takes 90 spares on r24's B0 top (r25), and one kind at one place is held only once, not twice:
   AOI22xp5 at the ring node (the one that the patch takes). The patch still routed with 0 markers.
 - The pipe's sign-off configurations list the key-table queue's wait counts (u_key_queue.age_q) under
   [[retimed]]: Yosys stores the eight 4-bit counts as two 16-bit words, and the rtl check could not pair
   them by name. What they feed rests on the check's random runs.
-- The pipe's hold margin is +1.1 ps at sign-off at A0 and B0 (FF corner). Flat timing reads +2.1 ps inside a partition at A0, B0 and B1 (r24).
+- The pipe's hold margin is +1.1 ps at sign-off at A0 and B0 (FF corner). Flat timing reads +2.1 ps inside a partition at A0, B0 (r24) and B1 (r25).
 - Yosys stores one counter of the top (pipe 3's hit count in r23's netlist) as one 48-bit word and the others
-  as four 12-bit words; ECO-1's hand patch takes both forms and stops on any other.
+  as four 12-bit words; ECO-1's hand patch takes both forms and stops on any other. B1's synthesis merged
+  pipe 1's miss count instead, so B1's equivalence reference takes B0's names for those registers
+  (flow/b1/register_names.py, names only; r25).
 
 Figures below are from run r22 (runs/r22_release_1_1_remade.rst) unless named otherwise.
 
@@ -225,7 +219,7 @@ Figures below are from run r22 (runs/r22_release_1_1_remade.rst) unless named ot
   Since r23 it routes untouched tree nets without their double-spacing rule and gives them their own wires
   back, as the metal-only stage does; the pipe's A0 round of r23 did not converge without that.
 - Mutants that survive and are argued, not killed, in tb/README.rst (section Surviving mutants): pipe 107;
-  rebuild 6, 90 and 112 (and 12 in some runs, above); top 3, 18 and 21. Of the queue mutants, pipe 2, 12
+  rebuild 6, 90 and 112 (and 12 in some runs, above); top 2 (B0 run of r24), 3, 18 and 21. Of the queue mutants, pipe 2, 12
   and 24 are killed by the one_bank run's fixed rebuilds (r24's pipe runs: 30 of 30).
 - The views of the partitions agree with flat timing within 5.5 ps on paths across a partition's boundary
   (func SS hold: crossing +12.5 ps flat against +18.0 ps on the views), not exactly; their clock-to-output
@@ -245,6 +239,6 @@ Figures below are from run r22 (runs/r22_release_1_1_remade.rst) unless named ot
 - Closed in r21: the fourfold rise of the top's hold buffers listed after r19 was a miscount. The
   resizer's message is not a count of cells; counted in the databases (scripts/count_hold_buffers.tcl), 1.0's
   tree stage made 3,699 and r19's 3,452 (run record r19, Correction).
-- CI: .ci/run on a clean clone of fc39252 passed 15 of 15 steps in 2,429 s, with r24's sign-off runs beside
-  it (the longest step, B1's bench, coverage and mutants, 2,246 s). On an idle machine a clean clone of
+- CI: .ci/run on a clean clone of 8e676e7 passed 15 of 15 steps in 2,460 s, with r25's B1 sign-off run
+  beside it (the longest step, B1's bench, coverage and mutants, 2,270 s). On an idle machine a clean clone of
   f6c09ca took about 1,414 s, over the 20 minutes aimed at.
