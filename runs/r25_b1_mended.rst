@@ -77,6 +77,28 @@ B1 were made again (make handoff-b1).
 
 CI on a clean clone of 8e676e7 passed 15 of 15 steps in 2,460 s, beside the whole run.
 
+IR drop at bump sites
+---------------------
+
+Every level's IR check feeds a supply over its block pins, which at the top are the M9 straps, so the
+figures take the chip to feed each strap along its whole length. To see how much that hides, the top's
+power and IR checks were run once more on r24's A0 top with each rail fed at bumps 50 um apart, on a
+lattice offset by half a pitch between the rails, each bump feeding the straps under its 16 um pad at
+three rows (make ir-bumps: scripts/bump_sources.py writes the configuration, 45 bumps and 189 and 207 feed
+points per rail). scripts/checks/ir_sum.tcl then adds each partition's own drop::
+
+    rail   partition       top%  top_mV   part% part_mV    sum%  sum_mV  result
+    VDD    bfc_pipe       1.491   10.40   0.442    3.09   1.933   13.49  MISS
+    VDD    bfc_rebuild    1.491   10.40   0.624    4.37   2.115   14.77  MISS
+    VSS    bfc_pipe       1.679   11.80   0.468    3.28   2.147   15.08  MISS
+    VSS    bfc_rebuild    1.679   11.80   0.604    4.22   2.283   16.02  MISS
+    CHECK ir_sum FAIL: 4 of 4 sums over 1.85%
+
+The top's own drop doubles (0.74% and 0.70% fed along the straps), with the worst point in the middle of
+the pipe row (u_pipe1, VSS). The Requirements give no bump plan, so sign-off stands as it is, and the
+margin is listed in the README's open items. A first trial with the feed rows 6 um from the pad's centre
+instead of a third of the pad read 1.48% and 1.60%.
+
 Not run
 -------
 

@@ -183,6 +183,29 @@ run_case names_short fail 'u\.g_count\[0\]\.segment_q is neither four 12-bit wor
   names "$work/names_short.v"
 run_case names_no_counter fail 'v\.g_count\[1\]: no such counter' names "$work/names_other.v"
 
+# Bump feed points: a die with two M9 stripes per rail gets its bumps, and a grid without M9 stops.
+cat > "$work/bumps.def" <<'DEF'
+VERSION 5.8 ;
+DESIGN bumps ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 100000 ) ;
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M9 1600 + SHAPE STRIPE ( 22000 0 ) ( 22000 100000 )
+      NEW M9 1600 + SHAPE STRIPE ( 72000 0 ) ( 72000 100000 ) ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED M9 1600 + SHAPE STRIPE ( 48000 0 ) ( 48000 100000 )
+      NEW M9 1600 + SHAPE STRIPE ( 98000 0 ) ( 98000 100000 ) ;
+END SPECIALNETS
+END DESIGN
+DEF
+bumps() {
+  python3 scripts/bump_sources.py --config signoff/bfc_top.toml --out "$work/bumps.toml" --def "$@" &&
+    signoff validate "$work/bumps.toml"
+}
+run_case bumps_fed pass 'VSS 1 bumps, 3 feed points' bumps "$work/bumps.def"
+run_case bumps_no_m9 fail 'grid\.def: no M9 stripe of VDD' bumps "$fixtures/grid.def"
+
 # The four-state run plants its own fault and passes only when the bench finds it.
 run_case fourstate_self_test pass '^FOURSTATE SELF-TEST PASS' env FOURSTATE_OUT="$work/fourstate" scripts/fourstate.sh --self-test
 
