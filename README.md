@@ -17,7 +17,9 @@ runs/bfc_top_routed.png and the routed engine (r23b) in runs/bfc_rebuild_routed.
 **Status: the mended RTL (commit 9cc7189) is laid out at A0, B0 and B1 and has been through sign-off at
 every level (runs r23 to r25). It is not signed off. The bench's throughput figure, measured under
 one-bank lookup streams, misses the Requirements' target and leaves the pipe and the top open at A0, B0
-and B1. Every other check passes.**
+and B1. Every other sign-off check passes. The IR-drop figures take the chip to feed the top's M9 straps
+along their length; fed at bumps 50 um apart, the top and a partition would drop up to 2.28% together,
+over the limit (open items).**
 Run r24 (runs/r24_signoff_and_b1.rst) made B1 on the mended top, moved the throughput figure to the run
 that streams one key-table bank, routed the top again at A0 and B0 for the port skew of the pipes' reset
 registers, and ran the whole sign-off of each configuration. Run r25 (runs/r25_b1_mended.rst) made B1
