@@ -250,6 +250,7 @@ Figures below are from run r22 (runs/r22_release_1_1_remade.rst) unless named ot
 - Closed in r21: the fourfold rise of the top's hold buffers listed after r19 was a miscount. The
   resizer's message is not a count of cells; counted in the databases (scripts/count_hold_buffers.tcl), 1.0's
   tree stage made 3,699 and r19's 3,452 (run record r19, Correction).
-- CI: .ci/run on a clean clone of 8e676e7 passed 15 of 15 steps in 2,460 s, with r25's B1 sign-off run
-  beside it (the longest step, B1's bench, coverage and mutants, 2,270 s). On an idle machine a clean clone of
-  f6c09ca took about 1,414 s, over the 20 minutes aimed at.
+- CI: .ci/run on a clean clone of aeda31e passed 15 of 15 steps in 2,235 s on an otherwise idle machine,
+  over the 20 minutes aimed at (the longest step, B1's bench, coverage and mutants, 2,064 s, most of it
+  the sign-off command's Verilator builds). A clean clone of 8e676e7 passed the same in 2,460 s beside r25's
+  B1 sign-off run.
