@@ -196,15 +196,18 @@ check-ir-sum:
 	  --pipe $(BUILD)/signoff/bfc_pipe/report.json --rebuild $(BUILD)/signoff/bfc_rebuild/report.json
 
 # IR DROP AT BUMP SITES
-# The top's power and IR checks once more with each rail fed at bumps 50 um apart instead of along its
-# M9 straps, then the sums with the partitions' own drop. A measure of the grid's margin, outside the release.
+# The top's power and IR checks once more with each rail fed at bumps IR_BUMP_PITCH um apart instead of
+# along its M9 straps, then the sums with the partitions' own drop. A measure of the grid's margin,
+# outside the release.
+IR_BUMP_PITCH ?= 50
+IR_BUMPS = $(BUILD)/ir_bumps_$(IR_BUMP_PITCH)
 .PHONY: ir-bumps
 ir-bumps:
-	mkdir -p $(BUILD)/ir_bumps
-	python3 scripts/bump_sources.py --def $(TOP)/8_route.def --config signoff/bfc_top.toml --pitch 50 --pad 16 \
-	  --out $(BUILD)/ir_bumps/bfc_top.toml
-	signoff run $(BUILD)/ir_bumps/bfc_top.toml --only power,ir --out $(BUILD)/ir_bumps/signoff
-	tclsh scripts/checks/ir_sum.tcl --stepping A0 --top $(BUILD)/ir_bumps/signoff/report.json \
+	mkdir -p $(IR_BUMPS)
+	python3 scripts/bump_sources.py --def $(TOP)/8_route.def --config signoff/bfc_top.toml \
+	  --pitch $(IR_BUMP_PITCH) --pad 16 --out $(IR_BUMPS)/bfc_top.toml
+	signoff run $(IR_BUMPS)/bfc_top.toml --only power,ir --out $(IR_BUMPS)/signoff
+	tclsh scripts/checks/ir_sum.tcl --stepping A0 --top $(IR_BUMPS)/signoff/report.json \
 	  --pipe $(BUILD)/signoff/bfc_pipe/report.json --rebuild $(BUILD)/signoff/bfc_rebuild/report.json
 
 # Stood in for the top's drc rule items at memories inside a partition, which the sign-off command did not

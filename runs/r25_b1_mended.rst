@@ -84,7 +84,7 @@ Every level's IR check feeds a supply over its block pins, which at the top are 
 figures take the chip to feed each strap along its whole length. To see how much that hides, the top's
 power and IR checks were run once more on r24's A0 top with each rail fed at bumps 50 um apart, on a
 lattice offset by half a pitch between the rails, each bump feeding the straps under its 16 um pad at
-three rows (make ir-bumps: scripts/bump_sources.py writes the configuration, 45 bumps and 189 and 207 feed
+three rows (make ir-bumps, IR_BUMP_PITCH=50: scripts/bump_sources.py writes the configuration, 45 bumps and 189 and 207 feed
 points per rail). scripts/checks/ir_sum.tcl then adds each partition's own drop::
 
     rail   partition       top%  top_mV   part% part_mV    sum%  sum_mV  result
@@ -95,7 +95,8 @@ points per rail). scripts/checks/ir_sum.tcl then adds each partition's own drop:
     CHECK ir_sum FAIL: 4 of 4 sums over 1.85%
 
 The top's own drop doubles (0.74% and 0.70% fed along the straps), with the worst point in the middle of
-the pipe row (u_pipe1, VSS). The Requirements give no bump plan, so sign-off stands as it is, and the
+the pipe row (u_pipe1, VSS). With a bump every 35 um per rail (IR_BUMP_PITCH=35: 110 VDD and 88 VSS bumps)
+the top drops 1.17% and 1.21%, and the sums are 1.62% to 1.81%, all within 1.85% (CHECK ir_sum PASS). The Requirements give no bump plan, so sign-off stands as it is, and the
 margin is listed in the README's open items. A first trial with the feed rows 6 um from the pad's centre
 instead of a third of the pad read 1.48% and 1.60%.
 

@@ -169,7 +169,7 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
 | `make handoff` | hand-off views of A0, B0 and B1 per level (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) in build/handoff |
 | `make check-slvt check-utilization check-channels check-ir-sum` | the project's own layout checks |
 | `make check-self-tests` | shows each own check and the four-state run failing on a bad input |
-| `make ir-bumps` | the A0 top's power and IR checks with each rail fed at bumps 50 um apart (scripts/bump_sources.py), and the sums with the partitions; a measure of margin, outside the release |
+| `make ir-bumps` | the A0 top's power and IR checks with each rail fed at bumps IR_BUMP_PITCH um apart (default 50; scripts/bump_sources.py), and the sums with the partitions; a measure of margin, outside the release |
 
 ## Open items
 
@@ -187,8 +187,9 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
   and 0.70%, and its sums with a partition's own drop reach 1.93% to 2.28%, over the 1.85% held for A0
   and the Requirements' 2%. The worst point is the middle of the pipe row, where the nearest bumps are
   furthest through the thin M9 straps (1.6 um every 10.8 um per rail) at about 2.6 W/mm2. The Requirements
-  give no bump plan. A chip that feeds this block at bumps needs a denser bump lattice over it or wider M8
-  and M9 straps, which means a new grid and layout of the top.
+  give no bump plan. With a bump every 35 um per rail (make ir-bumps IR_BUMP_PITCH=35) the top drops 1.17%
+  and 1.21% and the worst sum is 1.81%, within 1.85%, so a chip that feeds this block at bumps needs them
+  that dense over it, or wider M8 and M9 straps and a new layout of the top.
 - The top's B0 run of r24 left mutant 2 (rtl/bfc_ring_node.sv:322, send_active_q stuck at 0 in buffer_push)
   alive, and the A0, B1 and r25's B1 runs set it aside by the command's rule. No test can kill it: the first
   forwarded word during an answer is always a header, which the other arms push too. The argument and a
