@@ -582,20 +582,20 @@ query.
    * - Level
      - Where
      - Groups, cells
-     - Share of the level's standard-cell area (r22, release 1.1)
+     - Share of the level's standard-cell area (the partitions of r23, the top of r24)
    * - bfc_pipe
      - a square grid over the rows, 17 um pitch
      - 51, 714
-     - 1.76%
+     - 1.74%
    * - bfc_rebuild
      - a square grid over the rows, 17.5 um pitch
      - 29, 406
-     - 1.61%
+     - 1.66%
    * - bfc_top
      - a 40 um lattice along the south strip (19) and up the ring column (3); two groups by each pipe's
        counters, two beside the core dispatch and one at the ring node carry extra gates
      - 22, 406
-     - 2.03% (over the plan's 2% and pending after three attempts, see open items; r21: 2.09%, r19: 2.03%)
+     - 1.87% (36.95 of 1,979.5 um2; release 1.1's top of r22 took 2.03% of its 1,822.7 um2)
 
 A group holds a TIELOx1, one each of NAND2, NAND4, NOR2, NOR4, AND2, AND4, two inverters, BUFx2, BUFx3,
 an AOI and an OAI (LVT; the four-input gates, the AOI and the OAI are the small variants), and one SDFHx1
@@ -640,8 +640,7 @@ Open items
 Release 1.0 passes every whole and release run at A0 and B0, with flat timing (r18). Release 1.1 (r22, one
 `make signoff` from a clean clone of 5d1ac30 beside the specification lock; its first make r21 of f625725
 passed as well) passes every whole and release run of all three levels at A0 and at B0 and of B1, with flat
-timing at A0, B0 and B1. The top's spare share (2.03%) is over the plan's 2% after three attempts and is
-pending (signoff/pending). These items stay open:
+timing at A0, B0 and B1. These items stay open:
 
 * The views agree with flat timing within 5 ps across a partition's boundary. Their clock-to-output arcs
   are found with an ideal edge at the partition's clock pin, where the top's tree gives about 30 ps, so a

@@ -100,6 +100,32 @@ the top drops 1.17% and 1.21%, and the sums are 1.62% to 1.81%, all within 1.85%
 margin is listed in the README's open items. A first trial with the feed rows 6 um from the pad's centre
 instead of a third of the pad read 1.48% and 1.60%.
 
+Figures of the layout
+---------------------
+
+Counted on the present layout (the partitions of r23, the A0 and B0 tops of r24, B1 of r25) for the
+README's table of targets, from the routed databases and sign-off reports of these runs:
+
+* SLVT (make check-slvt, CHECK slvt PASS): pipe 2,873 of 23,507 cells (12.22%), engine 2,694 of 17,698
+  (15.22%), top 652 of 15,936 (4.09%) at A0; B0's partitions the same, B0's and B1's top 657 of 15,938
+  (4.12%). Macros: 10 per pipe and 8 in the engine, 48 SRAMs.
+* Top channels (make check-channels, CHECK channels PASS): 2.214 um between pipes, 2.376 um from the engine
+  to pipe 0, south strip 9.72 um, north band 2.16 um.
+* Spare cells: the cells named spare_* in each routed database and their masters' area, over sign-off's
+  cell_area_um2 of the whole run. Pipe 51 groups, 714 cells, 70.64 of 4,051.9 um2 (1.74%); engine 29, 406,
+  40.18 of 2,419.3 um2 (1.66%); top 22, 406, 36.95 of 1,979.5 um2 (1.87%; B0 the same of 1,979.6 um2).
+  The top's spare area is release 1.1's (36.95 um2); its cell area is 157 um2 larger than release 1.1's
+  (15,936 cells against 13,854), so the share is within the plan's 1 to 2%.
+* Hold buffers of the pipe (scripts/count_hold_buffers.tcl): 1,764 BUFx2. Walking back from each through
+  hold buffers to the first other driver, 1,031 of them reach an input port.
+* Views against flat timing (sign-off's func SS setup report of each top run and the flat summaries): on
+  u_pipe3/upd_credit to credit_q[3], the views read +19.5, +23.2 and +22.9 ps at A0, B0 and B1 and flat
+  timing +13.3, +17.0 and +16.7 ps.
+* The top's hand-off Liberty: 12 checks keep write_timing_model's nominal values at each corner, in every
+  revision (build logs of make handoff).
+* runs/bfc_top_routed.png is drawn again (flow/scripts/layout_image.py) from the merged GDS of r24's A0 top
+  (top30), which the picture of r23's top29 stood for.
+
 Not run
 -------
 
