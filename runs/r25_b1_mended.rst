@@ -120,7 +120,8 @@ README's table of targets, from the routed databases and sign-off reports of the
   hold buffers to the first other driver, 1,031 of them reach an input port.
 * Views against flat timing (sign-off's func SS setup report of each top run and the flat summaries): on
   u_pipe3/upd_credit to credit_q[3], the views read +19.5, +23.2 and +22.9 ps at A0, B0 and B1 and flat
-  timing +13.3, +17.0 and +16.7 ps.
+  timing +13.3, +17.0 and +16.7 ps. This is the worst flat setup path at every revision; it leaves a
+  partition, where the flat timing paragraph of r24's record says that A0's and B0's enter one.
 * The top's hand-off Liberty: 12 checks keep write_timing_model's nominal values at each corner, in every
   revision (build logs of make handoff).
 * runs/bfc_top_routed.png is drawn again (flow/scripts/layout_image.py) from the merged GDS of r24's A0 top

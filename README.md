@@ -64,7 +64,7 @@ cell, so their layout figures are A0's.
 | Throughput | one lookup a cycle, less one bubble per in-place insert | **missed**: stall_excess 255 per pipe in the one_bank run (forced bubbles under one-bank streams); 0 in the workload run | same RTL | same |
 | Rebuild of 1,024 rules | at most 12,000 cycles | workload 7,210; each pipe on one bank, staged rules in bank runs 9,557, in random order 8,213 | same RTL | same |
 | Lookup latency | at most 12 cycles | 8 | same RTL | 8 |
-| Setup WNS | met at sign-off and flat | pipe +61.7 ps, rebuild +58.8 ps, top +19.5 ps; flat +13.3 ps (a path into a partition) | pipe +24.7 ps, rebuild +21.8 ps, top +23.2 ps; flat +17.0 ps (a path into a partition) | top +17.1 ps; flat +16.7 ps (u_pipe3 to credit_q[3], out of a partition) |
+| Setup WNS | met at sign-off and flat | pipe +61.7 ps, rebuild +58.8 ps, top +19.5 ps; flat +13.3 ps (u_pipe3 to credit_q[3], out of a partition) | pipe +24.7 ps, rebuild +21.8 ps, top +23.2 ps; flat +17.0 ps (the same path) | top +17.1 ps; flat +16.7 ps (u_pipe3 to credit_q[3], out of a partition) |
 | Hold WNS | met at sign-off and flat | pipe +1.1 ps, rebuild +8.6 ps, top +16.1 ps; flat +2.1 ps (inside a partition, FF) | pipe +1.1 ps, rebuild +8.6 ps, top +16.1 ps; flat +2.1 ps (inside a partition, FF) | top +17.0 ps; flat +2.1 ps (inside a partition, FF) |
 | Port skew (registers on port paths) | within 5% of the period of the mean | top 39.7 ps of 46.3 ps | top 24.0 ps of 44.4 ps | top 23.1 ps of 44.4 ps |
 | SLVT (make check-slvt) | at most 28% of cells per level | pipe 12.22%, rebuild 15.22%, top 4.09% | pipe and rebuild the same; top 4.12% | top 4.12% |
