@@ -637,22 +637,25 @@ in every synthesis, so the reference takes the name that B0's routed top gives e
 Open items
 ----------
 
-Release 1.0 passes every whole and release run at A0 and B0, with flat timing (r18). Release 1.1 (r22, one
-`make signoff` from a clean clone of 5d1ac30 beside the specification lock; its first make r21 of f625725
-passed as well) passes every whole and release run of all three levels at A0 and at B0 and of B1, with flat
-timing at A0, B0 and B1. These items stay open:
+The present layout (the partitions of r23, the tops of r24, B1 of r25) is not signed off: the throughput
+figure under one-bank lookup streams misses its target and leaves the pipe and the top SIGNOFF OPEN at A0,
+B0 and B1 (README, Status). Every other sign-off check passes, and flat timing passes at every revision.
+These items stay open for integration:
 
-* The views agree with flat timing within 5 ps across a partition's boundary. Their clock-to-output arcs
-  are found with an ideal edge at the partition's clock pin, where the top's tree gives about 30 ps, so a
-  path from a partition's output reads a few ps better on the views than flat (u_pipe3 to credit_q[3],
-  func SS setup: +71.6 ps on the views, +66.6 ps flat).
+* The partitions' views read 6.2 ps more setup slack than flat timing on the worst path out of a
+  partition, u_pipe3/upd_credit to credit_q[3] at SS: +19.5, +23.2 and +22.9 ps on the views at A0, B0
+  and B1 against +13.3, +17.0 and +16.7 ps flat (r24, r25). Their clock-to-output arcs are found with an
+  ideal edge at the partition's clock pin, so a path from a partition's output reads better on the views
+  than flat. Flat timing of the three netlists with their SPEF is the figure to use at the chip.
 * The top's key inputs run straight from the ports to the pipes' pins. Their hold rests on the pipes' clock
-  arrival against the top's reference register (top25: +13.6 ps at FF on key3_tag[14] into u_pipe3, after
-  3,699 hold buffers at the tree stage and 835 more at global route, counted in its databases). A chip
-  that drives these ports from registers clocked earlier than the block's reference register must allow
-  for the minimum input delay of 0.
-* The flow's final report of the top shows a long path from scan_en to a ring-domain clock gate in
-  u_cmd_crossing (r12). Sign-off holds scan_en per mode and does not time it, and flat timing leaves scan_en
-  static too.
-* The hand-off folders (build/handoff/A0, build/handoff/B0) are built from make; their Liberty views
-  carry the same typical-only SRAM estimate as above.
+  arrival against the top's reference register (r24's A0 top: +27.7 ps at FF on key3_data[107] into
+  u_pipe3; the database holds 5,279 hold buffers after the tree stage and 5,756 as routed, counted with
+  scripts/count_hold_buffers.tcl). A chip that drives these ports from registers clocked earlier than the
+  block's reference register must allow for the minimum input delay of 0.
+* The flow's final report of the top shows paths from scan_en to ring-domain registers that miss the
+  crossing's maximum delay (r24's A0 top: -746.7 ps to spare_21_flop), since the flow leaves scan_en free.
+  Sign-off holds scan_en per mode and does not time it, and flat timing leaves scan_en static too, so
+  scan_en is a static test control: the chip's test controller lets it settle in both clock domains before
+  the first edge of the new mode.
+* The hand-off folders (build/handoff/A0, build/handoff/B0, build/handoff/B1) are built by make handoff;
+  their Liberty views carry the same typical-only SRAM estimate as above.
