@@ -124,6 +124,11 @@ README's table of targets, from the routed databases and sign-off reports of the
   partition, where the flat timing paragraph of r24's record says that A0's and B0's enter one.
 * The top's hand-off Liberty: 12 checks keep write_timing_model's nominal values at each corner, in every
   revision (build logs of make handoff).
+* The top's key inputs (r24's A0 top, func FF hold in sign-off's sta.tsv): worst +27.7 ps on key3_data[107]
+  into u_pipe3. Hold buffers of that top (scripts/count_hold_buffers.tcl): 5,279 in 6_cts.odb, 5,756 in
+  8_route.odb.
+* The flow's final report of r24's A0 top (reports/final.rpt): its worst paths start at scan_en and end at
+  ring-domain registers in the path-delay group, -746.7 ps to spare_21_flop.
 * runs/bfc_top_routed.png is drawn again (flow/scripts/layout_image.py) from the merged GDS of r24's A0 top
   (top30), which the picture of r23's top29 stood for.
 
