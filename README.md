@@ -193,7 +193,7 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
 - The pipe holds 1,764 hold buffers (r23's database, scripts/count_hold_buffers.tcl), 1,031 of them in
   chains that start at an input port (run record r25, Figures of the layout), and the pipe's register skew
   comes from the tree builder's clustering of clock gates.
-- CI: .ci/run on a clean clone of aeda31e passed 15 of 15 steps in 2,235 s on an otherwise idle machine,
-  over the 20 minutes aimed at (the longest step, B1's bench, coverage and mutants, 2,064 s, most of it
-  the sign-off command's Verilator builds). A clean clone of 8e676e7 passed the same in 2,460 s beside r25's
-  B1 sign-off run.
+- CI takes 37 to 45 minutes, over the 20 minutes aimed at: .ci/run on clean clones passed 15 of 15 steps
+  in 2,235 s (aeda31e, machine otherwise idle) and 2,677 s (e1143b5). The longest steps are the four
+  sign-off runs of bench, coverage and mutants (B1's 2,463 s on e1143b5), most of it the sign-off
+  command's Verilator builds of the whole top.
