@@ -140,8 +140,11 @@ read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, rumur (for
   with each pipe looking up one key-table bank in every cycle costs one forced bubble per staged word of
   that bank. The single-port key-table banks leave a bank that every lookup reads no write cycle, and
   holding the words back would stall the rebuild past 12,000 cycles; meeting both needs a second write path
-  into the key table, which the plan's 48 single-port SRAMs do not give. No fix was attempted in this
-  layout. The pipe's whole runs are OPEN on this goal alone, and the top's on it and on its levels check,
+  into the key table, which the plan's 48 single-port SRAMs do not give (every SRAM of the kit has one
+  address port). A cache of recently read key-table words would leave the bank free for a stream of few
+  keys, such as the one_bank run's single key per pipe, but a stream over more keys of one bank than the
+  cache holds brings the bubbles back, so it would move the miss, not remove it. No fix was attempted in
+  this layout. The pipe's whole runs are OPEN on this goal alone, and the top's on it and on its levels check,
   which the pipe's open runs leave open.
 - **The IR-drop figures assume the chip feeds the top's M9 straps along their whole length** (sign-off's
   default of feeding a net over its block pins). Fed instead at bumps 50 um apart per rail with 16 um pads
